@@ -1,0 +1,395 @@
+Plan of henc
+============
+
+``henc`` is one literal Huffman engine of a web-content compression accelerator. For each meta-block it counts
+the literals of each of 64 contexts, clusters the context histograms greedily into at most 16 clusters, builds a
+length-limited canonical code for each cluster and codes the meta-block's second pass onto a 64-bit stream. The
+output must match the customer's host encoder byte for byte, so this plan fixes every arithmetic step and every
+tie. The ports, token and output formats, status fields and protocol errors are in the interface note; this plan
+refers to them and does not repeat them.
+
+The block is one flat level in ASAP7 with 24 SRAM macros and about 50,000 standard cells, clocked by
+``clk_core`` at 1.0 GHz and ``clk_fabric`` at 800 MHz.
+
+Algorithms
+----------
+
+The reference model (``model/``) implements this section and the interface note and nothing else. Every figure
+below is an unsigned integer unless it says otherwise.
+
+Histograms
+~~~~~~~~~~
+
+h_c[s] is the number of literals with context c and symbol s in the counting pass, and T_c the sum over s. A
+context is present when T_c > 0. Counts never exceed 65,535 because a counting pass counts at most 65,535
+literals.
+
+Cost arithmetic
+~~~~~~~~~~~~~~~
+
+For 1 <= x <= 65,535 let e be the position of the leading one of x (0 to 15), let m = (x << (15 - e)) & 0x7FFF
+and i = m >> 9. Then
+
+* lg(x) = 4096 * e + LOG_TABLE[i], a 16-bit value with 12 fraction bits.
+* f(x) = floor(x * lg(x) / 64), a value in units of 1/64 bit, and f(0) = 0.
+
+LOG_TABLE[i] = round(4096 * log2(1 + i / 64)) for i = 0 to 63:
+
+::
+
+     0   92  182  271  358  445  530  613  696  778  858  937 1016 1093 1169 1244
+  1319 1392 1465 1536 1607 1677 1746 1814 1882 1949 2015 2080 2145 2208 2272 2334
+  2396 2457 2518 2578 2637 2696 2754 2812 2869 2926 2982 3037 3092 3146 3200 3254
+  3307 3359 3412 3463 3514 3565 3615 3665 3715 3764 3812 3861 3908 3956 4003 4050
+
+A cluster k has a histogram h_k (the sum of its contexts' histograms), its total T_k and a stored cost C(k):
+
+* The own cost is C(k) = f(T_k) - sum over s of f(h_k[s]). Because lg never decreases, this is never negative,
+  and it is below 2^26.
+* The merge cost of clusters a and b, with the stored costs, is
+  D(a, b) = clamp(f(T_a + T_b) - sum over s of f(h_a[s] + h_b[s]) - C(a) - C(b), 0, 2^22 - 2).
+  The difference is computed with a sign and at least 30 bits. The lower clamp absorbs rounding. The upper one
+  keeps D below 2^22 - 1 (all ones), which means "no partner", and stops an approximated cost from wrapping
+  (a pair of single-symbol contexts of 32,765 and 32,770 literals gives 65,543 before the clamp).
+* After b merges into a, the stored cost becomes C(a) = min(C(a) + C(b) + D(a, b), 2^28 - 1). It is not
+  recomputed from the merged histogram.
+
+D is 22 bits (16.6 fixed point), C is 28 bits (22.6 fixed point). f of a sum of counts never overflows because all
+counts of one meta-block add up to at most 65,535.
+
+Clustering
+~~~~~~~~~~
+
+Every present context starts as its own cluster, numbered by its context. A cluster is live until it merges into
+another one. For each live cluster k the best partner is
+
+* best(k) = the pair (D(k, j), j) with the smallest D over every live j other than k, the lower j on equal D, or
+  (2^22 - 1, none) when k is the only live cluster.
+
+A round finds the minimum over the live clusters:
+
+* (k*, D*) = the live k with the smallest best(k).D, the lower k on equal D (in the respin, the higher k), and p*
+  its partner.
+* If the live count is at most the cluster limit and D* is at least the merge threshold, clustering ends. With one
+  live cluster D* is all ones, so it always ends there.
+* Otherwise a = min(k*, p*) survives and b = max(k*, p*) merges into it: h_a becomes h_a + h_b, C(a) is updated as
+  above, b is no longer live and every context of b now belongs to a. Then the next round starts.
+
+The survivor is the lower index in both revisions, so the respin's tie rule changes only which pair is taken when
+two live clusters have equal minimum costs. The result depends only on these rules, never on the order in which
+the hardware evaluates pairs.
+
+At the end the live clusters are numbered 0 to n - 1 in increasing order of their index, and each present context
+gets the number of its cluster. A meta-block with no literal has n = 0.
+
+Tree build
+~~~~~~~~~~
+
+For each cluster in number order, with counts h[s]:
+
+1. The symbols with h[s] > 0 are sorted by count, and by symbol on equal counts. Call them s_0 ... s_(m-1), with
+   counts c_0 <= ... <= c_(m-1).
+2. With m = 1 the only symbol gets length 1.
+3. Otherwise, starting with a floor F = 1, let w_i = max(c_i, F) and compute the code lengths L_i of the weights
+   w_0 ... w_(m-1) by the in-place method of Moffat and Katajainen (In-Place Calculation of Minimum-Redundancy
+   Codes, 1995), written out below. If L_0 (the longest) is above 15, double F and repeat. The cluster is
+   length-limited when the final F is above 1. The weights stay sorted because max(c, F) never decreases with c,
+   and F at most reaches 65,536, where every weight is equal and no length is above 8.
+4. Symbol s_i gets length L_i, and every other symbol length 0.
+5. Codes are canonical: with bl_count[l] the number of symbols of length l, code = 0 and for l = 1 to 15,
+   code = (code + bl_count[l - 1]) << 1 and next_code[l] = code (bl_count[0] = 0). Then each symbol s with a
+   length l, taken in increasing s, gets next_code[l] and increments it.
+
+The length computation on an array A[0 .. m-1] that holds the weights, m >= 2, with signed indices:
+
+::
+
+  A[0] = A[0] + A[1]; root = 0; leaf = 2
+  for next = 1 to m - 2:
+      if leaf >= m or A[root] < A[leaf]:  A[next] = A[root]; A[root] = next; root = root + 1
+      else:                               A[next] = A[leaf]; leaf = leaf + 1
+      if leaf >= m or (root < next and A[root] < A[leaf]):
+                                          A[next] = A[next] + A[root]; A[root] = next; root = root + 1
+      else:                               A[next] = A[next] + A[leaf]; leaf = leaf + 1
+  A[m - 2] = 0
+  for next = m - 3 down to 0:  A[next] = A[A[next]] + 1
+  available = 1; used = 0; depth = 0; root = m - 2; next = m - 1
+  while available > 0:
+      while root >= 0 and A[root] == depth:  used = used + 1; root = root - 1
+      while available > used:                A[next] = depth; next = next - 1; available = available - 1
+      available = 2 * used; depth = depth + 1; used = 0
+  L_i = A[i]
+
+Weights are at most 24 bits wide (256 weights of at most 65,536).
+
+Code table word
+~~~~~~~~~~~~~~~
+
+Each cluster's codes fill 128 words of a code table at address {cluster[3:0], s[7:1]}, one word for symbols
+2j and 2j + 1. Codes are stored bit-reversed, so that bit 0 is the first bit sent.
+
+==========  ===================================================
+Bits        Field
+==========  ===================================================
+``14:0``    code of symbol 2j, reversed (0 when it has no code)
+``18:15``   length of symbol 2j
+``33:19``   code of symbol 2j + 1, reversed
+``37:34``   length of symbol 2j + 1
+``38``      the cluster is length-limited
+==========  ===================================================
+
+Every word of a built cluster is written, so no word of an earlier meta-block survives in a cluster in use. Bit
+38 travels with the header read in stream order, for the respin's status bit.
+
+Units
+-----
+
+=================  =====================================================================================
+Unit               Job
+=================  =====================================================================================
+``tok_ingress``    skid buffer on the token port, decode, pass tracking, pending configuration, present
+                   contexts, token queue to the packer
+``hist_array``     the 16 banks with one ``hist_count`` each, the bank schedule for sweeps, merges,
+                   gathers and the clear
+``hist_count``     one bank's read-modify-write for literals with forwarding, merge add, clear
+``cost_lane``      one job a sweep: operand capture, a + b, lg, multiply, accumulate, final cost
+``cluster_seq``    job list, cost and partner tables, running minimum (``min_select``), merge control,
+                   context map
+``tree_build``     gather, radix sort, length computation, canonical codes, code-table writes, clear
+``code_table``     two code tables and two context maps, double-buffered by meta-block, valid flags,
+                   count-to-build counters
+``bit_pack``       header, one token a cycle, bit accumulator, status replies, 64-bit words
+``out_fifo``       two-clock FIFO on the two register files, Gray pointers, output register
+wrappers           ``hist_ram``, ``table_ram``, ``work_ram``, ``code_ram``, ``fifo_rf`` (one for each macro
+                   type), ``clock_gate``, ``sync_cell``, ``reset_sync``
+=================  =====================================================================================
+
+Meta-block life
+~~~~~~~~~~~~~~~
+
+A meta-block N passes through the units in this order, and each hand-over below is one signal of the next
+section:
+
+1. ``tok_ingress`` accepts counting tokens only while ``hist_free`` is high. Literals go to ``hist_array``. The
+   end raises ``count_end`` with the pending configuration and the 64-bit present vector, and ``hist_free``
+   falls.
+2. ``cluster_seq`` waits for ``hist_idle`` (no literal in flight), computes every own cost and every pair's merge
+   cost in sweeps, then runs rounds of minimum scan and merge.
+3. When clustering ends, ``cluster_seq`` waits until code bank N mod 2 is free and ``tree_build`` is idle,
+   writes the context map into ``code_table`` and starts ``tree_build``.
+4. ``tree_build`` gathers, sorts and codes each cluster. After the last gather (or at once when n = 0) it starts
+   the histogram clear, whose end raises ``hist_free`` for meta-block N+1. At the end of the last cluster (or at
+   once when n = 0) it sets bank N mod 2 valid.
+5. ``bit_pack`` starts coding pass N only on a valid bank, sends the header and the tokens, and clears the bank's
+   flag after its last table read, which frees it for meta-block N+2.
+
+Bank N mod 2 is counted separately on each side: by counting passes in ``tok_ingress`` and ``cluster_seq``, by
+builds in ``tree_build`` and by coded passes in ``bit_pack``. They agree because every counted meta-block is built
+and coded once, in order. A coding pass that ``tok_ingress`` drops (status bit 26) reaches no other unit.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Every signal is on ``clk_core`` except the FIFO's read side. ``core_reset`` and ``fabric_reset`` are active-high
+synchronous resets from the top. A pulse is high for one cycle. Widths in brackets.
+
+``tok_ingress`` to ``hist_array``:
+
+* ``lit_valid``, ``lit_ready``, ``lit_context`` [6], ``lit_symbol`` [8]: one literal per transfer.
+* ``count_end`` (pulse), with ``end_limit`` [5], ``end_threshold`` [22] and ``end_present`` [64], also to
+  ``cluster_seq``. It follows the pass's last literal transfer.
+* ``hist_free`` (from ``hist_array``): the banks accept a counting pass. It falls the cycle after ``count_end``
+  and rises when a clear finishes. After reset, ``hist_array`` clears every bank and then raises it.
+* ``count_start`` (pulse) and ``count_bank``, to ``code_table``: the first token of a counting pass was accepted,
+  and the bank that its meta-block will use.
+
+``tok_ingress`` to ``bit_pack``, one entry per coding-pass token and per error, in port order:
+
+* ``pack_valid``, ``pack_ready``, ``pack_kind`` [3]: 0 literal, 1 precoded field, 2 status request, 3 end, 4 mark
+  (sets status bits only).
+* ``pack_first``: the entry is the first of a coding pass, so the header goes out before it.
+* ``pack_context`` [6], ``pack_symbol`` [8], ``pack_length`` [6], ``pack_bits`` [46].
+* ``pack_errors`` [6]: status bits 24 to 29 that this entry sets. Errors found in a counting pass travel as marks
+  too, so replies see them in port order.
+
+``hist_array`` to the sweep, merge, gather and clear users:
+
+* ``sweep_start`` (pulse, from ``cluster_seq``): reads every bank at address {t, w} in cycle 4w + t, for window w
+  = 0 to 63 and slot t = 0 to 3, so bank j gives context {t, j} symbols 4w to 4w + 3.
+* ``sweep_valid``, ``sweep_window`` [6], ``sweep_slot`` [2], ``sweep_data`` [16 x 64]: the read words, registered,
+  two cycles after their read.
+* ``merge_start`` (pulse), ``merge_a`` [6], ``merge_b`` [6], and ``merge_done`` (pulse): adds b's 64 words into
+  a's.
+* ``gather_start`` (pulse), ``gather_context`` [6], and ``gather_valid``, ``gather_index`` [6], ``gather_word``
+  [64], ``gather_done`` (pulse): the 64 words of one row in index order.
+* ``clear_start`` (pulse, from ``tree_build``) and ``hist_free``.
+* ``hist_idle``: no literal, sweep, merge, gather or clear in progress.
+
+``cluster_seq`` to each ``cost_lane`` l:
+
+* ``job_load`` (pulse, shared), ``job_valid[l]``, ``job_single[l]``, ``job_a[l]`` [6], ``job_b[l]`` [6],
+  ``job_cost_sum[l]`` [29] (C(a) + C(b) for a pair): held until the next ``job_load``, loaded before
+  ``sweep_start``.
+* ``result_valid[l]`` (pulse), ``result_cost[l]`` [28]: C(a) for a single job, D(a, b) for a pair. It comes at
+  most 12 cycles after the sweep's last read of either operand, which an assertion in ``cost_lane`` checks.
+
+``cluster_seq`` to ``code_table`` and ``tree_build``:
+
+* ``map_write``, ``map_bank``, ``map_context`` [6], ``map_cluster`` [4], ``map_present``.
+* ``build_start`` (pulse), ``build_bank``, ``build_count`` [5], ``build_live`` [64]; ``tree_busy`` (from
+  ``tree_build``).
+* ``bank_valid`` [2] (from ``code_table``).
+
+``tree_build`` to ``code_table``:
+
+* ``table_write``, ``table_bank``, ``table_address`` [11], ``table_data`` [39].
+* ``set_valid`` (pulse), ``set_bank``, ``set_count`` [5]: the bank holds a complete meta-block of that many
+  clusters.
+
+``bit_pack`` to ``code_table``:
+
+* ``read_enable``, ``read_bank``, ``read_address`` [11], and ``read_data`` [39] one cycle later.
+* ``lookup_bank``, ``lookup_context`` [6], and ``lookup_cluster`` [4], ``lookup_present`` in the same cycle.
+* ``bank_count`` [2 x 5], ``bank_latency`` [2 x 24], ``bank_valid`` [2], and ``clear_valid`` (pulse) with
+  ``clear_bank``.
+
+``bit_pack`` to ``out_fifo``: ``fifo_valid``, ``fifo_ready``, ``fifo_data`` [64], ``fifo_bytes`` [3],
+``fifo_last``, ``fifo_status``.
+
+Pipelines and fixed latencies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A sweep reads every bank once a cycle for 256 cycles. Each lane captures its operands' words from the bank
+  that holds them in their slot and processes the four symbols one a cycle in the next window. After the last
+  symbol it puts T through the same lg and multiply stages, and ends with the final subtraction and clamp. The
+  result must be ready at most 12 cycles after the last read of its operands, so a sweep and its results take
+  about 268 cycles.
+* The running minimum reads one partner-table entry a cycle. The read data, its wire, the 22-bit compare and the
+  select form one cycle, with no register between the macro and ``min_select``. Both latencies are part of the
+  requirements, not slack to be traded.
+* A literal is a read-modify-write of one word of one bank. Two literals in a row for one bank and different
+  words stall one cycle. For the same word the second one is forwarded.
+* A merge reads b's word and a's word and writes a's, for 64 words: 128 cycles when a and b are in different
+  banks and 192 when they share one.
+
+Jobs and tables
+~~~~~~~~~~~~~~~
+
+The lanes evaluate jobs in sweeps of ``N_LANES`` jobs. First every live cluster's own cost (single jobs, written
+to the cost table), then every pair of live clusters. A pair result updates the partner entries of both
+clusters with the rule of best(k): it replaces (D, j) when it is smaller, or equal with a lower partner index.
+After a merge of b into a, the dirty rows are a and every live cluster whose best partner was a or b. Their
+partner entries are reset to "no partner", and the pairs of each dirty row with every live cluster are evaluated
+again, each pair once. A live vector in flops marks the live clusters, because the tables are macros that keep
+stale entries across meta-blocks and resets.
+
+The cost table (64 x 28) holds C(k). The partner table (64 x 28) holds D in bits 21:0 and the partner in bits
+27:22.
+
+Tree build
+~~~~~~~~~~
+
+The tree builder keeps the symbols of one cluster in the two 256 x 32 work macros: a gather (64 bank reads), a
+stable least-significant-digit radix sort on 4-bit digits of the count (only as many passes as the largest count
+needs), the length computation with its retries, a pass that brings the lengths back into symbol order, and a
+pass that assigns codes and writes 128 code-table words. The budget is 13 cycles a symbol, about 3,300 for a
+256-symbol cluster.
+
+Memories
+--------
+
+=====================  ===================  =====  ===================  ========================
+Use                    Macro                Count  Size (um)            Clock
+=====================  ===================  =====  ===================  ========================
+histogram banks        fakeram_256x64       16     16.72 x 42.0         core
+cost, partner tables   fakeram7_64x28       2      14.63 x 6.0          core
+tree work              fakeram7_256x32      2      8.36 x 42.0          core
+code tables            fakeram7_2048x39     2      20.33 x 166.6        core
+output FIFO            fakeregfile_32x46    2      6.08 x 16.8          write core, read fabric
+=====================  ===================  =====  ===================  ========================
+
+Macro area is 19,092 um2. The kit ships typical views only (218 ps clock to output, 50 ps setup), so every macro
+timing figure is an estimate and carries a 10% derate. The shipped simulation models are missing or do not match
+the pins, so ``sim/macros/`` holds our own. Read data is used only in the cycle after a read, because the macro's
+output is not defined otherwise. A wrapper gives each macro a plain ``clk``, ``enable``, ``write``, ``address``,
+``write_data`` and ``read_data`` interface.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` clocks everything but the FIFO's read side and the output register, which ``clk_fabric`` clocks. The
+only crossings are the FIFO's Gray pointers (two-flop ``sync_cell`` each way) and the resets.
+
+Each domain has a ``reset_sync`` whose two flops are cleared asynchronously by the domain's own pin and released
+on its own clock. The other domain's pin comes in through a ``sync_cell``. The domain's synchronous reset is the
+OR of the two. ``tok_ready`` and the FIFO's ``out_valid`` are ANDed with the inverted reset, so they fall at once
+on the domain's own pin. The reset rules seen at the ports are in the interface note.
+
+Every flop but the reset synchronizers' is a scan flop, and ASAP7's scan flops have no asynchronous reset, so all
+other resets are synchronous. There are 16 chains. Chain 15 holds the fabric domain alone and chains 0 to 14 are
+balanced over the core domain. Register groups with an enable are clock-gated through ``clock_gate`` (the kit's
+ICG cell), whose test enable is ``scan_en``. Every gate's enable includes its domain's reset, so a stalled group
+still takes its reset.
+
+Throughput
+----------
+
+The sustained workload is a stream of 2,048-literal meta-blocks in 16 contexts clustered to 4, with one precoded
+field for every four literals, and the counting pass of N+1 sent before the coding pass of N. The figure
+``metablock_cycles`` is the largest count-to-build latency (status bits 63:40) of its meta-blocks after the first.
+The limit is 50,000 cycles at 8 lanes.
+
+=====================================================  ===========  ==========
+Step                                                   Typical      Bound
+=====================================================  ===========  ==========
+counting pass, 2,048 literals and 512 precoded fields  2,800        4,608
+own costs and 120 pairs (17 sweeps of 268 cycles)      4,556        4,556
+12 merges and 13 minimum scans                         3,136        3,136
+partner-table updates after each round's last sweep    416          416
+re-evaluation after merges                             8,000        20,100
+tree build, 4 clusters                                 6,000        13,200
+total                                                  about 25,000 about 46,000
+=====================================================  ===========  ==========
+
+Packing the previous meta-block runs beside this, so the steady-state period is the count-to-build latency.
+``N_LANES`` is a parameter of ``henc`` (8 by default, 8 to 12 allowed). Six or seven lanes would miss the worst
+case.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times as wide as it is tall, at 52% utilization, where utilization is the
+synthesized standard-cell area plus the macro area over the core area. The layout flow derives the core from the
+netlist. From west to east, following the data:
+
+=========================  =====================================================================================
+Zone                       Content
+=========================  =====================================================================================
+ingress                    ``tok_ingress``, the literal path, token pins at mid height
+histogram field            four columns of four banks: A and B face lane channel 1, C and D face lane channel 2,
+                           B and C back to back
+sequencer and tree         ``cluster_seq`` with its two tables where the lane results meet, ``tree_build`` with
+                           its two work macros
+coding                     code table 0 (mirrored, pins east), the packer channel, code table 1 (pins west), the
+                           FIFO and the fabric logic in the south-east corner
+=========================  =====================================================================================
+
+Over the macros M1 to M4 are blocked, and M5 and M7 run north and south, so M6 is the only layer that carries
+signals east and west across the columns. That is why each lane captures its operand in the channel and why each
+bank's read-modify-write logic sits beside it.
+
+The keep-out for the chip's thermal and process monitor is 24 x 36 um. Its east edge is 29 um in from the core's
+east edge and its north edge 38 um below the core's north edge, over the packer channel. It holds no cells and no
+routing below M6. Signals route on M1 to M7. The power grid uses the kit's rails and M5/M6 straps, adds M7 and
+ends in an M8/M9 mesh whose M9 straps are the block's supply pins. Static IR drop must stay at most 2.5% per rail
+at SS, with each 256 x 64 or 2048 x 39 macro at 2 mW and each smaller one at 0.5 mW.
+
+Late changes
+------------
+
+Both respin changes are prepared in the base. The running-minimum compare is ``min_select``, kept as its own
+hierarchy, in which the tie rule is one gate. The length-limit flag is bit 38 of every code-table word and comes
+back with the header in stream order, and status bit 32 is reserved for the sticky bit. Spare groups of about 20
+cells (logic gates, ties and two scan flops on ``clk_core``, on the chains) are placed so that every cell is within
+25 um of one, with a group beside ``min_select`` and one beside the packer's status logic. Spares are 2% of the
+instances.
