@@ -1,0 +1,165 @@
+Design review
+=============
+
+The first floorplan and architecture were reviewed against the requirements before the specification was
+written. A second set of cases came later from a reading of the plan and the requirements, without runs. Each
+row below gives the failing case as it was shown, its severity, what the specification now says, and the bench
+run (``test=...``), test case or flow run that covers it. Rows marked "open" are not yet covered by a passing run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - The clear after the last gather lets the next counting pass run while the last cluster is built, so the
+       packer could read that cluster's lengths before they are written.
+     - high
+     - A valid flag per code bank, set at the end of the build, cleared by reset and after the coding pass's
+       last read. The packer starts only on a valid bank.
+     - ``test=limits`` (256-symbol clusters coded right after the next counting pass)
+   * - 2
+     - The respin's status bit, if set at build time, depends on how long ``out_ready`` stalls the header.
+     - high
+     - Bit 38 of every code word carries the length-limit flag and is read with the header in stream order.
+     - ``test=status`` (two stall patterns, same output); the respin's own bench run
+   * - 3
+     - After b merges into a, later costs subtract the old C(a), so the merged cluster almost never merges again.
+     - medium
+     - The merge writes C(a) = C(a) + C(b) + D(a, b), in the hardware and the model.
+     - ``test=workload`` (16 contexts to 4), ``test=limits``
+   * - 4
+     - A computed D of -1/64 wraps to 65,535.98 in 22 unsigned bits and ranks the cheapest pair last.
+     - high
+     - D is clamped at zero, and all ones stays reserved for "no partner".
+     - ``test=limits`` (identical and proportional histograms)
+   * - 5
+     - A configuration packet in a coding pass changes the next meta-block in mid-clustering.
+     - low
+     - Configuration in a counting pass applies to that meta-block; one in a coding pass is ignored.
+     - ``test=errors``
+   * - 6
+     - A reset of one domain at a core edge with a transfer in flight: the core resets while the match finder
+       counts the token as accepted, and the mirror case on the output.
+     - high
+     - The other domain's reset enters through a synchronizer, ``tok_ready`` and ``out_valid`` fall at once on
+       their own pin, a reset discards the partial meta-block and both neighbours restart at a boundary.
+     - ``test=resets``
+   * - 7
+     - A clock-gated group misses the synchronous reset while its enable is low.
+     - medium
+     - Every clock gate's enable includes its domain's reset.
+     - ``test=resets`` (reset while the packer is stalled); the four-state reset simulation (open)
+   * - 8
+     - Stale partner entries from a larger earlier meta-block are picked by the minimum scan.
+     - medium
+     - A live vector in flops qualifies the scan and the updates.
+     - ``test=limits`` (meta-blocks shrinking in context count)
+   * - 9
+     - A meta-block with no literal never starts the clear, so the next counting pass waits for ever.
+     - low
+     - The clear starts at the end of the build whatever the cluster count, and the empty header is defined.
+     - ``test=limits`` (empty meta-block between two ordinary ones)
+   * - 10
+     - About 103% of the usable M6 tracks over the histogram field were needed by the planned buses.
+     - high
+     - Operand words are captured per lane in the channel, and each bank's read-modify-write sits beside it.
+     - first global route with its congestion map (open)
+   * - 11
+     - The hottest area may be the lane channels rather than the keep-out's position over the packer channel.
+     - medium
+     - None to the position, which the chip fixes. The first workload power map is compared with it.
+     - power map of the first full sign-off run (open)
+   * - 12
+     - Precoded fields in the counting pass were not budgeted.
+     - medium
+     - The budget counts tokens, and the workload has one precoded field per four literals.
+     - ``test=workload`` (``FIGURE metablock_cycles``)
+   * - 13
+     - The tree-build bound came from a typical cluster, and the partner-table update tail was missing.
+     - medium
+     - 13 cycles a symbol with a radix sort, and the update tail is its own row of the budget.
+     - ``test=limits`` (256-symbol clusters)
+   * - 14
+     - Six or seven lanes miss the worst-case bound.
+     - low
+     - ``N_LANES`` stays between 8 and 12.
+     - first synthesis record in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 15
+     - Only reset cleared a bank's valid flag, so with meta-block 3 of one literal, coding pass 2 could start on
+       bank 0 with meta-block 0's old codes.
+     - high
+     - The flag is cleared after the coding pass's last table read, and the build writes a bank only while its
+       flag is clear.
+     - ``test=errors`` (tiny counting pass, bank reuse)
+   * - 16
+     - A counting pass with a configuration packet and no literals was accepted while the previous meta-block
+       still clustered, changing its limit and clearing its counts.
+     - high
+     - Every token of a counting pass waits at the port until the histograms are cleared.
+     - ``test=errors``
+   * - 17
+     - A meta-block with no literal as the first after reset never set its flag, and the engine hung.
+     - high
+     - The build sets the flag at once when there is no cluster.
+     - ``test=limits`` (empty meta-block)
+   * - 18
+     - D can exceed 22 bits through the log approximation (65,543 for 32,765 and 32,770 single-symbol
+       literals) and wrap to a tiny cost.
+     - high
+     - D is computed with a sign in at least 30 bits and clamped to 2^22 - 2.
+     - the lanes' own assertion and ``test=limits`` (open until the case is in the bench)
+   * - 19
+     - Equal costs are stored twice (once per cluster), and the respin's tie rule would reverse which cluster
+       survives.
+     - medium
+     - The survivor is the lower index in both revisions.
+     - ``test=limits`` (ties); the respin's bench run
+
+Own findings
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 20
+     - The count-to-build latency of the throughput limit is internal, and the bench may not look inside.
+     - medium
+     - Status bits 63:40 give it for the meta-block being coded. The model leaves them out.
+     - ``test=workload``
+   * - 21
+     - A status reply placed "after the coded output so far" is ambiguous while a full word waits for out_last.
+     - medium
+     - The reply follows floor((B - 1) / 64) words of the meta-block, B being its bits so far.
+     - ``test=status``
+   * - 22
+     - Errors found in a counting pass could reach the status register ahead of an earlier status request.
+     - medium
+     - Errors travel to the packer as marks in port order.
+     - ``test=errors``
