@@ -3,6 +3,7 @@ module case_runner;
 
   henc_model  model;
   henc_word_t expected [$];
+  henc_word_t produced [$];
   string      case_file;
   string      line;
   string      text;
@@ -34,6 +35,15 @@ module case_runner;
     return (stop > first) ? raw.substr(first, stop - 1) : "";
   endfunction
 
+  function automatic bit is_hex(string word);
+    if (word.len() == 0)
+      return 1'b0;
+    for (int i = 0; i < word.len(); i++)
+      if (!(word.getc(i) inside {["0":"9"], ["a":"f"], ["A":"F"]}))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   initial begin
     henc_word_t actual;
 
@@ -56,32 +66,38 @@ module case_runner;
       if (text == "respin") begin
         model.respin = 1'b1;
       end else if (text == "reset") begin
+        while (model.pop_word(actual))
+          produced.push_back(actual);
         model.reset();
       end else if (text.getc(0) == ">") begin
-        if ($sscanf(text, "> %h %d %d %d", data, bytes, last, status) != 4)
+        if ($sscanf(text, "> %h %d %d %d", data, bytes, last, status) != 4 || text.len() < 19 ||
+            text.getc(18) != " " || !is_hex(text.substr(2, 17)) ||
+            bytes > 7 || last > 1 || status > 1)
           $fatal(1, "CASE FAIL %s:%0d unreadable word line", case_file, line_number);
         expected.push_back(henc_word_t'{data: data, bytes: 3'(bytes), last: last[0], status: status[0]});
       end else begin
-        if ($sscanf(text, "%h", token) != 1)
+        if (text.len() != 14 || !is_hex(text) || $sscanf(text, "%h", token) != 1)
           $fatal(1, "CASE FAIL %s:%0d unreadable token line", case_file, line_number);
         model.push_token(token);
         tokens++;
       end
     end
     $fclose(file);
+    while (model.pop_word(actual))
+      produced.push_back(actual);
 
     // COMPARE
     for (int i = 0; i < expected.size(); i++) begin
-      if (!model.pop_word(actual)) begin
+      if (i >= produced.size()) begin
         $display("word %0d: expected %s, model gave none", i, word_text(expected[i]));
         failures++;
-      end else if (!word_matches(expected[i], actual)) begin
-        $display("word %0d: expected %s, model gave %s", i, word_text(expected[i]), word_text(actual));
+      end else if (!word_matches(expected[i], produced[i])) begin
+        $display("word %0d: expected %s, model gave %s", i, word_text(expected[i]), word_text(produced[i]));
         failures++;
       end
     end
-    while (model.pop_word(actual)) begin
-      $display("extra word from the model: %s", word_text(actual));
+    for (int i = expected.size(); i < produced.size(); i++) begin
+      $display("word %0d: none expected, model gave %s", i, word_text(produced[i]));
       failures++;
     end
 

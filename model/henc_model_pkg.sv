@@ -1,10 +1,10 @@
 // API
-//   henc_model model = new();           new(1) gives the respin's behaviour
-//   model.push_token(token);            one 56-bit token, in port order
-//   model.pop_word(word)                next expected henc_word_t, 0 when there is none
-//   model.words                         queue of expected words not yet popped
-//   model.reset()                       either reset pin, drops every expected word
-//   word_matches(expected, actual)      compares under STATUS_MASK and out_bytes
+//   henc_model model = new();        new(1'b1) follows the respin (higher index on ties, status bit 32)
+//   model.push_token(token)          every accepted 56-bit token, in port order
+//   model.pop_word(word)             next expected henc_word_t, returns 0 when none is due
+//   model.reset()                    either reset pin, which also drops the words not yet popped
+//   model.last_counted               henc_metablock of the latest counting pass (n, context_map, tree[k])
+//   word_matches(expected, actual)   skips STATUS_MASK bits and bytes past out_bytes
 //   lg(x), f(x), build_tree(counts), cluster_metablock(block, respin)
 package henc_model_pkg;
 
@@ -52,6 +52,10 @@ package henc_model_pkg;
   };
 
   typedef int unsigned histogram_t [256];
+
+  // Loops over contexts take this variable as their bound because Verilator unrolls
+  // constant 64-pass loops, which made its C++ build of the model take minutes.
+  int contexts = 64;
 
   // COST ARITHMETIC
 
@@ -114,7 +118,7 @@ package henc_model_pkg;
     for (next = 1; next <= count - 2; next++) begin
       if (leaf >= count || a[root] < a[leaf]) begin
         a[next] = a[root];
-        a[root] = next;
+        a[root] = longint'(next);
         root++;
       end else begin
         a[next] = a[leaf];
@@ -122,7 +126,7 @@ package henc_model_pkg;
       end
       if (leaf >= count || (root < next && a[root] < a[leaf])) begin
         a[next] = a[next] + a[root];
-        a[root] = next;
+        a[root] = longint'(next);
         root++;
       end else begin
         a[next] = a[next] + a[leaf];
@@ -140,12 +144,12 @@ package henc_model_pkg;
     root = count - 2;
     next = count - 1;
     while (available > 0) begin
-      while (root >= 0 && a[root] == depth) begin
+      while (root >= 0 && a[root] == longint'(depth)) begin
         used++;
         root--;
       end
       while (available > used) begin
-        a[next] = depth;
+        a[next] = longint'(depth);
         next--;
         available--;
       end
@@ -200,9 +204,9 @@ package henc_model_pkg;
       weight_floor = 1;
       forever begin
         for (int i = 0; i < count; i++)
-          weight[i] = (counts[order[i]] > weight_floor) ? longint'(counts[order[i]]) : weight_floor;
+          weight[i] = (longint'(counts[order[i]]) > weight_floor) ? longint'(counts[order[i]]) : weight_floor;
         tree_lengths(weight, count, lengths);
-        if (lengths[0] <= MAX_LENGTH)
+        if (lengths[0] <= longint'(MAX_LENGTH))
           break;
         weight_floor = weight_floor * 2;
       end
@@ -260,15 +264,16 @@ package henc_model_pkg;
     int unsigned owner [64];
 
     function new();
-      foreach (hist[c, s])
-        hist[c][s] = 0;
+      for (int c = 0; c < contexts; c++)
+        for (int s = 0; s < 256; s++)
+          hist[c][s] = 0;
       literals = 0;
       limit = MAX_CLUSTERS;
       threshold = 0;
       n = 0;
       limited = 1'b0;
       merges = 0;
-      foreach (present[c]) begin
+      for (int c = 0; c < contexts; c++) begin
         present[c] = 1'b0;
         context_map[c] = 0;
       end
@@ -308,21 +313,21 @@ package henc_model_pkg;
 
       // one cluster per present context
       live_count = 0;
-      for (int c = 0; c < 64; c++) begin
+      for (int c = 0; c < contexts; c++) begin
         cluster_hist[c] = hist[c];
         total[c] = 0;
         for (int s = 0; s < 256; s++)
-          total[c] += hist[c][s];
+          total[c] += longint'(hist[c][s]);
         present[c] = total[c] != 0;
         live[c] = present[c];
         owner[c] = c;
         if (live[c])
           live_count++;
       end
-      for (int k = 0; k < 64; k++)
+      for (int k = 0; k < contexts; k++)
         cost[k] = live[k] ? own_cost(k) : 0;
-      for (int i = 0; i < 64; i++)
-        for (int j = i + 1; j < 64; j++)
+      for (int i = 0; i < contexts; i++)
+        for (int j = i + 1; j < contexts; j++)
           if (live[i] && live[j]) begin
             pair_cost[i][j] = merge_cost(i, j);
             pair_cost[j][i] = pair_cost[i][j];
@@ -331,11 +336,11 @@ package henc_model_pkg;
       // rounds
       merges = 0;
       while (live_count > 0) begin
-        for (int k = 0; k < 64; k++) begin
+        for (int k = 0; k < contexts; k++) begin
           best_cost[k] = NO_PARTNER;
           best_partner[k] = -1;
           if (live[k])
-            for (int j = 0; j < 64; j++)
+            for (int j = 0; j < contexts; j++)
               if (live[j] && j != k && pair_cost[k][j] < best_cost[k]) begin
                 best_cost[k] = pair_cost[k][j];
                 best_partner[k] = j;
@@ -344,7 +349,7 @@ package henc_model_pkg;
 
         chosen = -1;
         chosen_cost = 0;
-        for (int k = 0; k < 64; k++)
+        for (int k = 0; k < contexts; k++)
           if (live[k])
             if (chosen < 0 || best_cost[k] < chosen_cost || (respin && best_cost[k] == chosen_cost)) begin
               chosen = k;
@@ -366,10 +371,10 @@ package henc_model_pkg;
         live[b] = 1'b0;
         live_count--;
         merges++;
-        for (int c = 0; c < 64; c++)
+        for (int c = 0; c < contexts; c++)
           if (owner[c] == b)
             owner[c] = a;
-        for (int j = 0; j < 64; j++)
+        for (int j = 0; j < contexts; j++)
           if (live[j] && j != a) begin
             pair_cost[a][j] = merge_cost(a, j);
             pair_cost[j][a] = pair_cost[a][j];
@@ -379,13 +384,13 @@ package henc_model_pkg;
       // number and build
       number = 0;
       limited = 1'b0;
-      for (int k = 0; k < 64; k++)
+      for (int k = 0; k < contexts; k++)
         if (live[k]) begin
           cluster_index[number] = k;
           tree[number] = build_tree(cluster_hist[k]);
           if (tree[number].limited)
             limited = 1'b1;
-          for (int c = 0; c < 64; c++)
+          for (int c = 0; c < contexts; c++)
             if (present[c] && owner[c] == k)
               context_map[c] = number;
           number++;
@@ -469,7 +474,7 @@ package henc_model_pkg;
 
     function void push_token(logic [55:0] token);
       int unsigned kind;
-      kind = token[54:52];
+      kind = 32'(token[54:52]);
       if (token[55])
         coding_token(token, kind);
       else
@@ -493,12 +498,12 @@ package henc_model_pkg;
         end
         KIND_PRECODED, KIND_STATUS: ;
         KIND_CONFIG: begin
-          limit = token[26:22];
+          limit = 32'(token[26:22]);
           if (limit == 0 || limit > MAX_CLUSTERS)
             sticky[BIT_BAD_CONFIG] = 1'b1;
           else begin
             pending_limit = limit;
-            pending_threshold = token[21:0];
+            pending_threshold = 32'(token[21:0]);
           end
         end
         KIND_END: begin
@@ -541,8 +546,8 @@ package henc_model_pkg;
 
       case (kind)
         KIND_LITERAL: begin
-          context_id = token[13:8];
-          symbol = token[7:0];
+          context_id = 32'(token[13:8]);
+          symbol = 32'(token[7:0]);
           tree = coding.present[context_id] ? coding.tree[coding.context_map[context_id]] : null;
           if (tree == null || tree.length[symbol] == 0)
             sticky[BIT_NO_CODE] = 1'b1;
@@ -551,7 +556,7 @@ package henc_model_pkg;
               put_bit(tree.code[symbol][position]);
         end
         KIND_PRECODED: begin
-          length = token[51:46];
+          length = 32'(token[51:46]);
           if (length > MAX_PRECODED)
             sticky[BIT_LONG_PRECODED] = 1'b1;
           else
@@ -580,7 +585,7 @@ package henc_model_pkg;
       // header
       put_field(coding.n, 5);
       if (coding.n != 0)
-        for (int c = 0; c < 64; c++)
+        for (int c = 0; c < contexts; c++)
           put_field(coding.context_map[c], 4);
       for (int k = 0; k < int'(coding.n); k++)
         for (int s = 0; s < 256; s++)
