@@ -1,0 +1,259 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $top_module
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc macros_of {cell} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $cell} {
+      lappend found $inst
+    }
+  }
+  if {$found eq {}} {
+    error "no instance of $cell in the netlist"
+  }
+  return $found
+}
+
+proc size_of {cell} {
+  set master [[ord::get_db] findMaster $cell]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+# CORE SIZE
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $site_name]
+  if {$found ne "NULL"} {
+    set site $found
+  }
+}
+set row_height [um [$site getHeight]]
+set site_width [um [$site getWidth]]
+
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set sites [expr {round($aspect_ratio * $rows * $row_height / $site_width)}]
+puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows of %d sites)" \
+  $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites]
+
+initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $die_margin
+source $platform_dir/openRoad/make_tracks.tcl
+align_tracks
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set core_height [expr {$core_y1 - $core_y0}]
+
+# Macros are snapped up to the next M4 track, so those flush with the north
+# edge start one pitch lower to stay inside the core.
+set top_margin [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+
+# HISTOGRAM FIELD
+lassign [size_of fakeram_256x64] bank_width bank_height
+set bank_gap [expr {($core_height - 4 * $bank_height) / 5.0}]
+
+set column_x [expr {$core_x0 + $ingress_width}]
+set previous_orient {}
+foreach {column orient} $hist_columns {
+  if {$previous_orient eq "MY" && $orient eq "R0"} {
+    set column_x [expr {$column_x + $lane_channel}]
+  }
+  dict set column_left $column $column_x
+  dict set column_orient $column $orient
+  set column_x [expr {$column_x + $bank_width}]
+  set previous_orient $orient
+}
+set field_east $column_x
+set column_names [dict keys $column_left]
+
+foreach inst [macros_of fakeram_256x64] {
+  regexp {g_bank\\?\[(\d+)} [$inst getName] -> bank
+  set column [lindex $column_names [expr {$bank / 4}]]
+  set row [expr {$bank % 4}]
+  set y [expr {$core_y0 + $bank_gap + $row * ($bank_height + $bank_gap)}]
+  place_macro -macro_name [$inst getName] -location [list [dict get $column_left $column] $y] \
+    -orientation [dict get $column_orient $column]
+}
+
+# CODE TABLES
+lassign [size_of fakeram7_2048x39] code_width code_height
+set code0_x [expr {$field_east + $sequencer_width}]
+foreach inst [macros_of fakeram7_2048x39] {
+  regexp {u_bank(\d)} [$inst getName] -> bank
+  if {$bank == 0} {
+    place_macro -macro_name [$inst getName] \
+      -location [list $code0_x [expr {$core_y1 - $code_height - $top_margin}]] -orientation MY
+  } else {
+    place_macro -macro_name [$inst getName] \
+      -location [list [expr {$core_x1 - $code_width}] [expr {$core_y1 - $code_height - $top_margin}]] \
+      -orientation R0
+  }
+}
+
+# SEQUENCER AND TREE
+lassign [size_of fakeram7_64x28] table_width table_height
+lassign [size_of fakeram7_256x32] work_width work_height
+set sequencer_east [expr {$code0_x - $macro_halo}]
+set middle [expr {$core_y0 + $core_height / 2.0}]
+
+foreach inst [macros_of fakeram7_64x28] {
+  if {[string match *u_partner_ram* [$inst getName]]} {
+    set y [expr {$middle - $table_gap / 2.0 - $table_height}]
+  } else {
+    set y [expr {$middle + $table_gap / 2.0}]
+  }
+  place_macro -macro_name [$inst getName] -location [list [expr {$sequencer_east - $table_width}] $y]
+}
+
+foreach inst [macros_of fakeram7_256x32] {
+  regexp {u_work(\d)} [$inst getName] -> work
+  if {$work == 0} {
+    set y [expr {$middle - 1.5 * $table_gap - $table_height - $work_height}]
+  } else {
+    set y [expr {$middle + 1.5 * $table_gap + $table_height}]
+  }
+  place_macro -macro_name [$inst getName] -location [list [expr {$sequencer_east - $work_width}] $y]
+}
+
+# OUTPUT FIFO
+lassign [size_of fakeregfile_32x46] fifo_width fifo_height
+set fifo_x [expr {$core_x1 - $fabric_strip - $fifo_width}]
+foreach half {hi lo} {
+  foreach inst [macros_of fakeregfile_32x46] {
+    if {[string match *u_rf_$half* [$inst getName]]} {
+      place_macro -macro_name [$inst getName] -location [list $fifo_x $core_y0]
+    }
+  }
+  set fifo_x [expr {$fifo_x - $fifo_pin_channel - $fifo_width}]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# KEEP-OUT
+lassign $keepout_size keepout_width keepout_height
+set keepout_x1 [expr {$core_x1 - $keepout_east}]
+set keepout_y1 [expr {$core_y1 - $keepout_north}]
+set keepout [list [expr {$keepout_x1 - $keepout_width}] [expr {$keepout_y1 - $keepout_height}] \
+  $keepout_x1 $keepout_y1]
+create_blockage -region $keepout
+foreach layer $keepout_layers {
+  create_obstruction -region $keepout -layer $layer -except_pg
+}
+
+# Tap insertion ignores placement blockages, so the rows are cut at the
+# keep-out's edges instead. Their ends then get end caps like any other.
+lassign $keepout keepout_x0 keepout_y0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box yMax]] <= $keepout_y0 || [um [$box yMin]] >= $keepout_y1} {
+    continue
+  }
+  set name [$row getName]
+  set origin_x [$box xMin]
+  set origin_y [$box yMin]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set west_sites [expr {int(floor(($keepout_x0 * $dbu - $origin_x) / $spacing))}]
+  set east_x [expr {$origin_x + int(ceil(($keepout_x1 * $dbu - $origin_x) / $spacing)) * $spacing}]
+  set east_sites [expr {([$box xMax] - $east_x) / $spacing}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $spacing
+  odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $spacing
+}
+
+# CHANNEL BLOCKAGES
+# Gaps between macros stacked in one column keep their rows, so the placer
+# would fill them. Soft blockages leave them to the buffers and the wires.
+set stacked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend stacked [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+foreach lower $stacked {
+  lassign $lower lx0 ly0 lx1 ly1
+  set nearest {}
+  foreach upper $stacked {
+    lassign $upper ux0 uy0 ux1 uy1
+    set gap [expr {$uy0 - $ly1}]
+    if {$gap > 0 && $gap < $bank_height && $ux0 < $lx1 && $lx0 < $ux1} {
+      if {$nearest eq {} || $uy0 < [lindex $nearest 1]} {
+        set nearest $upper
+      }
+    }
+  }
+  if {$nearest ne {}} {
+    lassign $nearest ux0 uy0 ux1 uy1
+    create_blockage -soft -region [list [expr {max($lx0, $ux0)}] $ly1 [expr {min($lx1, $ux1)}] $uy0]
+  }
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+set die [$block getDieArea]
+set die_y0 [um [$die yMin]]
+set die_y1 [um [$die yMax]]
+set die_middle [expr {($die_y0 + $die_y1) / 2.0}]
+
+set code1_bottom [expr {$core_y1 - $code_height - $macro_halo}]
+set west_pins [get_ports {tok_* clk_core}]
+set east_pins [get_ports {out_* clk_fabric}]
+set south_pins [get_ports {rst_* scan_en test_mode}]
+
+set_io_pin_constraint -pin_names $west_pins -region [format "left:%.2f-%.2f" \
+  [expr {$die_middle - $token_pin_span / 2.0}] [expr {$die_middle + $token_pin_span / 2.0}]]
+set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" $corner_keepclear $code1_bottom]
+set_io_pin_constraint -pin_names $south_pins -region bottom:*
+
+# Scan pins are fixed by hand, one pair for each strip of the chains by
+# location and the fabric chain at the FIFO.
+set strips [expr {$scan_chains - 1}]
+set strip_width [expr {($core_x1 - $core_x0) / $strips}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {$chain == $fabric_chain} {
+    set x [expr {$core_x1 - $fabric_strip / 2.0}]
+  } else {
+    set x [expr {$core_x0 + ($chain + 0.5) * $strip_width}]
+  }
+  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_south -location [list [expr {$x - 0.5}] $die_y0] \
+    -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_south -location [list [expr {$x + 0.5}] $die_y0] \
+    -force_to_die_boundary
+}
+
+place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_south -corner_avoidance $corner_keepclear
+
+save_stage floorplan

@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] henc.cfg]
+
+read_lef $platform_dir/lef/$tech_lef
+foreach vt $vt_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach cell $macro_cells {
+  read_lef $platform_dir/lef/$cell.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The supply mesh covers everything, so it is left out of the picture.
+save_image -width $::env(PICTURE_WIDTH) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {{Heat Maps/Placement Density} true} \
+  $::env(PICTURE_PNG)
