@@ -76,8 +76,9 @@ package henc_model_pkg;
     return (longint'(x) * longint'(lg(x))) / 64;
   endfunction
 
+  // Explicit start values, because gate-level runs fill uninitialised bench variables at random.
   longint f_cache [65536];
-  bit     f_cache_ready;
+  bit     f_cache_ready = 1'b0;
 
   function automatic longint f_fast(int unsigned x);
     if (!f_cache_ready) begin
@@ -194,6 +195,7 @@ package henc_model_pkg;
     end
     tree.symbols = count;
     tree.weight_floor = 1;
+    tree.limited = 1'b0;
     if (count == 0)
       return tree;
 
