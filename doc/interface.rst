@@ -143,6 +143,11 @@ most significant bit first.
 Protocol errors
 ---------------
 
+A coding pass is opened, or dropped for want of a counted meta-block, by its first token, whatever its kind. In
+a dropped pass only a reserved kind still sets its status bit. A configuration packet in a coding pass is
+ignored completely, so a bad limit there sets nothing. Bits 15:0 of the status count only coding passes that
+were not dropped. Bytes of a last word above ``out_bytes`` carry no meaning.
+
 ===============================================  ==============================================================
 Case                                             Outcome
 ===============================================  ==============================================================
