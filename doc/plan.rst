@@ -94,7 +94,7 @@ For each cluster in number order, with counts h[s]:
    w_0 ... w_(m-1) by the in-place method of Moffat and Katajainen (In-Place Calculation of Minimum-Redundancy
    Codes, 1995), written out below. If L_0 (the longest) is above 15, double F and repeat. The cluster is
    length-limited when the final F is above 1. The weights stay sorted because max(c, F) never decreases with c,
-   and F at most reaches 65,536, where every weight is equal and no length is above 8.
+   and F never passes 2^15, because at that floor no weight is twice another and no length is above 8.
 4. Symbol s_i gets length L_i, and every other symbol length 0.
 5. Codes are canonical: with bl_count[l] the number of symbols of length l, code = 0 and for l = 1 to 15,
    code = (code + bl_count[l - 1]) << 1 and next_code[l] = code (bl_count[0] = 0). Then each symbol s with a
@@ -120,7 +120,8 @@ The length computation on an array A[0 .. m-1] that holds the weights, m >= 2, w
       available = 2 * used; depth = depth + 1; used = 0
   L_i = A[i]
 
-Weights are at most 24 bits wide (256 weights of at most 65,536).
+The sums stay below 2^24 (256 weights of at most 65,535). The hardware may compute the second and third passes
+in another form, provided every length is equal.
 
 Code table word
 ~~~~~~~~~~~~~~~
