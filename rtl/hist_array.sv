@@ -1,0 +1,367 @@
+// Sixteen histogram banks with their schedule for literals, sweeps, merges, gathers and the clear.
+module hist_array (
+    input  logic              clk,
+    input  logic              core_reset,
+    input  logic              scan_en,
+
+    // LITERALS
+    input  logic              lit_valid,
+    output logic              lit_ready,
+    input  logic [5:0]        lit_context,
+    input  logic [7:0]        lit_symbol,
+    input  logic              count_end,
+    output logic              hist_free,
+    output logic              hist_idle,
+
+    // SWEEP
+    input  logic              sweep_start,
+    output logic              sweep_valid,
+    output logic [5:0]        sweep_window,
+    output logic [1:0]        sweep_slot,
+    output logic [15:0][63:0] sweep_data,
+
+    // MERGE
+    input  logic              merge_start,
+    input  logic [5:0]        merge_a,
+    input  logic [5:0]        merge_b,
+    output logic              merge_done,
+
+    // GATHER
+    input  logic              gather_start,
+    input  logic [5:0]        gather_context,
+    output logic              gather_valid,
+    output logic [5:0]        gather_index,
+    output logic [63:0]       gather_word,
+    output logic              gather_done,
+
+    // CLEAR
+    input  logic              clear_start
+);
+
+    logic [15:0]       write_busy;
+    logic [15:0]       update_pending;
+    logic [15:0][63:0] read_word;
+    logic [63:0]       bus_word;
+
+    // LITERALS
+    logic [15:0] literal_bank;
+    logic        literal_take;
+
+    always_comb begin
+        for (int bank = 0; bank < 16; bank++) begin
+            literal_bank[bank] = lit_context[3:0] == 4'(bank);
+        end
+    end
+
+    assign lit_ready = hist_free & ~|(write_busy & literal_bank);
+    assign literal_take = lit_valid & lit_ready;
+
+    // CLEAR
+    // The clear runs out of reset, so the banks never hold counts of an earlier meta-block.
+    logic       clear_active;
+    logic [7:0] clear_address;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            clear_active <= 1'b1;
+            clear_address <= '0;
+            hist_free <= 1'b0;
+        end else begin
+            if (clear_start) begin
+                clear_active <= 1'b1;
+            end else if (clear_address == 8'd255) begin
+                clear_active <= 1'b0;
+            end
+
+            if (clear_start) begin
+                clear_address <= '0;
+            end else if (clear_active) begin
+                clear_address <= clear_address + 8'd1;
+            end
+
+            if (clear_active && clear_address == 8'd255) begin
+                hist_free <= 1'b1;
+            end else if (count_end) begin
+                hist_free <= 1'b0;
+            end
+        end
+    end
+
+    // SWEEP SCHEDULE
+    // Step 4w + t reads address {t, w} of every bank, and the read words are each bank's read register.
+    logic       sweep_active;
+    logic [7:0] sweep_step;
+    logic       sweep_read_valid;
+    logic [7:0] sweep_read_step;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            sweep_active <= 1'b0;
+            sweep_step <= '0;
+            sweep_read_valid <= 1'b0;
+            sweep_valid <= 1'b0;
+        end else begin
+            if (sweep_start) begin
+                sweep_active <= 1'b1;
+            end else if (sweep_step == 8'd255) begin
+                sweep_active <= 1'b0;
+            end
+
+            if (sweep_start) begin
+                sweep_step <= '0;
+            end else if (sweep_active) begin
+                sweep_step <= sweep_step + 8'd1;
+            end
+
+            sweep_read_valid <= sweep_active;
+            sweep_valid <= sweep_read_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sweep_read_step <= sweep_step;
+        sweep_window <= sweep_read_step[7:2];
+        sweep_slot <= sweep_read_step[1:0];
+    end
+
+    assign sweep_data = read_word;
+
+    // MERGE SCHEDULE
+    // Banks a and b apart: b reads words 2g and 2g+1 in steps 4g and 4g+1, a reads them in steps 4g+1 and
+    // 4g+2 and writes them back two steps later. One bank: step 3w reads b, step 3w+2 reads a, and a's word
+    // is written in step 3w+4, between the reads of the next word.
+    logic       merge_active;
+    logic       merge_same;
+    logic [15:0] merge_bank_a;
+    logic [15:0] merge_bank_b;
+    logic [1:0] merge_row_a;
+    logic [1:0] merge_row_b;
+    logic [7:0] merge_step;
+    logic [1:0] merge_phase;
+    logic [5:0] merge_word_index;
+    logic       merge_read_a;
+    logic       merge_read_b;
+    logic [5:0] merge_word_a;
+    logic [5:0] merge_word_b;
+    logic       merge_last_step;
+    logic       merge_bus_load;
+
+    always_comb begin
+        if (merge_same) begin
+            merge_read_b = merge_active & (merge_phase == 2'd0) & (merge_step < 8'd192);
+            merge_read_a = merge_active & (merge_phase == 2'd2) & (merge_step < 8'd192);
+            merge_word_a = merge_word_index;
+            merge_word_b = merge_word_index;
+            merge_last_step = merge_step == 8'd193;
+        end else begin
+            merge_read_b = merge_active & ~merge_step[7] & ~merge_step[1];
+            merge_read_a = merge_active & ~merge_step[7] & (merge_step[1] ^ merge_step[0]);
+            merge_word_a = {merge_step[6:2], merge_step[1]};
+            merge_word_b = {merge_step[6:2], merge_step[0]};
+            merge_last_step = merge_step == 8'd128;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            merge_active <= 1'b0;
+            merge_done <= 1'b0;
+            merge_bus_load <= 1'b0;
+        end else begin
+            if (merge_start) begin
+                merge_active <= 1'b1;
+            end else if (merge_last_step) begin
+                merge_active <= 1'b0;
+            end
+
+            merge_done <= merge_active & merge_last_step;
+            merge_bus_load <= merge_read_a;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (merge_start) begin
+            merge_same <= merge_a[3:0] == merge_b[3:0];
+            merge_row_a <= merge_a[5:4];
+            merge_row_b <= merge_b[5:4];
+            for (int bank = 0; bank < 16; bank++) begin
+                merge_bank_a[bank] <= merge_a[3:0] == 4'(bank);
+                merge_bank_b[bank] <= merge_b[3:0] == 4'(bank);
+            end
+            merge_step <= '0;
+            merge_phase <= '0;
+            merge_word_index <= '0;
+        end else if (merge_active) begin
+            merge_step <= merge_step + 8'd1;
+            merge_phase <= (merge_phase == 2'd2) ? 2'd0 : merge_phase + 2'd1;
+            if (merge_phase == 2'd2) begin
+                merge_word_index <= merge_word_index + 6'd1;
+            end
+        end
+    end
+
+    // GATHER SCHEDULE
+    logic        gather_active;
+    logic [15:0] gather_bank;
+    logic [1:0]  gather_row;
+    logic [5:0]  gather_step;
+    logic        gather_read;
+    logic        gather_read_late;
+    logic        gather_bus_load;
+    logic [5:0]  gather_read_index;
+    logic [5:0]  gather_late_index;
+    logic [5:0]  gather_bus_index;
+
+    assign gather_read = gather_active;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            gather_active <= 1'b0;
+            gather_read_late <= 1'b0;
+            gather_bus_load <= 1'b0;
+            gather_valid <= 1'b0;
+        end else begin
+            if (gather_start) begin
+                gather_active <= 1'b1;
+            end else if (gather_step == 6'd63) begin
+                gather_active <= 1'b0;
+            end
+
+            gather_read_late <= gather_read;
+            gather_bus_load <= gather_read_late;
+            gather_valid <= gather_bus_load;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (gather_start) begin
+            gather_row <= gather_context[5:4];
+            for (int bank = 0; bank < 16; bank++) begin
+                gather_bank[bank] <= gather_context[3:0] == 4'(bank);
+            end
+            gather_step <= '0;
+        end else if (gather_active) begin
+            gather_step <= gather_step + 6'd1;
+        end
+
+        gather_read_index <= gather_step;
+        gather_late_index <= gather_read_index;
+        gather_bus_index <= gather_late_index;
+    end
+
+    assign gather_index = gather_bus_index;
+    assign gather_word = bus_word;
+    assign gather_done = gather_valid & (gather_index == 6'd63);
+
+    // MERGE AND GATHER BUS
+    logic [15:0] bus_bank;
+    logic [63:0] bus_select;
+    logic        bus_clk;
+
+    assign bus_bank = merge_active ? merge_bank_b : gather_bank;
+
+    always_comb begin
+        bus_select = '0;
+        for (int bank = 0; bank < 16; bank++) begin
+            bus_select |= read_word[bank] & {64{bus_bank[bank]}};
+        end
+    end
+
+    clock_gate u_bus_gate (
+        .clk         (clk),
+        .enable      (merge_bus_load | gather_bus_load | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (bus_clk)
+    );
+
+    always_ff @(posedge bus_clk) begin
+        bus_word <= bus_select;
+    end
+
+    // BANK REQUESTS
+    logic [7:0] common_address;
+    logic [7:0] merge_address_b;
+
+    always_comb begin
+        if (clear_active) begin
+            common_address = clear_address;
+        end else if (sweep_active) begin
+            common_address = {sweep_step[1:0], sweep_step[7:2]};
+        end else if (gather_active) begin
+            common_address = {gather_row, gather_step};
+        end else if (merge_active) begin
+            common_address = {merge_row_a, merge_word_a};
+        end else begin
+            common_address = {lit_context[5:4], lit_symbol[7:2]};
+        end
+    end
+
+    assign merge_address_b = {merge_row_b, merge_word_b};
+
+    for (genvar b = 0; b < 16; b++) begin : g_bank
+        logic        update_valid;
+        logic        read_valid;
+        logic [7:0]  access_address;
+        logic        ram_enable;
+        logic        ram_write;
+        logic [7:0]  ram_address;
+        logic [63:0] ram_write_data;
+        logic [63:0] ram_read_data;
+
+        assign update_valid = (literal_take & literal_bank[b]) | (merge_read_a & merge_bank_a[b]);
+        assign read_valid = sweep_active | (merge_read_b & merge_bank_b[b]) | (gather_read & gather_bank[b]);
+        assign access_address = (merge_read_b & merge_bank_b[b]) ? merge_address_b : common_address;
+
+        hist_count u_count (
+            .clk            (clk),
+            .core_reset     (core_reset),
+            .scan_en        (scan_en),
+            .access_address (access_address),
+            .update_valid   (update_valid),
+            .update_merge   (merge_active),
+            .update_lane    (lit_symbol[1:0]),
+            .read_valid     (read_valid),
+            .clear_valid    (clear_active),
+            .merge_word     (bus_word),
+            .write_busy     (write_busy[b]),
+            .update_pending (update_pending[b]),
+            .read_word      (read_word[b]),
+            .ram_enable     (ram_enable),
+            .ram_write      (ram_write),
+            .ram_address    (ram_address),
+            .ram_write_data (ram_write_data),
+            .ram_read_data  (ram_read_data)
+        );
+
+        hist_ram u_ram (
+            .clk        (clk),
+            .enable     (ram_enable),
+            .write      (ram_write),
+            .address    (ram_address),
+            .write_data (ram_write_data),
+            .read_data  (ram_read_data)
+        );
+    end
+
+    // IDLE
+    logic busy;
+
+    assign busy = literal_take | (|update_pending) | clear_active | sweep_active | sweep_read_valid | merge_active
+                | gather_active | gather_read_late | gather_bus_load | clear_start | sweep_start | merge_start
+                | gather_start;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            hist_idle <= 1'b0;
+        end else begin
+            hist_idle <= ~busy;
+        end
+    end
+
+    // CHECKS
+    assert property (@(posedge clk) disable iff (core_reset)
+        (sweep_start || merge_start || gather_start || clear_start) |-> !(sweep_active || merge_active || gather_active || clear_active));
+
+    assert property (@(posedge clk) disable iff (core_reset) lit_valid |-> hist_free);
+
+endmodule
