@@ -164,7 +164,7 @@ module cost_lane (
     logic [15:0] multiply_value;
     logic [15:0] multiply_log;
     logic [23:0] product_high;
-    logic [23:0] product_low;
+    logic [17:0] product_low;
     logic        multiply_clk;
 
     clock_gate u_multiply_gate (
@@ -180,7 +180,7 @@ module cost_lane (
     end
 
     assign product_high = multiply_value * multiply_log[15:8];
-    assign product_low = multiply_value * multiply_log[7:0];
+    assign product_low = 18'(({8'b0, multiply_value} * {16'b0, multiply_log[7:0]}) >> 6);
 
     // ACCUMULATE STAGE
     // The high partial product is zero below bit 8 once aligned, so the floor of the scaled product is the sum
@@ -202,7 +202,7 @@ module cost_lane (
 
     always_ff @(posedge accumulate_clk) begin
         partial_high <= product_high;
-        partial_low <= product_low[23:6];
+        partial_low <= product_low;
     end
 
     always_ff @(posedge clk) begin
