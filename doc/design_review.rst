@@ -124,8 +124,8 @@ Second review
      - The build sets the flag at once when there is no cluster.
      - ``test=limits`` (empty meta-block)
    * - 18
-     - D can exceed 22 bits through the log approximation (65,543 for 32,765 and 32,770 single-symbol
-       literals) and wrap to a tiny cost.
+     - D can exceed 22 bits through the log approximation (two single-symbol contexts of about 32,768
+       literals each) and wrap to a tiny cost.
      - high
      - D is computed with a sign in at least 30 bits and clamped to 2^22 - 2.
      - the lanes' own assertion and ``test=limits`` (open until the case is in the bench)

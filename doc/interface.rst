@@ -102,8 +102,8 @@ others     0
 =========  ===================================================================================================
 
 The error bits (24 to 29) are sticky until reset. Each is set by its token in port order, so a reply shows
-exactly the tokens that were sent before its request. Bits 63:40 count clk_core cycles from the acceptance of the
-first token of the meta-block's counting pass to the end of its tree build. They depend on back-pressure, so the
+exactly the tokens that were sent before its request. Bits 63:40 count clk_core cycles from the decode of the
+first token of the meta-block's counting pass (after any wait for the histograms) to the end of its tree build. They depend on back-pressure, so the
 testbench reads them as a measurement and the reference model leaves them out.
 
 Output

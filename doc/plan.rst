@@ -50,7 +50,7 @@ A cluster k has a histogram h_k (the sum of its contexts' histograms), its total
   D(a, b) = clamp(f(T_a + T_b) - sum over s of f(h_a[s] + h_b[s]) - C(a) - C(b), 0, 2^22 - 2).
   The difference is computed with a sign and at least 30 bits. The lower clamp absorbs rounding. The upper one
   keeps D below 2^22 - 1 (all ones), which means "no partner", and stops an approximated cost from wrapping
-  (a pair of single-symbol contexts of 32,765 and 32,770 literals gives 65,543 before the clamp).
+  (a pair of single-symbol contexts of 31,999 and 33,200 literals gives 4,219,872 before the clamp).
 * After b merges into a, the stored cost becomes C(a) = min(C(a) + C(b) + D(a, b), 2^28 - 1). It is not
   recomputed from the merged histogram.
 
@@ -268,8 +268,8 @@ Pipelines and fixed latencies
 * The running minimum reads one partner-table entry a cycle. The read data, its wire, the 22-bit compare and the
   select form one cycle, with no register between the macro and ``min_select``. Both latencies are part of the
   requirements, not slack to be traded.
-* A literal is a read-modify-write of one word of one bank. Two literals in a row for one bank and different
-  words stall one cycle. For the same word the second one is forwarded.
+* A literal is a read-modify-write of one word of one bank. A bank takes two literals in a row and then waits,
+  so a literal costs two cycles at worst. Literals for a word still being written are forwarded.
 * A merge reads b's word and a's word and writes a's, for 64 words: 128 cycles when a and b are in different
   banks and 192 when they share one.
 
