@@ -1,0 +1,24 @@
+EQCHECK_WALL ?= 3600
+
+# $(call eqcheck_run,NETLIST,FOLDER,STAGES): proves NETLIST equal to the RTL of design.json in FOLDER.
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
+# its inputs one level down.
+define eqcheck_run
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	sed 's/^+incdir+/-I /; s/^+define+/-D /' $(SYNTH_DIR)/files.f > $(2)/in/files.f
+	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/libraries.txt)) \
+		--remove-port scan_out --findings $(2)/in/ref.found -o $(2)/in/ref.v -f $(2)/in/files.f > $(2)/ref.log 2>&1
+	perl -0pe 's{(module\s+$(SYNTH_TOP)\s*\()([^;]*?)(\)\s*;)}{$$1 . join(", ", grep { $$_ ne "scan_out" } map { s/^\s+|\s+$$//gr } split(/,/, $$2)) . $$3}e; \
+		s{^(\s*)output(\s*\[15:0\]\s*scan_out\s*;)}{$$1wire$$2}m' $(1) > $(2)/in/net.v
+	grep -q 'wire *\[15:0\] *scan_out *;' $(2)/in/net.v
+	cp -r $(3) $(2)/in/stages
+	sed -e 's/@TOP@/$(SYNTH_TOP)/g' -e 's/@THREADS@/$(THREADS)/' -e 's/@WALL@/$(EQCHECK_WALL)/' \
+		-e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(SYNTH_DIR)/libraries.txt | paste -sd, | sed 's/,/, /g')|" \
+		tools/eqcheck-job.yaml.in > $(2)/job.yaml
+	cd $$(realpath $(2)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+endef
+
+.PHONY: eqcheck-synth
+eqcheck-synth: $(SYNTH_DIR)/henc.v
+	$(call eqcheck_run,$(SYNTH_DIR)/henc.v,$(BUILD)/eqcheck/synth,$(SYNTH_DIR)/stages)
