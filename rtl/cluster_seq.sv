@@ -57,9 +57,8 @@ module cluster_seq #(
         STATE_BUILD
     } state_t;
 
-    typedef enum logic [2:0] {
+    typedef enum logic [1:0] {
         GEN_IDLE,
-        GEN_LOAD,
         GEN_ROW,
         GEN_COLUMN,
         GEN_DONE
@@ -79,23 +78,13 @@ module cluster_seq #(
         logic [LANE_BITS-1:0] slot;
     } issued_t;
 
-    // Bits above a position
-    function automatic logic [63:0] above(input logic [5:0] position);
+    // Bits at or above a position, none for 64
+    function automatic logic [63:0] at_or_above(input logic [6:0] position);
         logic [63:0] mask;
         for (int i = 0; i < 64; i++) begin
-            mask[i] = 6'(i) > position;
+            mask[i] = 7'(i) >= position;
         end
         return mask;
-    endfunction
-
-    // Mask with its lowest set bit cleared
-    function automatic logic [63:0] without_lowest(input logic [63:0] bits);
-        logic [63:0] below;
-        below[0] = 1'b0;
-        for (int i = 1; i < 64; i++) begin
-            below[i] = below[i - 1] | bits[i - 1];
-        end
-        return bits & below;
     endfunction
 
     // Lowest set bit as {found, index}, a tree of six levels
@@ -145,10 +134,11 @@ module cluster_seq #(
     generator_t  gen_state;
     logic        gen_single;
     logic [5:0]  gen_row;
-    logic [63:0] row_mask;
-    logic [63:0] column_mask;
+    logic [6:0]  gen_row_pointer;
+    logic [6:0]  gen_column_pointer;
     logic [6:0]  row_found;
     logic [6:0]  column_found;
+    logic [63:0] column_set;
     logic        slot_free;
     logic        emit;
     logic        gen_row_read;
@@ -386,10 +376,11 @@ module cluster_seq #(
 
     // JOB GENERATOR
     // Single jobs take every live cluster. Pair jobs take each dirty row with every live column above it, and
-    // with the live columns below it that are not dirty, so that a pair of two dirty rows is issued once. The
-    // row and column masks lose their lowest bit as it is taken, which keeps the search to one priority tree.
-    assign row_found = first_set(row_mask);
-    assign column_found = first_set(column_mask);
+    // with the live columns below it that are not dirty, so that a pair of two dirty rows is issued once.
+    assign row_found = first_set((gen_single ? live : dirty) & at_or_above(gen_row_pointer));
+    assign column_set = live & at_or_above(gen_column_pointer) & ~(64'(1) << gen_row) &
+                        (at_or_above({1'b0, gen_row}) | ~dirty);
+    assign column_found = first_set(column_set);
 
     assign slot_free = fill_count != FILL_BITS'(N_LANES);
     assign emit = slot_free && (((gen_state == GEN_ROW) && gen_single && row_found[6]) ||
@@ -409,13 +400,10 @@ module cluster_seq #(
             gen_state <= GEN_IDLE;
             gen_single <= 1'b0;
         end else if (enter_evaluate || start_pairs) begin
-            gen_state <= GEN_LOAD;
+            gen_state <= GEN_ROW;
             gen_single <= (state == STATE_WAIT_HIST);
         end else begin
             case (gen_state)
-                GEN_LOAD: begin
-                    gen_state <= GEN_ROW;
-                end
                 GEN_ROW: begin
                     if (!row_found[6]) begin
                         gen_state <= GEN_DONE;
@@ -435,19 +423,18 @@ module cluster_seq #(
         end
     end
 
-    // Rows load a cycle after entry, when the last dirty bit of the merge scan has settled
     always_ff @(posedge clk) begin
-        if (gen_state == GEN_LOAD) begin
-            row_mask <= gen_single ? live : dirty;
-        end else if (gen_state == GEN_ROW && (slot_free || !gen_single)) begin
-            row_mask <= without_lowest(row_mask);
+        if (enter_evaluate || start_pairs) begin
+            gen_row_pointer <= '0;
+        end else if (gen_state == GEN_ROW && row_found[6] && (slot_free || !gen_single)) begin
+            gen_row_pointer <= {1'b0, row_found[5:0]} + 7'd1;
         end
 
         if (gen_row_read) begin
             gen_row <= row_found[5:0];
-            column_mask <= live & (above(row_found[5:0]) | ~dirty);
+            gen_column_pointer <= '0;
         end else if (emit) begin
-            column_mask <= without_lowest(column_mask);
+            gen_column_pointer <= {1'b0, column_found[5:0]} + 7'd1;
         end
     end
 
