@@ -328,8 +328,7 @@ module bit_pack (
                     append_errors[3] = 1'b1;
             end
             KIND_PRECODED: begin
-                if (field_length <= 6'd46)
-                    append_length = field_length;
+                append_length = field_length;
             end
             KIND_COUNT: begin
                 append_raw = {41'd0, bank_count[field_bank]};

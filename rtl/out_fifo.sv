@@ -215,6 +215,7 @@ module out_fifo (
         out_data <= next_word[63:0];
     end
 
-    assign out_valid = held_valid;
+    // Valid falls with the reset itself, not at the next edge
+    assign out_valid = held_valid & ~fabric_reset;
 
 endmodule
