@@ -353,7 +353,10 @@ module bit_pack (
     // STAGE P: BIT POSITION AND SHIFT
 
     logic        place_valid;
-    logic [2:0]  place_kind;
+    logic        place_data;          // a slot that appends bits
+    logic        place_end;
+    logic        place_status;
+    logic        place_count;
     logic        place_bank;
     logic [5:0]  place_length;
     logic [45:0] place_bits;
@@ -376,7 +379,11 @@ module bit_pack (
     end
 
     always_ff @(posedge place_clock) begin
-        place_kind <= field_kind;
+        place_data <= field_kind == KIND_LITERAL | field_kind == KIND_PRECODED | field_kind == KIND_COUNT
+                      | field_kind == KIND_MAP | field_kind == KIND_TABLE;
+        place_end <= field_kind == KIND_END;
+        place_status <= field_kind == KIND_STATUS;
+        place_count <= field_kind == KIND_COUNT;
         place_bank <= field_bank;
         place_length <= append_length;
         place_bits <= append_bits;
@@ -385,18 +392,13 @@ module bit_pack (
     end
 
     logic [6:0]   fill;                // bits waiting in the accumulator, 0 to 64
-    logic [6:0]   position;
     logic [6:0]   total;
-    logic         place_data;
     logic         place_emit;
     logic [109:0] place_shifted;
 
-    assign place_data = place_kind == KIND_LITERAL | place_kind == KIND_PRECODED | place_kind == KIND_COUNT
-                        | place_kind == KIND_MAP | place_kind == KIND_TABLE;
-    assign position = place_kind == KIND_COUNT ? 7'd0 : fill;
-    assign total = position + {1'b0, place_length};
+    assign total = fill + {1'b0, place_length};
     assign place_emit = place_data & total > 7'd64;
-    assign place_shifted = {64'd0, place_bits} << position;
+    assign place_shifted = {64'd0, place_bits} << fill;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
@@ -404,19 +406,24 @@ module bit_pack (
         end else if (place_valid) begin
             if (place_data)
                 fill <= place_emit ? total - 7'd64 : total;
-            else if (place_kind == KIND_END)
+            else if (place_end)
                 fill <= 7'd0;
         end
     end
 
-    // A meta-block always has its 5 count bits before its end
+    // Every meta-block starts at bit 0 and has its 5 count bits before its end
+    fill_at_count : assert property (@(posedge clk) disable iff (core_reset)
+        place_valid & place_count |-> fill == 7'd0);
     fill_before_end : assert property (@(posedge clk) disable iff (core_reset)
-        place_valid & place_kind == KIND_END |-> fill != 7'd0);
+        place_valid & place_end |-> fill != 7'd0);
 
     // STAGE M: ACCUMULATOR, STATUS AND WORD
 
     logic         merge_valid;
-    logic [2:0]   merge_kind;
+    logic         merge_data;
+    logic         merge_end;
+    logic         merge_status;
+    logic         merge_count;
     logic         merge_bank;
     logic         merge_emit;
     logic [2:0]   merge_bytes;
@@ -440,7 +447,10 @@ module bit_pack (
     end
 
     always_ff @(posedge merge_clock) begin
-        merge_kind <= place_kind;
+        merge_data <= place_data;
+        merge_end <= place_end;
+        merge_status <= place_status;
+        merge_count <= place_count;
         merge_bank <= place_bank;
         merge_emit <= place_emit;
         merge_bytes <= 3'((fill - 7'd1) >> 3);
@@ -451,17 +461,13 @@ module bit_pack (
 
     logic [63:0] accumulator;
     logic [63:0] combined;
-    logic        merge_data;
     logic        merge_word;
     logic        accumulator_clock;
 
-    assign merge_data = merge_kind == KIND_LITERAL | merge_kind == KIND_PRECODED | merge_kind == KIND_COUNT
-                        | merge_kind == KIND_MAP | merge_kind == KIND_TABLE;
-    assign merge_word = merge_valid & ((merge_data & merge_emit) | merge_kind == KIND_END
-                        | merge_kind == KIND_STATUS);
+    assign merge_word = merge_valid & (merge_emit | merge_end | merge_status);
 
     // A header starts from an empty accumulator, so it never needs a reset
-    assign combined = merge_kind == KIND_COUNT ? merge_shifted[63:0] : accumulator | merge_shifted[63:0];
+    assign combined = merge_count ? merge_shifted[63:0] : accumulator | merge_shifted[63:0];
 
     clock_gate u_accumulator_gate (
         .clk         (clk),
@@ -494,14 +500,14 @@ module bit_pack (
         end else if (merge_valid) begin
             errors <= errors | merge_errors;
             limited <= limited | merge_limited;
-            if (merge_kind == KIND_END)
+            if (merge_end)
                 ended <= ended + 16'd1;
         end
     end
 
     clock_gate u_status_gate (
         .clk         (clk),
-        .enable      ((merge_valid & merge_kind == KIND_COUNT) | core_reset),
+        .enable      ((merge_valid & merge_count) | core_reset),
         .test_enable (scan_en),
         .gated_clk   (status_clock)
     );
@@ -530,15 +536,15 @@ module bit_pack (
     end
 
     always_ff @(posedge word_out_clock) begin
-        if (merge_kind == KIND_STATUS)
+        if (merge_status)
             fifo_data <= {pass_latency, 7'd0, 1'b0, 2'b00, errors, 3'b000, pass_count, ended};
-        else if (merge_kind == KIND_END)
+        else if (merge_end)
             fifo_data <= accumulator;
         else
             fifo_data <= combined;
-        fifo_bytes <= merge_kind == KIND_END ? merge_bytes : 3'd7;
-        fifo_last <= merge_kind == KIND_END;
-        fifo_status <= merge_kind == KIND_STATUS;
+        fifo_bytes <= merge_end ? merge_bytes : 3'd7;
+        fifo_last <= merge_end;
+        fifo_status <= merge_status;
     end
 
 endmodule
