@@ -487,9 +487,10 @@ module bit_pack (
     logic [23:0] pass_latency;
     logic        status_clock;
 
-    // Length-limited flag read with the header, kept for the status bit of the respin
+    // Sticky length-limited flag from bit 38 of the header words, in stream order. Nothing reads it in the
+    // base, so it carries keep for the respin, which routes it to status bit 32.
     /* verilator lint_off UNUSEDSIGNAL */
-    logic        limited;
+    (* keep *) logic limited;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
