@@ -1,39 +1,42 @@
 // Packer that codes the header and one token a cycle into 64-bit output words.
 module bit_pack (
-    input  logic            clk,
-    input  logic            core_reset,
-    input  logic            scan_en,
+    input  logic             clk,
+    input  logic             core_reset,
+    input  logic             scan_en,
 
-    input  logic            pack_valid,
-    output logic            pack_ready,
-    input  logic [2:0]      pack_kind,
-    input  logic            pack_first,
-    input  logic [5:0]      pack_context,
-    input  logic [7:0]      pack_symbol,
-    input  logic [5:0]      pack_length,
-    input  logic [45:0]     pack_bits,
-    input  logic [5:0]      pack_errors,
+    // TOKEN QUEUE
+    input  logic             pack_valid,
+    output logic             pack_ready,
+    input  logic [2:0]       pack_kind,
+    input  logic             pack_first,
+    input  logic [5:0]       pack_context,
+    input  logic [7:0]       pack_symbol,
+    input  logic [5:0]       pack_length,
+    input  logic [45:0]      pack_bits,
+    input  logic [5:0]       pack_errors,
 
-    output logic            read_enable,
-    output logic            read_bank,
-    output logic [10:0]     read_address,
-    input  logic [38:0]     read_data,
-    output logic            lookup_bank,
-    output logic [5:0]      lookup_context,
-    input  logic [3:0]      lookup_cluster,
-    input  logic            lookup_present,
+    // CODE TABLES
+    output logic             read_enable,
+    output logic             read_bank,
+    output logic [10:0]      read_address,
+    input  logic [38:0]      read_data,
+    output logic             lookup_bank,
+    output logic [5:0]       lookup_context,
+    input  logic [3:0]       lookup_cluster,
+    input  logic             lookup_present,
     input  logic [1:0][4:0]  bank_count,
     input  logic [1:0][23:0] bank_latency,
-    input  logic [1:0]      bank_valid,
-    output logic            clear_valid,
-    output logic            clear_bank,
+    input  logic [1:0]       bank_valid,
+    output logic             clear_valid,
+    output logic             clear_bank,
 
-    output logic            fifo_valid,
-    input  logic            fifo_ready,     // room for every word in flight
-    output logic [63:0]     fifo_data,
-    output logic [2:0]      fifo_bytes,
-    output logic            fifo_last,
-    output logic            fifo_status
+    // OUTPUT FIFO
+    output logic             fifo_valid,
+    input  logic             fifo_ready,     // room for every word in flight
+    output logic [63:0]      fifo_data,
+    output logic [2:0]       fifo_bytes,
+    output logic             fifo_last,
+    output logic             fifo_status
 );
 
     // Entry kinds from the token queue (4 is a mark, which only sets status bits) and the header slots
@@ -52,7 +55,7 @@ module bit_pack (
     localparam logic [2:0] STATE_TABLE  = 3'd4;
     localparam logic [2:0] STATE_FIRST  = 3'd5;
 
-    // FRONT: HEADER SLOTS AND TOKEN ACCEPTANCE
+    // HEADER SLOTS AND TOKEN ACCEPTANCE
 
     logic [2:0]  state;
     logic        front_bank;
@@ -131,7 +134,7 @@ module bit_pack (
             header_count <= bank_count[front_bank];
     end
 
-    // STAGE L: CONTEXT LOOKUP
+    // LOOKUP STAGE
 
     logic        lookup_valid;
     logic [2:0]  lookup_kind;
@@ -165,7 +168,7 @@ module bit_pack (
         lookup_errors <= accept ? pack_errors : 6'd0;
     end
 
-    // STAGE R: TABLE READ
+    // TABLE READ STAGE
 
     logic        fetch_valid;
     logic [2:0]  fetch_kind;
@@ -210,7 +213,7 @@ module bit_pack (
     // Reading a bank that is not valid would take a half-built code table
     read_valid_bank : assert property (@(posedge clk) disable iff (core_reset) read_enable |-> bank_valid[read_bank]);
 
-    // STAGE D: READ DATA
+    // READ DATA STAGE
 
     logic        data_valid;
     logic [2:0]  data_kind;
@@ -254,7 +257,7 @@ module bit_pack (
     assign clear_valid = data_valid & data_kind == KIND_END;
     assign clear_bank = data_bank;
 
-    // STAGE A: FIELD ASSEMBLY
+    // FIELD STAGE
 
     logic        field_valid;
     logic [2:0]  field_kind;
@@ -350,7 +353,7 @@ module bit_pack (
     // Bits above the length are not guaranteed zero in a precoded field
     assign append_bits = append_raw & ~({46{1'b1}} << append_length);
 
-    // STAGE P: BIT POSITION AND SHIFT
+    // SHIFT STAGE
 
     logic        place_valid;
     logic        place_data;          // a slot that appends bits
@@ -417,7 +420,7 @@ module bit_pack (
     fill_before_end : assert property (@(posedge clk) disable iff (core_reset)
         place_valid & place_end |-> fill != 7'd0);
 
-    // STAGE M: ACCUMULATOR, STATUS AND WORD
+    // MERGE STAGE
 
     logic         merge_valid;
     logic         merge_data;

@@ -6,6 +6,7 @@ module out_fifo (
     input  logic        fabric_reset,
     input  logic        scan_en,
 
+    // PACKER SIDE
     input  logic        fifo_valid,
     output logic        fifo_ready,
     input  logic [63:0] fifo_data,
@@ -13,6 +14,7 @@ module out_fifo (
     input  logic        fifo_last,
     input  logic        fifo_status,
 
+    // OUTPUT PORT
     output logic        out_valid,
     input  logic        out_ready,
     output logic [63:0] out_data,
