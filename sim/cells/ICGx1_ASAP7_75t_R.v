@@ -6,10 +6,10 @@ module ICGx1_ASAP7_75t_R (
     input  CLK
 );
 
-    reg enable_latch;
+    logic enable_latch;
 
     // Transparent while the clock is low
-    always @(*) begin
+    always_latch begin
         if (!CLK)
             enable_latch = ENA | SE;
     end
