@@ -1,19 +1,31 @@
 # Scan inputs are left open until the chains are stitched, so before that
-# they are the only endpoints that may lack a path.
+# they are the only endpoints that may lack a path. An endpoint that only a
+# set_max_delay from an unclocked pin bounds counts as untimed here, so each
+# listed pin is looked up once more for a timed path.
 proc check_endpoints {stitched} {
   tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay}
   set untimed [dict create]
   foreach line [split $setup_log \n] {
-    if {![regexp {^\s+(\S+)$} $line -> pin]} {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
       continue
     }
-    if {!$stitched && [string match */SI $pin]} {
+    if {!$stitched && [string match */SI $name]} {
       continue
     }
-    dict set untimed $pin 1
+    set pattern [string map {[ \\[ ] \\]} $name]
+    if {[string first / $name] < 0} {
+      set object [get_ports $pattern]
+    } else {
+      set object [get_pins $pattern]
+    }
+    set paths [find_timing_paths -to $object -group_path_count 1]
+    if {$paths ne {} && [get_property [lindex $paths 0] slack] < 1e20} {
+      continue
+    }
+    dict set untimed $name 1
   }
-  foreach pin [lrange [dict keys $untimed] 0 19] {
-    puts "UNTIMED $pin"
+  foreach name [lrange [dict keys $untimed] 0 19] {
+    puts "UNTIMED $name"
   }
   if {[dict size $untimed] > 0} {
     error "[dict size $untimed] endpoints, outputs or clock pins are untimed"

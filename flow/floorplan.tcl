@@ -74,8 +74,10 @@ set core_height [expr {$core_y1 - $core_y0}]
 set top_margin [um [[[ord::get_db_tech] findLayer M4] getPitch]]
 
 # HISTOGRAM FIELD
+# The height left over by the banks goes into the three gaps between them,
+# which carry east-west wires across the columns on M2 and M4 as well as M6.
 lassign [size_of fakeram_256x64] bank_width bank_height
-set bank_gap [expr {($core_height - 4 * $bank_height) / 5.0}]
+set bank_gap [expr {($core_height - 2 * $field_edge_gap - $top_margin - 4 * $bank_height) / 3.0}]
 
 set column_x [expr {$core_x0 + $ingress_width}]
 set previous_orient {}
@@ -95,7 +97,7 @@ foreach inst [macros_of fakeram_256x64] {
   regexp {g_bank\\?\[(\d+)} [$inst getName] -> bank
   set column [lindex $column_names [expr {$bank / 4}]]
   set row [expr {$bank % 4}]
-  set y [expr {$core_y0 + $bank_gap + $row * ($bank_height + $bank_gap)}]
+  set y [expr {$core_y0 + $field_edge_gap + $row * ($bank_height + $bank_gap)}]
   place_macro -macro_name [$inst getName] -location [list [dict get $column_left $column] $y] \
     -orientation [dict get $column_orient $column]
 }

@@ -245,14 +245,42 @@ proc stitch_scan_chains {chain_file} {
   close $listing
 }
 
+# The pin goes to the south edge below the flop, on the nearest place that
+# keeps three tracks from every other pin there.
 proc move_scan_pin {port flop} {
   global pin_layer_south
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
+  set pitch [[[ord::get_db_tech] findLayer $pin_layer_south] getPitch]
+  set die_y [[$block getDieArea] yMin]
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] eq $port} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      if {[$box yMin] <= $die_y} {
+        lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
   lassign [location_of $flop] x
-  set y [[$block getDieArea] yMin]
-  place_pin -pin_name $port -layer $pin_layer_south -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -force_to_die_boundary
+  for {set step 0} {$step < 1000} {incr step} {
+    set candidate [expr {$x + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * 4 * $pitch}]
+    set clear 1
+    foreach other $taken {
+      if {abs($other - $candidate) < 3 * $pitch} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      break
+    }
+  }
+  place_pin -pin_name $port -layer $pin_layer_south \
+    -location [list [expr {double($candidate) / $dbu}] [expr {double($die_y) / $dbu}]] -force_to_die_boundary
 }
 
 # A scan output was tied low through a buffer. Once the port leaves that net,

@@ -113,7 +113,7 @@ proc build_spare_group {index x y} {
 
 # SPARE GROUPS
 proc place_spares {} {
-  global spare_share spare_reach spare_group spare_anchors
+  global spare_share spare_growth spare_reach spare_group spare_anchors
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set core_box [$block getCoreArea]
@@ -132,15 +132,16 @@ proc place_spares {} {
   foreach {cell count} $spare_group {
     incr group_size $count
   }
-  set spares_needed [expr {ceil($spare_share * $logic / (1.0 - $spare_share))}]
+  set spares_needed [expr {ceil($spare_share * $spare_growth * $logic / (1.0 - $spare_share))}]
   set groups_needed [expr {int(ceil($spares_needed / $group_size)) - [llength $spare_anchors]}]
 
-  # The pitch is the larger grid that gives enough groups, or the one whose
-  # half diagonal equals the reach, whichever is smaller.
+  # The grid has enough points for the groups, and cells no larger than a
+  # square whose half diagonal is the reach.
   set reach [expr {$spare_reach * $dbu}]
-  set pitch [expr {min($reach * sqrt(2.0), sqrt(double($width) * $height / $groups_needed))}]
-  set columns [expr {int(ceil($width / $pitch))}]
-  set rows [expr {int(ceil($height / $pitch))}]
+  set widest [expr {$reach * sqrt(2.0)}]
+  set pitch [expr {sqrt(double($width) * $height / $groups_needed)}]
+  set columns [expr {max(int(ceil($width / $widest)), round($width / $pitch))}]
+  set rows [expr {max(int(ceil($height / $widest)), int(ceil(double($groups_needed) / $columns)))}]
 
   set boxes [blocked_boxes]
   set centres {}
@@ -180,6 +181,6 @@ proc place_spares {} {
     incr index
   }
   global_connect
-  puts [format "SPARES %d groups of %d cells on a %d x %d grid at %.1f um, %d cells for %d logic instances" \
-    $index $group_size $columns $rows [expr {$pitch / $dbu}] [expr {$index * $group_size}] $logic]
+  puts [format "SPARES %d groups of %d cells on a %d x %d grid, %d cells for %d logic instances" \
+    $index $group_size $columns $rows [expr {$index * $group_size}] $logic]
 }

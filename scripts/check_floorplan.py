@@ -387,6 +387,7 @@ def check_pins(report, sections, pins, settings):
     top_layer = int(setting(settings, "signal_layers").split("-")[1][1:])
     faults = []
     counted = 0
+    places = defaultdict(list)
     for name, pin in pins.items():
         if pin["special"]:
             if pin["layers"] != {"M9"}:
@@ -406,7 +407,13 @@ def check_pins(report, sections, pins, settings):
         for layer in pin["layers"]:
             if int(layer[1:]) > top_layer:
                 faults.append(f"{name} is on {layer}")
+            places[layer].append((x, y, name))
         counted += 1
+    for layer, spots in places.items():
+        spots.sort()
+        for (xa, ya, first), (xb, yb, second) in zip(spots, spots[1:]):
+            if abs(xa - xb) < 0.05 and abs(ya - yb) < 0.05:
+                faults.append(f"{first} and {second} share ({xa:.3f}, {ya:.3f}) on {layer}")
     report.check("pin sides", faults, f"{counted} signal pins")
 
 
