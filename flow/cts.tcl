@@ -1,0 +1,156 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+set route_dir $::env(ROUTE_DIR)
+file mkdir $route_dir
+read_db $place_dir/henc_placed.odb
+
+# MODES AND CORNERS
+# Hold is repaired at SS and FF in both modes. The shift mode is loaded
+# because the functional SDC holds scan_en at 0, which hides every scan path.
+foreach vt $vt_flavors {
+  foreach group $lib_groups {
+    set fast [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_FF_nldm_*.lib*]] 0]
+    read_liberty $fast
+    lappend fast_libs $fast
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
+  }
+}
+set macro_libs [lmap cell $macro_cells {file join $platform_dir lib/NLDM/$cell.lib}]
+set mode_sdc [dict create func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
+
+proc load_modes {} {
+  global mode_sdc slow_libs fast_libs macro_libs
+  dict for {mode sdc} $mode_sdc {
+    set_mode $mode
+    if {[sta::find_scene ${mode}_slow] eq "NULL"} {
+      define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libs $macro_libs]
+      define_scene ${mode}_fast -mode $mode -liberty [concat $fast_libs $macro_libs]
+    }
+    set ::env(SDC_FILE) $sdc
+    load_constraints
+  }
+  set_mode func
+}
+
+load_modes
+# Clock nets run on M5 and above, so they are estimated with M5's values in
+# place of the platform's 51 ohm/um average.
+set clock_wire_layer M5
+set_wire_rc -clock -layer $clock_wire_layer
+
+# SCAN ENABLE TREE
+# The functional SDC holds scan_en by case analysis, and repairs leave such
+# nets alone unless told. It gets a tree here like any other high fanout net.
+estimate_parasitics -placement
+repair_design -case_ports
+set scan_enable_net [port_net $scan_enable_port]
+puts "CTS scan_en drives [llength [$scan_enable_net getITerms]] pins after buffering"
+
+# MACRO CLOCK PINS
+# The tree builder puts macros on a tree of their own, which arrives well
+# ahead of the registers. Their clock pins are taken off the clock nets here
+# and joined to the nearest register leaf once the tree stands.
+set block [ord::get_db_block]
+set clock_nets [dict create]
+foreach clock [list $core_clock $fabric_clock] {
+  dict set clock_nets [[port_net $clock] getId] $clock
+}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $clock_nets [$net getId]]} {
+      lappend macro_pins [list $iterm [dict get $clock_nets [$net getId]]]
+      $iterm disconnect
+    }
+  }
+}
+puts "CTS [llength $macro_pins] macro clock pins held back"
+
+# CLOCK TREES
+set max_skew 40
+clock_tree_synthesis -max_skew $max_skew
+
+# A leaf here is a net of the tree that feeds register clock pins without a
+# clock gate in between, so a macro never lands behind a gate.
+proc tree_leaves {clock} {
+  set leaves {}
+  set nets [list [port_net $clock]]
+  while {$nets ne {}} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set feeds_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm D] ne "NULL"} {
+        set feeds_registers 1
+      }
+    }
+    if {$feeds_registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set dbu [$block getDefUnits]
+foreach entry $macro_pins {
+  lassign $entry iterm clock
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  set best_distance inf
+  foreach net [tree_leaves $clock] {
+    lassign [location_of [[$net getFirstOutput] getInst]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "no leaf of $clock for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "CTS %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# PORT BUDGETS AFTER THE TREE
+# The SDC measures its port delays from the mean register arrival once the
+# tree is built, so both modes are read again.
+set ::clock_tree_built 1
+load_modes
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+repair_clock_tree -max_skew $max_skew
+
+# TIMING REPAIR
+# The margins cover what routing and extraction usually take from the
+# placement estimate.
+set setup_margin 20
+set hold_margin 10
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORT
+estimate_parasitics -placement
+report_clock_skew
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  foreach side {max min} {
+    puts [format "CTS %s %s worst slack %.1f ps" $scene [expr {$side eq "max" ? "setup" : "hold"}] \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]
+  }
+}
+write_db $route_dir/henc_cts.odb
