@@ -1,0 +1,134 @@
+BUILD ?= build
+THREADS ?= 4
+PYTHON_EXE ?= python3
+
+PLACE_DIR ?= $(BUILD)/place
+ROUTE_DIR ?= $(BUILD)/route
+ROUTE_SDC ?= constraints/henc_func.sdc
+ROUTE_SHIFT_SDC ?= constraints/henc_shift.sdc
+ROUTE_COMMON = flow/setup.tcl flow/henc.cfg $(ROUTE_SDC) $(ROUTE_SHIFT_SDC) constraints/henc_common.sdc
+FINISH_FROM ?= route
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+cfg_list = $(shell sed -n 's/^set $(1) *{\(.*\)}.*/\1/p' flow/henc.cfg)
+ROUTE_VT = $(call cfg_list,vt_flavors)
+ROUTE_MACROS = $(call cfg_list,macro_cells)
+ROUTE_LEFS = $(foreach vt,$(ROUTE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach cell,$(ROUTE_MACROS),$(PLATFORM_DIR)/lef/$(cell).lef)
+
+# $(call route_stage,SCRIPT,LOG): one laypnr session of the back end.
+define route_stage
+	mkdir -p $(ROUTE_DIR)
+	THREADS=$(THREADS) PLACE_DIR=$(PLACE_DIR) ROUTE_DIR=$(ROUTE_DIR) FINISH_FROM=$(FINISH_FROM) \
+		SDC_FILE=$(ROUTE_SDC) SHIFT_SDC_FILE=$(ROUTE_SHIFT_SDC) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+		laypnr -exit $(1) > $(ROUTE_DIR)/$(2).log 2>&1 || (tail -30 $(ROUTE_DIR)/$(2).log; exit 1)
+endef
+
+# A stage's stamp holds the checksums of its scripts and settings. It is
+# rewritten only when one of them changes, so a file that was touched but
+# not edited does not start the stage again.
+define content_stamp
+	@mkdir -p $(ROUTE_DIR)
+	@sha256sum $(filter-out route-always,$^) > $@.new
+	@echo '$(1)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: route-always cts route finish gds eco picture-route check-vt check-spares test-check-vt test-check-spares
+
+cts: $(ROUTE_DIR)/henc_cts.odb
+route: $(ROUTE_DIR)/henc_route.odb
+finish: $(ROUTE_DIR)/henc_final.def
+gds: $(ROUTE_DIR)/henc_final.gds
+picture-route: $(ROUTE_DIR)/henc_route.png
+
+# CLOCK TREES
+$(ROUTE_DIR)/cts.sum: flow/cts.tcl flow/scan.tcl $(ROUTE_COMMON) route-always
+	$(call content_stamp)
+
+$(ROUTE_DIR)/henc_cts.odb: $(PLACE_DIR)/henc_placed.def $(ROUTE_DIR)/cts.sum
+	$(call route_stage,flow/cts.tcl,cts)
+	@grep -E '^CTS (scan|[0-9]+ macro|.* worst slack)' $(ROUTE_DIR)/cts.log
+
+# ROUTING
+$(ROUTE_DIR)/route.sum: flow/route.tcl $(ROUTE_COMMON) route-always
+	$(call content_stamp)
+
+$(ROUTE_DIR)/henc_route.odb: $(ROUTE_DIR)/henc_cts.odb $(ROUTE_DIR)/route.sum
+	$(call route_stage,flow/route.tcl,route)
+	@grep -E '^ROUTE' $(ROUTE_DIR)/route.log
+
+# ECO
+# Run by hand when the routed slack or limits miss. It writes its own
+# database, and the final outputs are then made again from it.
+$(ROUTE_DIR)/eco.sum: flow/eco.tcl $(ROUTE_COMMON) route-always
+	$(call content_stamp,$(ECO_SPEF_DIR))
+
+$(ROUTE_DIR)/henc_eco.odb: $(ROUTE_DIR)/henc_route.odb $(ROUTE_DIR)/eco.sum
+	$(call route_stage,flow/eco.tcl,eco)
+	@grep -E '^ECO' $(ROUTE_DIR)/eco.log
+
+eco: $(ROUTE_DIR)/henc_eco.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) finish gds FINISH_FROM=eco
+
+# FILL AND FINAL OUTPUTS
+$(ROUTE_DIR)/finish.sum: flow/finish.tcl $(ROUTE_COMMON) route-always
+	$(call content_stamp,$(FINISH_FROM))
+
+$(ROUTE_DIR)/henc_final.def: $(ROUTE_DIR)/henc_$(FINISH_FROM).odb $(ROUTE_DIR)/finish.sum
+	$(call route_stage,flow/finish.tcl,finish)
+	@grep -E '^FINISH' $(ROUTE_DIR)/finish.log
+
+# The macros have no layout in the kit, so they stay empty cells in the GDS.
+$(ROUTE_DIR)/henc_final.gds: $(ROUTE_DIR)/henc_final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --top henc --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(ROUTE_LEFS)) \
+		$(foreach vt,$(ROUTE_VT),--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--allow-empty 'fake.*' > $(ROUTE_DIR)/gds.log 2>&1 || (tail -20 $(ROUTE_DIR)/gds.log; rm -f $@; exit 1)
+	@grep '^GDS' $(ROUTE_DIR)/gds.log
+
+# The picture is drawn by OpenROAD, which reads the DEF.
+$(ROUTE_DIR)/henc_route.png: $(ROUTE_DIR)/henc_final.def flow/picture.tcl flow/henc.cfg
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=480 \
+		openroad -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 || (tail -20 $(ROUTE_DIR)/picture.log; exit 1)
+
+# CHECKS
+VT_LIMIT = 28
+SPARE_ARGS = --share 2 --reach 25 --clock clk_core
+
+check-vt: $(ROUTE_DIR)/henc_final.def
+	python3 scripts/check_vt.py --netlist $(ROUTE_DIR)/henc_final.v $(addprefix --lef ,$(ROUTE_LEFS)) \
+		--limit $(VT_LIMIT)
+
+check-spares: $(ROUTE_DIR)/henc_final.def
+	python3 scripts/check_spares.py --def $< $(addprefix --lef ,$(ROUTE_LEFS)) $(SPARE_ARGS)
+
+# Every RVT cell of the copy becomes SLVT, and one instance gets a cell that
+# no LEF holds. Both copies must fail.
+test-check-vt: $(ROUTE_DIR)/henc_final.def
+	mkdir -p $(BUILD)/check-vt
+	sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)R /\1SL /' $(ROUTE_DIR)/henc_final.v > $(BUILD)/check-vt/slvt.v
+	! python3 scripts/check_vt.py --netlist $(BUILD)/check-vt/slvt.v $(addprefix --lef ,$(ROUTE_LEFS)) \
+		--limit $(VT_LIMIT) > $(BUILD)/check-vt/slvt.txt
+	cat $(BUILD)/check-vt/slvt.txt
+	grep -q '^FAIL vt: SLVT' $(BUILD)/check-vt/slvt.txt
+	sed -E '0,/^ *BUFx2_ASAP7_75t_R /s//  BUFx2_UNKNOWN /' $(ROUTE_DIR)/henc_final.v > $(BUILD)/check-vt/unknown.v
+	! python3 scripts/check_vt.py --netlist $(BUILD)/check-vt/unknown.v $(addprefix --lef ,$(ROUTE_LEFS)) \
+		--limit $(VT_LIMIT) > $(BUILD)/check-vt/unknown.txt
+	cat $(BUILD)/check-vt/unknown.txt
+	grep -q '^FAIL vt: 1 cells are in no LEF' $(BUILD)/check-vt/unknown.txt
+
+# The copy loses the spare groups 10 to 19 under another name, the first
+# spare flop loses its clock and the second its scan input. Share, reach,
+# clock and chain must all fail.
+test-check-spares: $(ROUTE_DIR)/henc_final.def
+	mkdir -p $(BUILD)/check-spares
+	sed -E -e 's/spare_(1[0-9]_)/moved_\1/g' -e 's/ \( spare_00_sdfhx1_0 CLK \)//' \
+		-e 's/ \( spare_00_sdfhx1_1 SI \)//' $< > $(BUILD)/check-spares/bad.def
+	! python3 scripts/check_spares.py --def $(BUILD)/check-spares/bad.def $(addprefix --lef ,$(ROUTE_LEFS)) \
+		$(SPARE_ARGS) > $(BUILD)/check-spares/bad.txt
+	cat $(BUILD)/check-spares/bad.txt
+	grep -q '^FAIL share' $(BUILD)/check-spares/bad.txt
+	grep -q '^FAIL reach' $(BUILD)/check-spares/bad.txt
+	grep -q '^FAIL clock' $(BUILD)/check-spares/bad.txt
+	grep -q '^FAIL chain' $(BUILD)/check-spares/bad.txt
