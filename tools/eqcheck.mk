@@ -2,7 +2,8 @@ EQCHECK_WALL ?= 3600
 
 # $(call eqcheck_run,NETLIST,FOLDER,STAGES): proves NETLIST equal to the RTL of design.json in FOLDER.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
-# its inputs one level down.
+# its inputs one level down. Where the RTL leaves a value open (an x, or a read past the end of an array), an x
+# of the reference may take any value, as the synthesis reference notes ask.
 define eqcheck_run
 	rm -rf $(2)
 	mkdir -p $(2)/in
@@ -13,7 +14,10 @@ define eqcheck_run
 		s{^(\s*)output(\s*\[15:0\]\s*scan_out\s*;)}{$$1wire$$2}m' $(1) > $(2)/in/net.v
 	grep -q 'wire *\[15:0\] *scan_out *;' $(2)/in/net.v
 	cp -r $(3) $(2)/in/stages
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.found; then echo dont_care; else echo free; fi > $(2)/golden_x
+	grep -E '^(x|undriven|full_case|parallel_case|warning) ' $(2)/in/ref.found || true
 	sed -e 's/@TOP@/$(SYNTH_TOP)/g' -e 's/@THREADS@/$(THREADS)/' -e 's/@WALL@/$(EQCHECK_WALL)/' \
+		-e "s/@GOLDEN_X@/$$(cat $(2)/golden_x)/" \
 		-e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(SYNTH_DIR)/libraries.txt | paste -sd, | sed 's/,/, /g')|" \
 		tools/eqcheck-job.yaml.in > $(2)/job.yaml
 	cd $$(realpath $(2)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status

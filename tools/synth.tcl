@@ -37,8 +37,6 @@ foreach macro $macros {
 # barred as in the platform's own flow.
 set_dont_use {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
-# Raising the price of leakage above its default of 0.04 holds SLVT well under 28% of the cells.
-set_layout_estimate -figures {leak_price 0.1}
 
 # DESIGN
 set sources {}
@@ -65,12 +63,8 @@ set_design_rules -same_polarity -keep_macros
 set_keep_hierarchy -in_place min_select
 
 read_sdc -read_dir /opt/signoff $sdc_file
-# A clock gate whose enable is constant would otherwise be removed.
-set clock_gates {}
-foreach cell [get_cells -hierarchical *] {
-    if {[string match ICGx* [get_property $cell ref_name]]} { lappend clock_gates $cell }
-}
-set_dont_touch $clock_gates
+# A clock gate whose enable is constant would otherwise be removed. Every gate is the u_icg cell of a clock_gate.
+set_dont_touch [get_cells -hierarchical *.u_icg]
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
