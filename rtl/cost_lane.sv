@@ -8,8 +8,11 @@ module cost_lane (
     input  logic              job_load,
     input  logic              job_valid,
     input  logic              job_single,
+    // The lane channels select the operands by bank, so only the slot bits are read here
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [5:0]        job_a,
     input  logic [5:0]        job_b,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [28:0]       job_cost_sum,
 
     // SWEEP
@@ -17,7 +20,7 @@ module cost_lane (
     input  logic              sweep_valid,
     input  logic [5:0]        sweep_window,
     input  logic [1:0]        sweep_slot,
-    input  logic [15:0][63:0] sweep_data,
+    input  logic [1:0][15:0]  sweep_count,      // one from each lane channel
 
     // RESULT
     output logic              result_valid,
@@ -29,105 +32,47 @@ module cost_lane (
     logic        job_loaded;
     logic        running;
 
-    // OPERAND ORDER
-    // The operand in the later slot completes a window, so the one in the earlier slot is held until then.
-    // A single job has no early operand and its sum is the a word alone.
-    logic        a_first;
-    logic        same_slot;
-    logic [5:0]  late_context;
-    logic [5:0]  early_context;
-    logic [15:0] late_select;
-    logic [15:0] early_select;
-
-    assign a_first = job_a[5:4] <= job_b[5:4];
-    assign same_slot = job_single | (job_a[5:4] == job_b[5:4]);
-    assign late_context = (job_single | ~a_first) ? job_a : job_b;
-    assign early_context = a_first ? job_a : job_b;
+    // WINDOW TIMING
+    // The channels send a window's counts in the four cycles after the operand in the later slot is read out.
+    logic [1:0] late_slot;
+    logic       capture_late;
+    logic       last_capture;
 
     always_comb begin
-        for (int bank = 0; bank < 16; bank++) begin
-            late_select[bank] = late_context[3:0] == 4'(bank);
-            early_select[bank] = ~job_single & (early_context[3:0] == 4'(bank));
+        if (job_single || job_a[5:4] > job_b[5:4]) begin
+            late_slot = job_a[5:4];
+        end else begin
+            late_slot = job_b[5:4];
         end
     end
 
-    // OPERAND CAPTURE
-    logic [63:0] late_word;
-    logic [63:0] early_word;
-    logic [63:0] hold_word;
-    logic [63:0] partner_word;
-    logic [63:0] pair_sum;
-    logic [63:0] symbol_word;
-    logic        capture_early;
-    logic        capture_late;
-    logic        last_capture;
-    logic        hold_clk;
-    logic        symbol_clk;
-
-    always_comb begin
-        late_word = '0;
-        early_word = '0;
-        for (int bank = 0; bank < 16; bank++) begin
-            late_word |= sweep_data[bank] & {64{late_select[bank]}};
-            early_word |= sweep_data[bank] & {64{early_select[bank]}};
-        end
-    end
-
-    assign capture_early = running & sweep_valid & ~same_slot & (sweep_slot == early_context[5:4]);
-    assign capture_late = running & sweep_valid & (sweep_slot == late_context[5:4]);
+    assign capture_late = running & sweep_valid & (sweep_slot == late_slot);
     assign last_capture = capture_late & (sweep_window == 6'd63);
 
-    assign partner_word = same_slot ? early_word : hold_word;
-
-    always_comb begin
-        for (int lane = 0; lane < 4; lane++) begin
-            pair_sum[16 * lane +: 16] = late_word[16 * lane +: 16] + partner_word[16 * lane +: 16];
-        end
-    end
-
-    clock_gate u_hold_gate (
-        .clk         (clk),
-        .enable      (capture_early | core_reset),
-        .test_enable (scan_en),
-        .gated_clk   (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-        hold_word <= early_word;
-    end
-
-    clock_gate u_symbol_gate (
-        .clk         (clk),
-        .enable      (capture_late | core_reset),
-        .test_enable (scan_en),
-        .gated_clk   (symbol_clk)
-    );
-
-    always_ff @(posedge symbol_clk) begin
-        symbol_word <= pair_sum;
-    end
-
-    // SYMBOL SEQUENCE
-    logic       symbol_valid;
-    logic [1:0] symbol_index;
-    logic       final_window;
-    logic       total_step;
+    // COUNT ARRIVAL
+    // One channel sends zero when both operands sit on its far side, so the sum is the pair's count.
+    logic        count_valid;
+    logic [1:0]  count_index;
+    logic        final_window;
+    logic        total_next;
+    logic [15:0] symbol_count;
+    logic        count_clk;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            symbol_valid <= 1'b0;
-            symbol_index <= '0;
+            count_valid <= 1'b0;
+            count_index <= '0;
             final_window <= 1'b0;
-            total_step <= 1'b0;
+            total_next <= 1'b0;
         end else begin
-            total_step <= symbol_valid & (symbol_index == 2'd3) & final_window;
+            total_next <= count_valid & (count_index == 2'd3) & final_window;
 
             if (capture_late) begin
-                symbol_valid <= 1'b1;
-                symbol_index <= '0;
-            end else if (symbol_valid) begin
-                symbol_valid <= symbol_index != 2'd3;
-                symbol_index <= symbol_index + 2'd1;
+                count_valid <= 1'b1;
+                count_index <= '0;
+            end else if (count_valid) begin
+                count_valid <= count_index != 2'd3;
+                count_index <= count_index + 2'd1;
             end
 
             if (sweep_start) begin
@@ -138,12 +83,37 @@ module cost_lane (
         end
     end
 
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (count_valid | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+        symbol_count <= sweep_count[0] + sweep_count[1];
+    end
+
+    // SYMBOL SEQUENCE
+    logic       symbol_valid;
+    logic       total_step;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            symbol_valid <= 1'b0;
+            total_step <= 1'b0;
+        end else begin
+            symbol_valid <= count_valid;
+            total_step <= total_next;
+        end
+    end
+
     // LOGARITHM STAGE
     logic [15:0] stage_value;
     logic [15:0] stage_log;
     logic [15:0] total_count;
 
-    assign stage_value = total_step ? total_count : symbol_word[16 * symbol_index +: 16];
+    assign stage_value = total_step ? total_count : symbol_count;
 
     log2_unit u_log (
         .value     (stage_value),
@@ -274,9 +244,9 @@ module cost_lane (
     end
 
     // CHECKS
-    // The last operand word was read two cycles before its capture, and the result is due within 12 cycles
-    // of that read. The pipeline gives it 11 cycles after the read.
-    assert property (@(posedge clk) disable iff (core_reset) $past(last_capture, 9) |-> result_valid);
+    // The last operand word is read two cycles before its capture, and the result is due within 12 cycles of
+    // that read. The pipeline takes exactly 12.
+    assert property (@(posedge clk) disable iff (core_reset) $past(last_capture, 10) |-> result_valid);
 
     assert property (@(posedge clk) disable iff (core_reset) job_load |-> !running);
 

@@ -130,24 +130,31 @@ module henc #(
 
     // HISTOGRAMS
 
-    logic              sweep_start;
-    logic              sweep_valid;
-    logic [5:0]        sweep_window;
-    logic [1:0]        sweep_slot;
-    logic [15:0][63:0] sweep_data;
-    logic              merge_start;
-    logic [5:0]        merge_a;
-    logic [5:0]        merge_b;
-    logic              merge_done;
-    logic              gather_start;
-    logic [5:0]        gather_context;
-    logic              gather_valid;
-    logic [5:0]        gather_index;
-    logic [63:0]       gather_word;
-    logic              gather_done;
-    logic              clear_start;
+    logic                          sweep_start;
+    logic                          sweep_valid;
+    logic [5:0]                    sweep_window;
+    logic [1:0]                    sweep_slot;
+    logic [N_LANES-1:0][1:0][15:0] sweep_count;
+    logic                          job_load;
+    logic [N_LANES-1:0]            job_valid;
+    logic [N_LANES-1:0]            job_single;
+    logic [N_LANES-1:0][5:0]       job_a;
+    logic [N_LANES-1:0][5:0]       job_b;
+    logic                          merge_start;
+    logic [5:0]                    merge_a;
+    logic [5:0]                    merge_b;
+    logic                          merge_done;
+    logic                          gather_start;
+    logic [5:0]                    gather_context;
+    logic                          gather_valid;
+    logic [5:0]                    gather_index;
+    logic [63:0]                   gather_word;
+    logic                          gather_done;
+    logic                          clear_start;
 
-    hist_array u_hist (
+    hist_array #(
+        .N_LANES (N_LANES)
+    ) u_hist (
         .clk            (clk_core),
         .core_reset     (core_reset),
         .scan_en        (scan_en),
@@ -162,7 +169,12 @@ module henc #(
         .sweep_valid    (sweep_valid),
         .sweep_window   (sweep_window),
         .sweep_slot     (sweep_slot),
-        .sweep_data     (sweep_data),
+        .job_load       (job_load),
+        .job_valid      (job_valid),
+        .job_single     (job_single),
+        .job_a          (job_a),
+        .job_b          (job_b),
+        .sweep_count    (sweep_count),
         .merge_start    (merge_start),
         .merge_a        (merge_a),
         .merge_b        (merge_b),
@@ -178,11 +190,6 @@ module henc #(
 
     // COST LANES
 
-    logic                     job_load;
-    logic [N_LANES-1:0]       job_valid;
-    logic [N_LANES-1:0]       job_single;
-    logic [N_LANES-1:0][5:0]  job_a;
-    logic [N_LANES-1:0][5:0]  job_b;
     logic [N_LANES-1:0][28:0] job_cost_sum;
     logic [N_LANES-1:0]       result_valid;
     logic [N_LANES-1:0][27:0] result_cost;
@@ -202,7 +209,7 @@ module henc #(
             .sweep_valid  (sweep_valid),
             .sweep_window (sweep_window),
             .sweep_slot   (sweep_slot),
-            .sweep_data   (sweep_data),
+            .sweep_count  (sweep_count[l]),
             .result_valid (result_valid[l]),
             .result_cost  (result_cost[l])
         );

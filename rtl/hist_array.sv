@@ -1,5 +1,7 @@
 // Sixteen histogram banks with their schedule for literals, sweeps, merges, gathers and the clear.
-module hist_array (
+module hist_array #(
+    parameter int N_LANES = 8
+) (
     input  logic              clk,
     input  logic              core_reset,
     input  logic              scan_en,
@@ -18,7 +20,14 @@ module hist_array (
     output logic              sweep_valid,
     output logic [5:0]        sweep_window,
     output logic [1:0]        sweep_slot,
-    output logic [15:0][63:0] sweep_data,
+
+    // LANE OPERANDS
+    input  logic                          job_load,
+    input  logic [N_LANES-1:0]            job_valid,
+    input  logic [N_LANES-1:0]            job_single,
+    input  logic [N_LANES-1:0][5:0]       job_a,
+    input  logic [N_LANES-1:0][5:0]       job_b,
+    output logic [N_LANES-1:0][1:0][15:0] sweep_count,
 
     // MERGE
     input  logic              merge_start,
@@ -124,7 +133,120 @@ module hist_array (
         sweep_slot <= sweep_read_step[1:0];
     end
 
-    assign sweep_data = read_word;
+    // LANE CHANNELS
+    // Banks 0 to 7 face channel 1 and banks 8 to 15 face channel 2. For every lane, each channel takes the
+    // operand words of its own banks, adds them and sends the sum one count a cycle. Only 16 bits a lane
+    // leave each channel, because M6 is the only layer across the bank columns.
+    for (genvar c = 1; c <= 2; c++) begin : g_channel
+        logic [7:0][63:0] bank_word;
+
+        assign bank_word = read_word[8 * c - 1 -: 8];
+
+        for (genvar l = 0; l < N_LANES; l++) begin : g_lane
+            logic        lane_valid;
+            logic        same_slot;
+            logic [1:0]  late_slot;
+            logic [1:0]  early_slot;
+            logic [3:0]  late_bank;
+            logic [3:0]  early_bank;
+            logic        early_used;
+            logic [5:0]  late_context;
+            logic [5:0]  early_context;
+            logic [7:0]  late_select;
+            logic [7:0]  early_select;
+            logic [63:0] late_word;
+            logic [63:0] early_word;
+            logic [63:0] partner_word;
+            logic [63:0] hold_word;
+            logic [63:0] send_word;
+            logic [1:0]  send_index;
+            logic        capture_early;
+            logic        capture_late;
+            logic        hold_clk;
+            logic        send_clk;
+
+            // JOB DECODE
+            // A single job has only a late operand. Of a pair, the operand in the later slot completes the
+            // window, and on equal slots both are taken together.
+            assign late_context = (job_single[l] || job_a[l][5:4] > job_b[l][5:4]) ? job_a[l] : job_b[l];
+            assign early_context = (job_a[l][5:4] > job_b[l][5:4]) ? job_b[l] : job_a[l];
+
+            always_ff @(posedge clk) begin
+                if (core_reset) begin
+                    lane_valid <= 1'b0;
+                end else if (job_load) begin
+                    lane_valid <= job_valid[l];
+                end
+            end
+
+            always_ff @(posedge clk) begin
+                if (job_load) begin
+                    same_slot <= job_single[l] | (job_a[l][5:4] == job_b[l][5:4]);
+                    late_slot <= late_context[5:4];
+                    early_slot <= early_context[5:4];
+                    late_bank <= late_context[3:0];
+                    early_bank <= early_context[3:0];
+                    early_used <= ~job_single[l];
+                end
+            end
+
+            always_comb begin
+                for (int k = 0; k < 8; k++) begin
+                    late_select[k] = late_bank == 4'(8 * (c - 1) + k);
+                    early_select[k] = early_used & (early_bank == 4'(8 * (c - 1) + k));
+                end
+            end
+
+            // OPERAND CAPTURE
+            always_comb begin
+                late_word = '0;
+                early_word = '0;
+                for (int k = 0; k < 8; k++) begin
+                    late_word |= bank_word[k] & {64{late_select[k]}};
+                    early_word |= bank_word[k] & {64{early_select[k]}};
+                end
+            end
+
+            assign capture_early = lane_valid & sweep_valid & ~same_slot & (sweep_slot == early_slot);
+            assign capture_late = lane_valid & sweep_valid & (sweep_slot == late_slot);
+            assign partner_word = same_slot ? early_word : hold_word;
+
+            clock_gate u_hold_gate (
+                .clk         (clk),
+                .enable      (capture_early | core_reset),
+                .test_enable (scan_en),
+                .gated_clk   (hold_clk)
+            );
+
+            always_ff @(posedge hold_clk) begin
+                hold_word <= early_word;
+            end
+
+            clock_gate u_send_gate (
+                .clk         (clk),
+                .enable      (capture_late | core_reset),
+                .test_enable (scan_en),
+                .gated_clk   (send_clk)
+            );
+
+            always_ff @(posedge send_clk) begin
+                for (int k = 0; k < 4; k++) begin
+                    send_word[16 * k +: 16] <= late_word[16 * k +: 16] + partner_word[16 * k +: 16];
+                end
+            end
+
+            // COUNT OUT
+            always_ff @(posedge clk) begin
+                if (capture_late) begin
+                    send_index <= '0;
+                end else begin
+                    send_index <= send_index + 2'd1;
+                end
+            end
+
+            assign sweep_count[l][c - 1] = send_word[16 * send_index +: 16];
+        end
+    end
 
     // MERGE SCHEDULE
     // Banks a and b apart: b reads words 2g and 2g+1 in steps 4g and 4g+1, a reads them in steps 4g+1 and
