@@ -118,5 +118,29 @@ Not checked
   but judges no slack.
 * The equivalence check covers the functional mode only (``scan_en`` and ``test_mode`` at 0), with the glitch
   rule off because the two clocks are asynchronous.
-* The run did not use the integrator's ``design.json``, which did not exist yet. It must be repeated once that
-  file lands.
+
+Repeat with the project's design description
+--------------------------------------------
+
+Once ``design.json`` landed we ran the same three commands on RTL commit 9f01f2f, which adds the operand
+capture registers of the lane channels in ``hist_array``. Every check passed again, and the lock check passed
+as well.
+
+=============================  ====================  ====================
+Figure                         7e03507 (stand-in)    9f01f2f
+=============================  ====================  ====================
+Standard cells                 53,029                61,314
+Flops                          9,372                 12,188
+Clock gates                    216                   259
+SLVT share                     9.1%                  8.5%
+Standard-cell area             7,510 um2             8,859 um2
+Setup slack, layout estimate   +5 ps                 +0.3 ps
+Setup slack, ideal clocks      -237 ps               -222 ps
+Equivalence                    equivalent, 47 s      equivalent, 42 s
+Early constraint check         pass                  pass
+=============================  ====================  ====================
+
+The latest estimated path now runs from ``u_hist.g_channel[2].g_lane[3].early_bank[0]`` to
+``u_hist.g_channel[2].g_lane[3].send_word[15]``, so the channel capture has taken over from the lane
+multiply. The cell count is 23% above the planned 50,000, and at 52% utilization the core grows to about
+53,800 um2. The reset tree and ``out_ready`` (-125 ps) remain the worst unbuffered endpoints.
