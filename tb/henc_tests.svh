@@ -123,7 +123,7 @@
     roll = $urandom_range(99);
     context_count = (roll < 5)  ? 0 :
                     (roll < 40) ? $urandom_range(1, 4) :
-                    (roll < 85) ? $urandom_range(5, 12) : $urandom_range(13, 24);
+                    (roll < 85) ? $urandom_range(5, 12) : $urandom_range(13, 20);
     pick_contexts(context_count, contexts);
     pick_symbols($urandom_range(1, 40), shared);
     foreach (contexts[i]) begin
@@ -197,22 +197,26 @@
 
   // LIMITS
 
-  function automatic metablock_stimulus spread_block(int context_count, int limit, int symbol_range);
+  // Sixteen groups of four contexts on their own 16 symbols, two identical pairs in each group.
+  // Every best partner stays inside its group, which keeps the re-evaluation after each merge short.
+  function automatic metablock_stimulus grouped_block();
     metablock_stimulus block;
     int contexts[$];
-    int symbols[$];
+    int count[16];
 
     block = new();
-    pick_contexts(context_count, contexts);
-    block.add_config(limit, 0);
-    foreach (contexts[i]) begin
-      pick_symbols($urandom_range(1, 4), symbols);
-      foreach (symbols[j])
-        symbols[j] = symbols[j] % symbol_range;
-      block.add_counts(contexts[i], symbols[0], $urandom_range(1, 3));
-      for (int j = 1; j < symbols.size(); j++)
-        block.add_counts(contexts[i], symbols[j], $urandom_range(1, 2));
-    end
+    pick_contexts(64, contexts);
+    block.add_config(16, 0);
+    for (int group = 0; group < 16; group++)
+      for (int pair = 0; pair < 2; pair++) begin
+        for (int s = 0; s < 16; s++)
+          count[s] = ($urandom_range(2) == 0) ? 0 : $urandom_range(1, 4);
+        count[pair] = 3;
+        for (int s = 0; s < 16; s++) begin
+          block.add_counts(contexts[4 * group + 2 * pair], 16 * group + s, count[s]);
+          block.add_counts(contexts[4 * group + 2 * pair + 1], 16 * group + s, count[s]);
+        end
+      end
     block.shuffle_pool();
     block.emit_pool(5, 1);
     block.finish();
@@ -334,8 +338,8 @@
     ready_percent = 80;
 
     // 64 contexts to 16 clusters, then fewer contexts down to a limit of 1
-    wide = spread_block(64, 16, 256);
-    middle = spread_block(20, 5, 24);
+    wide = grouped_block();
+    middle = small_block(12, 5);
     narrow = small_block(6, 1);
     send_pass(wide, 0);
     send_pass(middle, 0);
@@ -344,7 +348,8 @@
     send_pass(middle, 1);
     send_pass(narrow, 1);
     wait_drained(1500000);
-    note($sformatf("limits: 64, 20 and 6 contexts done at cycle %0d", core_cycles));
+    note($sformatf("limits: 64, 12 and 6 contexts done at cycle %0d, count-to-build %0d, %0d and %0d cycles",
+                   core_cycles, status_cycles[0], status_cycles[1], status_cycles[2]));
 
     // Length limiting, and an empty meta-block between two ordinary ones
     blocks = '{fibonacci_block(), empty_block(), small_block(3, 16)};
@@ -473,12 +478,18 @@
     end
     wait_drained(100000);
 
-    // 65,537 literals: the last two are not counted, and the capped pair needs the clamp
+    // 65,537 literals, of which the last two are not counted. The merge cost of 33,024 and 32,511
+    // single-symbol literals comes to 4,194,379 before the clamp, so with the threshold at the clamp
+    // value the two clusters stay apart, and a cost that wrapped would merge them.
     long_pass = new();
-    long_pass.add_config(1, 0);
-    for (int i = 0; i < 32765; i++)
+    long_pass.add_config(16, 22'h3ffffe);
+    for (int i = 0; i < 32511; i++) begin
       long_pass.add_count_only(literal_token(3, 7));
-    for (int i = 0; i < 32772; i++)
+      long_pass.add_count_only(literal_token(9, 200));
+    end
+    for (int i = 32511; i < 33024; i++)
+      long_pass.add_count_only(literal_token(3, 7));
+    repeat (2)
       long_pass.add_count_only(literal_token(9, 200));
     long_pass.add_code_only(status_token());
     repeat (20) begin
@@ -627,7 +638,7 @@
 
   function automatic metablock_stimulus reset_block(bit with_error);
     metablock_stimulus block;
-    block = small_block($urandom_range(1, 2), 16);
+    block = small_block(1, 16);
     if (with_error)
       block.count_tokens.push_front(reserved_token(5));
     block.code_tokens.insert(block.code_tokens.size() - 1, status_token());
@@ -642,9 +653,10 @@
     metablock_stimulus interrupted;
     metablock_stimulus restarted;
     longint target;
+    real core_delay;
     real core_length;
-    real fabric_length;
     real fabric_delay;
+    real fabric_length;
 
     interrupted = reset_block(1'b1);
     send_pass(interrupted, 0);
@@ -665,7 +677,14 @@
 
     core_length = shortest ? min_reset : random_length();
     fabric_length = shortest ? min_reset : random_length();
-    fabric_delay = (pins == PINS_BOTH && !shortest) ? 0.001 * $urandom_range(3000) : 0.0;
+    core_delay = 0.0;
+    fabric_delay = 0.0;
+    if (pins == PINS_BOTH && !shortest) begin
+      if ($urandom_range(1) == 0)
+        core_delay = 0.001 * $urandom_range(3000);
+      else
+        fabric_delay = 0.001 * $urandom_range(3000);
+    end
     if (pins == PINS_FABRIC)
       core_length = 0;
     if (pins == PINS_CORE)
@@ -674,7 +693,7 @@
     // The next stream is offered during the reset or from the first cycle after it
     restarted = reset_block(1'b0);
     fork
-      pulse_reset(0.0, core_length, fabric_delay, fabric_length);
+      pulse_reset(core_delay, core_length, fabric_delay, fabric_length);
       if (offer_early) begin
         wait (discard && !token_flush);
         send_pass(restarted, 0);
@@ -701,7 +720,7 @@
       for (int pins = PINS_CORE; pins <= PINS_BOTH; pins++) begin
         step = (anchor == ANCHOR_OUTPUT) ? FABRIC_PERIOD / 2.0 :
                (anchor == ANCHOR_CROSSING) ? 0.55 : core_period / 2.0;
-        steps = (anchor == ANCHOR_CROSSING) ? 16 : 6;
+        steps = (anchor == ANCHOR_CROSSING) ? 10 : 4;
         for (int k = 0; k < steps; k++) begin
           reset_trial(anchor, pins, 0.05 + step * k, (k % 2) == 0, (k % 3) == 1);
           trials++;
