@@ -428,6 +428,15 @@ module tree_build (
         end
     end
 
+    // Entry 0 reads as zero, so no read leaves the table
+    logic [14:0] length_entry [0:15];
+
+    always_comb begin
+        length_entry[0] = '0;
+        for (int l = 1; l < 16; l++)
+            length_entry[l] = length_code[l];
+    end
+
     assign assign_length = length_left == 9'd0 ? next_length : current_length;
 
     always_ff @(posedge clk) begin
@@ -437,7 +446,7 @@ module tree_build (
         end else if (item_valid) begin
             current_length <= assign_length;
             if (length_left == 9'd0)
-                length_left <= length_code[next_length][8:0] - 9'd1;
+                length_left <= length_entry[next_length][8:0] - 9'd1;
             else
                 length_left <= length_left - 9'd1;
         end
@@ -457,7 +466,7 @@ module tree_build (
     logic [18:0] even_field;
     logic        limited;
 
-    assign symbol_code = symbol_length == 4'd0 ? 15'd0 : length_code[symbol_length];
+    assign symbol_code = length_entry[symbol_length];
 
     always_comb begin
         for (int b = 0; b < 15; b++)
@@ -471,7 +480,7 @@ module tree_build (
         if (state == CODE_START) begin
             code_step <= code_step + 4'd1;
             code_base <= 15'({code_base + {6'd0, code_carry}, 1'b0});
-            code_carry <= length_code[code_step + 4'd1][8:0];
+            code_carry <= length_entry[code_step + 4'd1][8:0];
         end else begin
             code_step <= '0;
             code_base <= '0;
@@ -490,7 +499,7 @@ module tree_build (
         end else if (state == CODE_START) begin
             length_code[code_step + 4'd1] <= 15'({code_base + {6'd0, code_carry}, 1'b0});
         end else if (code_valid && symbol_length != 4'd0) begin
-            length_code[symbol_length] <= length_code[symbol_length] + 15'd1;
+            length_code[symbol_length] <= length_entry[symbol_length] + 15'd1;
         end
     end
 
