@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Holds the placed layout and the flow settings to the floorplan and scan targets."""
-
 import argparse
 import fnmatch
 import math
@@ -574,7 +572,7 @@ def check_spares(report, sections, components, masters, settings):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Floorplan and scan targets of the placed layout.")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed, stitched design")
