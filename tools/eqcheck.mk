@@ -26,3 +26,7 @@ endef
 .PHONY: eqcheck-synth
 eqcheck-synth: $(SYNTH_DIR)/henc.v
 	$(call eqcheck_run,$(SYNTH_DIR)/henc.v,$(BUILD)/eqcheck/synth,$(SYNTH_DIR)/stages)
+
+.PHONY: eqcheck-place
+eqcheck-place: $(BUILD)/place/henc_placed.v
+	$(call eqcheck_run,$<,$(BUILD)/eqcheck/place,$(SYNTH_DIR)/stages)
