@@ -23,7 +23,7 @@ early: $(BUILD)/place/henc_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: lock bench synth eqcheck-synth place early check-floorplan test-check-floorplan
+ci: lock bench synth place eqcheck-place early check-floorplan test-check-floorplan
 
 clean:
 	rm -rf $(BUILD)/*

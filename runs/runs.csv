@@ -1,1 +1,4 @@
 run,date,commit,stage,n_lanes,cells,util_pct,wns_core_ns,tns_core_ns,wns_fabric_ns,hold_wns_ns,overflow,drc,area_um2,record
+synth-first,2026-12-22,7e03507,synthesis,8,53029,,+0.005 (estimate),,,,,,7510,runs/synth-first.rst
+place-first,2026-12-22,885b284,global placement,8,62920,55.3,-0.317,-48.166,+0.303,,4946,,7510,runs/place-first.rst
+place-operands,2026-12-22,521a96d,global placement,8,67229,,-0.114,-2.167,met,,88,,8349,runs/place-operands.rst
