@@ -169,12 +169,31 @@ module henc_tb;
   int         origin_index[$];
   token_t     origin_token[$];
 
+  // Bounds for the count-to-build figure of each counted meta-block
+  bit         counting_open = 1'b0;
+  longint     counting_first = 0;
+  int         counting_tokens = 0;
+  longint     counted_first[$];
+  int         counted_tokens[$];
+
   always @(posedge clk_core) begin
     int words_before;
     if (tok_valid === 1'b1 && tok_ready === 1'b1) begin
       tokens_taken++;
       -> token_taken;
       if (!discard) begin
+        if (!tok_data[55]) begin
+          if (!counting_open)
+            counting_first = core_cycles;
+          counting_open = 1'b1;
+          counting_tokens++;
+          if (int'(tok_data[54:52]) == KIND_END) begin
+            counted_first.push_back(counting_first);
+            counted_tokens.push_back(counting_tokens);
+            counting_open = 1'b0;
+            counting_tokens = 0;
+          end
+        end
         words_before = model.words.size();
         model.push_token(tok_data);
         for (int i = words_before; i < model.words.size(); i++) begin
@@ -195,6 +214,27 @@ module henc_tb;
   henc_word_t recorded[$];
   int         status_block[$];
   int         status_cycles[$];
+
+  // The figure counts from the first counting token to the end of the build, so it covers every token
+  // of the counting pass and 128 code-table writes a cluster, and it is final before the coding pass.
+  task automatic check_build_cycles(int cycles, int clusters);
+    longint lowest;
+    longint highest;
+    if (block_index >= counted_first.size()) begin
+      fail($sformatf("status reply in meta-block %0d, which was never counted", block_index));
+      return;
+    end
+    lowest = counted_tokens[block_index] - 2 + 128 * clusters;
+    highest = core_cycles - counted_first[block_index] + 2;
+    if (cycles < lowest || cycles > highest)
+      fail($sformatf("meta-block %0d count-to-build of %0d cycles outside %0d to %0d",
+                     block_index, cycles, lowest, highest));
+    if (status_block.size() > 0 && status_block[$] == block_index && status_cycles[$] != cycles)
+      fail($sformatf("meta-block %0d count-to-build changed from %0d to %0d within its coding pass",
+                     block_index, status_cycles[$], cycles));
+    status_block.push_back(block_index);
+    status_cycles.push_back(cycles);
+  endtask
 
   always @(posedge clk_fabric) begin
     henc_word_t word;
@@ -220,10 +260,8 @@ module henc_tb;
         end
         if (record_words)
           recorded.push_back(word);
-        if (word.status) begin
-          status_block.push_back(block_index);
-          status_cycles.push_back(int'(word.data[63:40]));
-        end
+        if (word.status)
+          check_build_cycles(int'(word.data[63:40]), int'(word.data[20:16]));
         block_word++;
         if (word.last) begin
           block_index++;
@@ -293,6 +331,12 @@ module henc_tb;
     origin_index.delete();
     origin_token.delete();
     token_index = 0;
+    counting_open = 1'b0;
+    counting_tokens = 0;
+    counted_first.delete();
+    counted_tokens.delete();
+    status_block.delete();
+    status_cycles.delete();
     block_index = 0;
     block_word = 0;
     discard = 1'b0;
