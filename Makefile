@@ -7,6 +7,9 @@ SIGNOFF_CONFIG := signoff/henc.toml
 all: place
 
 include tools/tools.mk
+include tests/reset_xcheck/reset_xcheck.mk
+include tests/scan_shift/scan_shift.mk
+include model/model.mk
 
 # FUNCTION
 lock:
@@ -18,12 +21,16 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
+# The placement stage writes its netlist beside the DEF
+$(BUILD)/place/henc_placed.v: $(BUILD)/place/henc_placed.def ;
+
 # EARLY CONSTRAINT CHECK ON THE PLACED DESIGN
 early: $(BUILD)/place/henc_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: lock bench synth place eqcheck-place early check-floorplan test-check-floorplan
+ci: lock bench synth place eqcheck-place early check-floorplan test-check-floorplan \
+	reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck scan-shift test-scan-shift model-cases
 
 clean:
 	rm -rf $(BUILD)/*
