@@ -498,9 +498,11 @@
     end
     long_pass.add_code_only(status_token());
     long_pass.finish();
+    gap_percent = 0;
     send_pass(long_pass, 0);
     send_pass(long_pass, 1);
     wait_drained(400000);
+    gap_percent = 10;
     note($sformatf("errors: over-long counting pass done at cycle %0d", core_cycles));
 
     // Sticky bits clear with a reset
