@@ -50,7 +50,8 @@ module hist_array #(
     logic [15:0]       write_busy;
     logic [15:0]       update_pending;
     logic [15:0][63:0] read_word;
-    logic [63:0]       bus_word;
+    logic [2:1][63:0]  bus_pick;
+    logic [2:1][63:0]  bus_word;
 
     // LITERALS
     logic [15:0] literal_bank;
@@ -133,6 +134,166 @@ module hist_array #(
         sweep_slot <= sweep_read_step[1:0];
     end
 
+    // MERGE SCHEDULE
+    // A word of b reaches the merge bus four cycles after its read, which is when a's word is in the sum stage
+    // of its own update, two cycles after a's read. a writes three cycles after its read.
+    // Banks apart: b reads word k in step 2k and a reads it in step 2k + 2, so a reads in even steps and writes
+    // in odd ones. One bank: in each six steps b reads words 2j and 2j + 1 in steps 0 and 3, a reads them in
+    // steps 2 and 7 and writes them in steps 5 and 10. A period of three steps a word cannot work, because a
+    // write would always land on the next read of a.
+    logic        merge_active;
+    logic        merge_same;
+    logic [15:0] merge_bank_a;
+    logic [15:0] merge_bank_b;
+    logic [1:0]  merge_row_a;
+    logic [1:0]  merge_row_b;
+    logic [7:0]  merge_step;
+    logic [2:0]  merge_phase;
+    logic [5:0]  merge_pair;
+    logic        merge_read_a;
+    logic        merge_read_b;
+    logic [5:0]  merge_word_a;
+    logic [5:0]  merge_word_b;
+    logic        merge_last_step;
+
+    always_comb begin
+        if (merge_same) begin
+            merge_read_b = merge_active & ~merge_pair[5] & (merge_phase == 3'd0 || merge_phase == 3'd3);
+            merge_read_a = merge_active & ((~merge_pair[5] & (merge_phase == 3'd2)) |
+                                           ((merge_pair != 6'd0) & (merge_phase == 3'd1)));
+            merge_word_b = {merge_pair[4:0], merge_phase == 3'd3};
+            merge_word_a = (merge_phase == 3'd1) ? {merge_pair[4:0] - 5'd1, 1'b1} : {merge_pair[4:0], 1'b0};
+            merge_last_step = merge_pair[5] & (merge_phase == 3'd4);
+        end else begin
+            merge_read_b = merge_active & ~merge_step[0] & ~merge_step[7];
+            merge_read_a = merge_active & ~merge_step[0] & (merge_step != 8'd0) & (merge_step <= 8'd128);
+            merge_word_b = merge_step[6:1];
+            merge_word_a = merge_step[6:1] - 6'd1;
+            merge_last_step = merge_step == 8'd131;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            merge_active <= 1'b0;
+            merge_done <= 1'b0;
+        end else begin
+            if (merge_start) begin
+                merge_active <= 1'b1;
+            end else if (merge_last_step) begin
+                merge_active <= 1'b0;
+            end
+
+            merge_done <= merge_active & merge_last_step;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (merge_start) begin
+            merge_same <= merge_a[3:0] == merge_b[3:0];
+            merge_row_a <= merge_a[5:4];
+            merge_row_b <= merge_b[5:4];
+            for (int bank = 0; bank < 16; bank++) begin
+                merge_bank_a[bank] <= merge_a[3:0] == 4'(bank);
+                merge_bank_b[bank] <= merge_b[3:0] == 4'(bank);
+            end
+            merge_step <= '0;
+            merge_phase <= '0;
+            merge_pair <= '0;
+        end else if (merge_active) begin
+            merge_step <= merge_step + 8'd1;
+            merge_phase <= (merge_phase == 3'd5) ? 3'd0 : merge_phase + 3'd1;
+            if (merge_phase == 3'd5) begin
+                merge_pair <= merge_pair + 6'd1;
+            end
+        end
+    end
+
+    // GATHER SCHEDULE
+    logic        gather_active;
+    logic [15:0] gather_bank;
+    logic [1:0]  gather_row;
+    logic [5:0]  gather_step;
+    logic        gather_read;
+    logic        gather_read_late;
+    logic        gather_capture;
+    logic        gather_load;
+    logic [5:0]  gather_read_index;
+    logic [5:0]  gather_late_index;
+    logic [5:0]  gather_capture_index;
+    logic [5:0]  gather_load_index;
+
+    assign gather_read = gather_active;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            gather_active <= 1'b0;
+            gather_read_late <= 1'b0;
+            gather_capture <= 1'b0;
+            gather_load <= 1'b0;
+            gather_valid <= 1'b0;
+        end else begin
+            if (gather_start) begin
+                gather_active <= 1'b1;
+            end else if (gather_step == 6'd63) begin
+                gather_active <= 1'b0;
+            end
+
+            gather_read_late <= gather_read;
+            gather_capture <= gather_read_late;
+            gather_load <= gather_capture;
+            gather_valid <= gather_load;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (gather_start) begin
+            gather_row <= gather_context[5:4];
+            for (int bank = 0; bank < 16; bank++) begin
+                gather_bank[bank] <= gather_context[3:0] == 4'(bank);
+            end
+            gather_step <= '0;
+        end else if (gather_active) begin
+            gather_step <= gather_step + 6'd1;
+        end
+
+        gather_read_index <= gather_step;
+        gather_late_index <= gather_read_index;
+        gather_capture_index <= gather_late_index;
+        gather_load_index <= gather_capture_index;
+    end
+
+    assign gather_index = gather_load_index;
+    assign gather_word = bus_word[2];
+    assign gather_done = gather_valid & (gather_index == 6'd63);
+
+    // MERGE AND GATHER BUS
+    // Each channel picks the word of its own banks into bus_pick, and both bus_word copies take the OR of the
+    // two picks a cycle later. The register between them is where the bus crosses the bank columns.
+    logic [15:0] bus_bank;
+    logic        merge_read_late;
+    logic        merge_capture;
+    logic        merge_load;
+    logic        bus_capture;
+    logic        bus_load;
+
+    assign bus_bank = merge_active ? merge_bank_b : gather_bank;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            merge_read_late <= 1'b0;
+            merge_capture <= 1'b0;
+            merge_load <= 1'b0;
+        end else begin
+            merge_read_late <= merge_read_b;
+            merge_capture <= merge_read_late;
+            merge_load <= merge_capture;
+        end
+    end
+
+    assign bus_capture = merge_capture | gather_capture;
+    assign bus_load = merge_load | gather_load;
+
     // LANE CHANNELS
     // Banks 0 to 7 face channel 1 and banks 8 to 15 face channel 2. For every lane, each channel takes the
     // operand words of its own banks, adds them and sends the sum one count a cycle. Only 16 bits a lane
@@ -141,6 +302,40 @@ module hist_array #(
         logic [7:0][63:0] bank_word;
 
         assign bank_word = read_word[8 * c - 1 -: 8];
+
+        // BUS STAGES
+        logic [63:0] pick_select;
+        logic        pick_clk;
+        logic        bus_clk;
+
+        always_comb begin
+            pick_select = '0;
+            for (int k = 0; k < 8; k++) begin
+                pick_select |= bank_word[k] & {64{bus_bank[8 * (c - 1) + k]}};
+            end
+        end
+
+        clock_gate u_pick_gate (
+            .clk         (clk),
+            .enable      (bus_capture | core_reset),
+            .test_enable (scan_en),
+            .gated_clk   (pick_clk)
+        );
+
+        always_ff @(posedge pick_clk) begin
+            bus_pick[c] <= pick_select;
+        end
+
+        clock_gate u_bus_gate (
+            .clk         (clk),
+            .enable      (bus_load | core_reset),
+            .test_enable (scan_en),
+            .gated_clk   (bus_clk)
+        );
+
+        always_ff @(posedge bus_clk) begin
+            bus_word[c] <= bus_pick[1] | bus_pick[2];
+        end
 
         for (genvar l = 0; l < N_LANES; l++) begin : g_lane
             logic        lane_valid;
@@ -248,158 +443,6 @@ module hist_array #(
         end
     end
 
-    // MERGE SCHEDULE
-    // Banks a and b apart: b reads words 2g and 2g+1 in steps 4g and 4g+1, a reads them in steps 4g+1 and
-    // 4g+2 and writes them back two steps later. One bank: step 3w reads b, step 3w+2 reads a, and a's word
-    // is written in step 3w+4, between the reads of the next word.
-    logic       merge_active;
-    logic       merge_same;
-    logic [15:0] merge_bank_a;
-    logic [15:0] merge_bank_b;
-    logic [1:0] merge_row_a;
-    logic [1:0] merge_row_b;
-    logic [7:0] merge_step;
-    logic [1:0] merge_phase;
-    logic [5:0] merge_word_index;
-    logic       merge_read_a;
-    logic       merge_read_b;
-    logic [5:0] merge_word_a;
-    logic [5:0] merge_word_b;
-    logic       merge_last_step;
-    logic       merge_bus_load;
-
-    always_comb begin
-        if (merge_same) begin
-            merge_read_b = merge_active & (merge_phase == 2'd0) & (merge_step < 8'd192);
-            merge_read_a = merge_active & (merge_phase == 2'd2) & (merge_step < 8'd192);
-            merge_word_a = merge_word_index;
-            merge_word_b = merge_word_index;
-            merge_last_step = merge_step == 8'd193;
-        end else begin
-            merge_read_b = merge_active & ~merge_step[7] & ~merge_step[1];
-            merge_read_a = merge_active & ~merge_step[7] & (merge_step[1] ^ merge_step[0]);
-            merge_word_a = {merge_step[6:2], merge_step[1]};
-            merge_word_b = {merge_step[6:2], merge_step[0]};
-            merge_last_step = merge_step == 8'd128;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (core_reset) begin
-            merge_active <= 1'b0;
-            merge_done <= 1'b0;
-            merge_bus_load <= 1'b0;
-        end else begin
-            if (merge_start) begin
-                merge_active <= 1'b1;
-            end else if (merge_last_step) begin
-                merge_active <= 1'b0;
-            end
-
-            merge_done <= merge_active & merge_last_step;
-            merge_bus_load <= merge_read_a;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (merge_start) begin
-            merge_same <= merge_a[3:0] == merge_b[3:0];
-            merge_row_a <= merge_a[5:4];
-            merge_row_b <= merge_b[5:4];
-            for (int bank = 0; bank < 16; bank++) begin
-                merge_bank_a[bank] <= merge_a[3:0] == 4'(bank);
-                merge_bank_b[bank] <= merge_b[3:0] == 4'(bank);
-            end
-            merge_step <= '0;
-            merge_phase <= '0;
-            merge_word_index <= '0;
-        end else if (merge_active) begin
-            merge_step <= merge_step + 8'd1;
-            merge_phase <= (merge_phase == 2'd2) ? 2'd0 : merge_phase + 2'd1;
-            if (merge_phase == 2'd2) begin
-                merge_word_index <= merge_word_index + 6'd1;
-            end
-        end
-    end
-
-    // GATHER SCHEDULE
-    logic        gather_active;
-    logic [15:0] gather_bank;
-    logic [1:0]  gather_row;
-    logic [5:0]  gather_step;
-    logic        gather_read;
-    logic        gather_read_late;
-    logic        gather_bus_load;
-    logic [5:0]  gather_read_index;
-    logic [5:0]  gather_late_index;
-    logic [5:0]  gather_bus_index;
-
-    assign gather_read = gather_active;
-
-    always_ff @(posedge clk) begin
-        if (core_reset) begin
-            gather_active <= 1'b0;
-            gather_read_late <= 1'b0;
-            gather_bus_load <= 1'b0;
-            gather_valid <= 1'b0;
-        end else begin
-            if (gather_start) begin
-                gather_active <= 1'b1;
-            end else if (gather_step == 6'd63) begin
-                gather_active <= 1'b0;
-            end
-
-            gather_read_late <= gather_read;
-            gather_bus_load <= gather_read_late;
-            gather_valid <= gather_bus_load;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (gather_start) begin
-            gather_row <= gather_context[5:4];
-            for (int bank = 0; bank < 16; bank++) begin
-                gather_bank[bank] <= gather_context[3:0] == 4'(bank);
-            end
-            gather_step <= '0;
-        end else if (gather_active) begin
-            gather_step <= gather_step + 6'd1;
-        end
-
-        gather_read_index <= gather_step;
-        gather_late_index <= gather_read_index;
-        gather_bus_index <= gather_late_index;
-    end
-
-    assign gather_index = gather_bus_index;
-    assign gather_word = bus_word;
-    assign gather_done = gather_valid & (gather_index == 6'd63);
-
-    // MERGE AND GATHER BUS
-    logic [15:0] bus_bank;
-    logic [63:0] bus_select;
-    logic        bus_clk;
-
-    assign bus_bank = merge_active ? merge_bank_b : gather_bank;
-
-    always_comb begin
-        bus_select = '0;
-        for (int bank = 0; bank < 16; bank++) begin
-            bus_select |= read_word[bank] & {64{bus_bank[bank]}};
-        end
-    end
-
-    clock_gate u_bus_gate (
-        .clk         (clk),
-        .enable      (merge_bus_load | gather_bus_load | core_reset),
-        .test_enable (scan_en),
-        .gated_clk   (bus_clk)
-    );
-
-    always_ff @(posedge bus_clk) begin
-        bus_word <= bus_select;
-    end
-
     // BANK REQUESTS
     logic [7:0] common_address;
     logic [7:0] merge_address_b;
@@ -444,7 +487,7 @@ module hist_array #(
             .update_lane    (lit_symbol[1:0]),
             .read_valid     (read_valid),
             .clear_valid    (clear_active),
-            .merge_word     (bus_word),
+            .merge_word     (bus_word[b / 8 + 1]),
             .write_busy     (write_busy[b]),
             .update_pending (update_pending[b]),
             .read_word      (read_word[b]),
@@ -469,8 +512,8 @@ module hist_array #(
     logic busy;
 
     assign busy = literal_take | (|update_pending) | clear_active | sweep_active | sweep_read_valid | merge_active
-                | gather_active | gather_read_late | gather_bus_load | clear_start | sweep_start | merge_start
-                | gather_start;
+                | gather_active | gather_read_late | gather_capture | gather_load | clear_start | sweep_start
+                | merge_start | gather_start;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin

@@ -6,7 +6,7 @@ module hist_count (
 
     // REQUESTS
     input  logic [7:0]  access_address,
-    input  logic        update_valid,     // read now, write back two cycles later
+    input  logic        update_valid,     // read now, write back three cycles later
     input  logic        update_merge,     // add merge_word instead of one count
     input  logic [1:0]  update_lane,
     input  logic        read_valid,
@@ -26,25 +26,31 @@ module hist_count (
 );
 
     // PIPELINE STATE
+    // An update reads in its first cycle, has the word in the read register in its third, and writes the sum
+    // from the write register in its fourth.
     logic       read_issued;
     logic [7:0] read_address;
     logic       middle_update;
     logic       middle_merge;
     logic [1:0] middle_lane;
+    logic       add_update;
+    logic       add_merge;
+    logic [1:0] add_lane;
+    logic [7:0] add_address;
     logic       write_update;
-    logic       write_merge;
-    logic [1:0] write_lane;
     logic [7:0] write_address;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
             read_issued <= 1'b0;
             middle_update <= 1'b0;
+            add_update <= 1'b0;
             write_update <= 1'b0;
         end else begin
             read_issued <= update_valid | read_valid;
             middle_update <= update_valid;
-            write_update <= middle_update;
+            add_update <= middle_update;
+            write_update <= add_update;
         end
     end
 
@@ -52,32 +58,49 @@ module hist_count (
         read_address <= access_address;
         middle_merge <= update_merge;
         middle_lane <= update_lane;
-        write_merge <= middle_merge;
-        write_lane <= middle_lane;
-        write_address <= read_address;
+        add_merge <= middle_merge;
+        add_lane <= middle_lane;
+        add_address <= read_address;
+        write_address <= add_address;
     end
 
-    // WRITE-BACK DATA
+    // SUM
     logic [63:0] operand;
     logic [63:0] updated_word;
+    logic [63:0] write_word;
+    logic        write_clk;
 
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
-            if (write_merge) begin
+            if (add_merge) begin
                 operand[16 * lane +: 16] = merge_word[16 * lane +: 16];
             end else begin
-                operand[16 * lane +: 16] = {15'b0, write_lane == 2'(lane)};
+                operand[16 * lane +: 16] = {15'b0, add_lane == 2'(lane)};
             end
             updated_word[16 * lane +: 16] = read_word[16 * lane +: 16] + operand[16 * lane +: 16];
         end
     end
 
-    // READ REGISTER
-    // A word read in the cycle before its own write-back would miss that write, so it takes the new value.
-    logic        forward;
-    logic        read_clk;
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (add_update | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
 
-    assign forward = write_update & (write_address == read_address);
+    always_ff @(posedge write_clk) begin
+        write_word <= updated_word;
+    end
+
+    // READ REGISTER
+    // A word read up to two cycles before its own write-back misses that write, so it takes the newest sum of
+    // the same word still in flight instead.
+    logic forward_add;
+    logic forward_write;
+    logic read_clk;
+
+    assign forward_add = add_update & (add_address == read_address);
+    assign forward_write = write_update & (write_address == read_address);
 
     clock_gate u_read_gate (
         .clk         (clk),
@@ -87,7 +110,13 @@ module hist_count (
     );
 
     always_ff @(posedge read_clk) begin
-        read_word <= forward ? updated_word : ram_read_data;
+        if (forward_add) begin
+            read_word <= updated_word;
+        end else if (forward_write) begin
+            read_word <= write_word;
+        end else begin
+            read_word <= ram_read_data;
+        end
     end
 
     // MACRO PORT
@@ -95,10 +124,10 @@ module hist_count (
     assign ram_enable = write_update | update_valid | read_valid | clear_valid;
     assign ram_write = write_update | clear_valid;
     assign ram_address = write_update ? write_address : access_address;
-    assign ram_write_data = updated_word & {64{write_update}};
+    assign ram_write_data = write_word & {64{write_update}};
 
     assign write_busy = write_update;
-    assign update_pending = middle_update | write_update;
+    assign update_pending = middle_update | add_update | write_update;
 
     // CHECKS
     assert property (@(posedge clk) disable iff (core_reset)
