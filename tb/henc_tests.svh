@@ -311,6 +311,40 @@
     return block;
   endfunction
 
+  // Two pairs of equal merge cost on their own symbols, the second pair a relabelled copy of the first.
+  // One merge is allowed, so the tie rule of the minimum search decides which pair it takes.
+  function automatic metablock_stimulus equal_pairs_block(int first[4], int second[4]);
+    metablock_stimulus block;
+    int contexts[4] = '{5, 12, 40, 51};
+    block = new();
+    block.add_config(3, 0);
+    for (int pair = 0; pair < 2; pair++)
+      for (int s = 0; s < 4; s++) begin
+        block.add_counts(contexts[2 * pair], 10 + 90 * pair + s, first[s]);
+        block.add_counts(contexts[2 * pair + 1], 10 + 90 * pair + s, second[s]);
+      end
+    block.shuffle_pool();
+    block.emit_pool(0, 1);
+    block.finish();
+    return block;
+  endfunction
+
+  // Context 20 costs the same with 30 as with 45, and all three best partners tie, so both the
+  // partner rule and the minimum rule decide the one merge.
+  function automatic metablock_stimulus equal_partners_block();
+    metablock_stimulus block;
+    block = new();
+    block.add_config(2, 0);
+    block.add_counts(20, 120, 4);
+    block.add_counts(20, 121, 4);
+    block.add_counts(30, 120, 2);
+    block.add_counts(45, 121, 2);
+    block.shuffle_pool();
+    block.emit_pool(0, 1);
+    block.finish();
+    return block;
+  endfunction
+
   function automatic metablock_stimulus full_alphabet_block();
     metablock_stimulus block;
     int contexts[4] = '{0, 16, 35, 63};
@@ -361,7 +395,8 @@
     send_pass(blocks[2], 1);
 
     // Single-symbol clusters and ties
-    blocks = '{single_symbol_block(), tie_block()};
+    blocks = '{single_symbol_block(), tie_block(), equal_pairs_block('{4, 2, 1, 0}, '{3, 3, 0, 2}),
+               equal_pairs_block('{5, 3, 1, 0}, '{5, 3, 1, 0}), equal_partners_block()};
     foreach (blocks[i]) begin
       send_pass(blocks[i], 0);
       send_pass(blocks[i], 1);
