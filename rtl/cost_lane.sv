@@ -29,6 +29,32 @@ module cost_lane (
 
     localparam logic [21:0] COST_CEILING = 22'h3FFFFE;
 
+    // Sklansky prefix adder with a carry in. Synthesis shrinks a plain add until it just meets its own wire
+    // estimate, which is too optimistic for the counts from the lane channels and for the accumulators.
+    function automatic logic [31:0] prefix_add(input logic [31:0] x, input logic [31:0] y, input logic carry_in);
+        logic [31:0] generate_bits;
+        logic [31:0] propagate_bits;
+        logic [4:0]  below;             // top bit of the group that bit i joins
+        generate_bits = x & y;
+        propagate_bits = x ^ y;
+        generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+        for (int level = 0; level < 5; level++) begin
+            for (int i = 0; i < 32; i++) begin
+                if (i[level]) begin
+                    below = 5'(((i >> level) << level) - 1);
+                    generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[below]);
+                    propagate_bits[i] = propagate_bits[i] & propagate_bits[below];
+                end
+            end
+        end
+        return x ^ y ^ {generate_bits[30:0], carry_in};
+    endfunction
+
+    // Three operands to two, ahead of one carry-propagating add
+    function automatic logic [63:0] carry_save(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
+        return {(x & y | x & z | y & z) << 1, x ^ y ^ z};
+    endfunction
+
     logic        job_loaded;
     logic        running;
 
@@ -83,15 +109,25 @@ module cost_lane (
         end
     end
 
+    // After the last count the register takes the total, so the logarithm reads one register in every step.
+    logic [15:0] total_count;
+    logic [15:0] running_total;
+
+    assign running_total = 16'(prefix_add(32'(total_count), 32'(symbol_count), 1'b0));
+
     clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (count_valid | core_reset),
+        .enable      (count_valid | total_next | core_reset),
         .test_enable (scan_en),
         .gated_clk   (count_clk)
     );
 
     always_ff @(posedge count_clk) begin
-        symbol_count <= sweep_count[0] + sweep_count[1];
+        if (total_next) begin
+            symbol_count <= running_total;
+        end else begin
+            symbol_count <= 16'(prefix_add(32'(sweep_count[0]), 32'(sweep_count[1]), 1'b0));
+        end
     end
 
     // SYMBOL SEQUENCE
@@ -109,14 +145,10 @@ module cost_lane (
     end
 
     // LOGARITHM STAGE
-    logic [15:0] stage_value;
     logic [15:0] stage_log;
-    logic [15:0] total_count;
-
-    assign stage_value = total_step ? total_count : symbol_count;
 
     log2_unit u_log (
-        .value     (stage_value),
+        .value     (symbol_count),
         .log_value (stage_log)
     );
 
@@ -124,7 +156,7 @@ module cost_lane (
         if (sweep_start) begin
             total_count <= '0;
         end else if (symbol_valid) begin
-            total_count <= total_count + stage_value;
+            total_count <= running_total;
         end
     end
 
@@ -145,7 +177,7 @@ module cost_lane (
     );
 
     always_ff @(posedge multiply_clk) begin
-        multiply_value <= stage_value;
+        multiply_value <= symbol_count;
         multiply_log <= stage_log;
     end
 
@@ -175,15 +207,23 @@ module cost_lane (
         partial_low <= product_low;
     end
 
+    // The new sum takes the two partial products and the old sum, and the difference takes them with the sum
+    // inverted and a carry in.
+    logic [63:0] sum_terms;
+    logic [63:0] difference_terms;
+
+    assign sum_terms = carry_save(32'({partial_high, 2'b00}), 32'(partial_low), 32'(symbol_sum));
+    assign difference_terms = carry_save(32'({partial_high, 2'b00}), 32'(partial_low), ~32'(symbol_sum));
+
     always_ff @(posedge clk) begin
         if (sweep_start) begin
             symbol_sum <= '0;
         end else if (accumulate_symbol) begin
-            symbol_sum <= symbol_sum + {partial_high, 2'b00} + 26'(partial_low);
+            symbol_sum <= 26'(prefix_add(sum_terms[63:32], sum_terms[31:0], 1'b0));
         end
 
         if (accumulate_total) begin
-            cost_difference <= {partial_high, 2'b00} + 26'(partial_low) - symbol_sum;
+            cost_difference <= 26'(prefix_add(difference_terms[63:32], difference_terms[31:0], 1'b1));
         end
     end
 

@@ -53,6 +53,26 @@ module hist_array #(
     logic [2:1][63:0]  bus_pick;
     logic [2:1][63:0]  bus_word;
 
+    // Sklansky prefix adder. Synthesis shrinks a plain add until it just meets its own wire estimate, which
+    // is far too optimistic for the select wires of a lane channel.
+    function automatic logic [15:0] prefix_sum(input logic [15:0] x, input logic [15:0] y);
+        logic [15:0] generate_bits;
+        logic [15:0] propagate_bits;
+        logic [3:0]  below;             // top bit of the group that bit i joins
+        generate_bits = x & y;
+        propagate_bits = x ^ y;
+        for (int level = 0; level < 4; level++) begin
+            for (int i = 0; i < 16; i++) begin
+                if (i[level]) begin
+                    below = 4'(((i >> level) << level) - 1);
+                    generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[below]);
+                    propagate_bits[i] = propagate_bits[i] & propagate_bits[below];
+                end
+            end
+        end
+        return x ^ y ^ {generate_bits[14:0], 1'b0};
+    endfunction
+
     // LITERALS
     logic [15:0] literal_bank;
     logic        literal_take;
@@ -342,9 +362,6 @@ module hist_array #(
             logic        same_slot;
             logic [1:0]  late_slot;
             logic [1:0]  early_slot;
-            logic [3:0]  late_bank;
-            logic [3:0]  early_bank;
-            logic        early_used;
             logic [5:0]  late_context;
             logic [5:0]  early_context;
             logic [7:0]  late_select;
@@ -354,7 +371,7 @@ module hist_array #(
             logic [63:0] partner_word;
             logic [63:0] hold_word;
             logic [63:0] send_word;
-            logic [1:0]  send_index;
+            logic [1:0]  send_left;         // shifts still due after a capture
             logic        capture_early;
             logic        capture_late;
             logic        hold_clk;
@@ -379,16 +396,10 @@ module hist_array #(
                     same_slot <= job_single[l] | (job_a[l][5:4] == job_b[l][5:4]);
                     late_slot <= late_context[5:4];
                     early_slot <= early_context[5:4];
-                    late_bank <= late_context[3:0];
-                    early_bank <= early_context[3:0];
-                    early_used <= ~job_single[l];
-                end
-            end
-
-            always_comb begin
-                for (int k = 0; k < 8; k++) begin
-                    late_select[k] = late_bank == 4'(8 * (c - 1) + k);
-                    early_select[k] = early_used & (early_bank == 4'(8 * (c - 1) + k));
+                    for (int k = 0; k < 8; k++) begin
+                        late_select[k] <= late_context[3:0] == 4'(8 * (c - 1) + k);
+                        early_select[k] <= ~job_single[l] & (early_context[3:0] == 4'(8 * (c - 1) + k));
+                    end
                 end
             end
 
@@ -417,29 +428,36 @@ module hist_array #(
                 hold_word <= early_word;
             end
 
+            // COUNT OUT
+            // The word shifts down a count a cycle, so the lane reads a register straight across the field.
+            always_ff @(posedge clk) begin
+                if (core_reset) begin
+                    send_left <= '0;
+                end else if (capture_late) begin
+                    send_left <= 2'd3;
+                end else if (send_left != 2'd0) begin
+                    send_left <= send_left - 2'd1;
+                end
+            end
+
             clock_gate u_send_gate (
                 .clk         (clk),
-                .enable      (capture_late | core_reset),
+                .enable      (capture_late | (send_left != 2'd0) | core_reset),
                 .test_enable (scan_en),
                 .gated_clk   (send_clk)
             );
 
             always_ff @(posedge send_clk) begin
-                for (int k = 0; k < 4; k++) begin
-                    send_word[16 * k +: 16] <= late_word[16 * k +: 16] + partner_word[16 * k +: 16];
-                end
-            end
-
-            // COUNT OUT
-            always_ff @(posedge clk) begin
                 if (capture_late) begin
-                    send_index <= '0;
+                    for (int k = 0; k < 4; k++) begin
+                        send_word[16 * k +: 16] <= prefix_sum(late_word[16 * k +: 16], partner_word[16 * k +: 16]);
+                    end
                 end else begin
-                    send_index <= send_index + 2'd1;
+                    send_word <= send_word >> 16;
                 end
             end
 
-            assign sweep_count[l][c - 1] = send_word[16 * send_index +: 16];
+            assign sweep_count[l][c - 1] = send_word[15:0];
         end
     end
 
@@ -473,7 +491,9 @@ module hist_array #(
         logic [63:0] ram_write_data;
         logic [63:0] ram_read_data;
 
-        assign update_valid = (literal_take & literal_bank[b]) | (merge_read_a & merge_bank_a[b]);
+        // Only this bank's own write can hold its literal, so the take is formed here and not from lit_ready
+        assign update_valid = (lit_valid & hist_free & literal_bank[b] & ~write_busy[b])
+                            | (merge_read_a & merge_bank_a[b]);
         assign read_valid = sweep_active | (merge_read_b & merge_bank_b[b]) | (gather_read & gather_bank[b]);
         assign access_address = (merge_read_b & merge_bank_b[b]) ? merge_address_b : common_address;
 

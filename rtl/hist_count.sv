@@ -25,6 +25,26 @@ module hist_count (
     input  logic [63:0] ram_read_data
 );
 
+    // Sklansky prefix adder. Synthesis shrinks a plain add until it just meets its own wire estimate, and the
+    // merge operand comes from the bus register in the lane channel.
+    function automatic logic [15:0] prefix_sum(input logic [15:0] x, input logic [15:0] y);
+        logic [15:0] generate_bits;
+        logic [15:0] propagate_bits;
+        logic [3:0]  below;             // top bit of the group that bit i joins
+        generate_bits = x & y;
+        propagate_bits = x ^ y;
+        for (int level = 0; level < 4; level++) begin
+            for (int i = 0; i < 16; i++) begin
+                if (i[level]) begin
+                    below = 4'(((i >> level) << level) - 1);
+                    generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[below]);
+                    propagate_bits[i] = propagate_bits[i] & propagate_bits[below];
+                end
+            end
+        end
+        return x ^ y ^ {generate_bits[14:0], 1'b0};
+    endfunction
+
     // PIPELINE STATE
     // An update reads in its first cycle, has the word in the read register in its third, and writes the sum
     // from the write register in its fourth.
@@ -65,10 +85,20 @@ module hist_count (
     end
 
     // SUM
+    // An update read in the cycle after another one to the same word missed its write, so its sum starts from
+    // the write register instead. One read two cycles after has the word from the write register already.
+    logic [63:0] base_word;
     logic [63:0] operand;
     logic [63:0] updated_word;
     logic [63:0] write_word;
+    logic        base_from_write;
     logic        write_clk;
+
+    always_ff @(posedge clk) begin
+        base_from_write <= add_update & middle_update & (add_address == read_address);
+    end
+
+    assign base_word = base_from_write ? write_word : read_word;
 
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
@@ -77,7 +107,7 @@ module hist_count (
             end else begin
                 operand[16 * lane +: 16] = {15'b0, add_lane == 2'(lane)};
             end
-            updated_word[16 * lane +: 16] = read_word[16 * lane +: 16] + operand[16 * lane +: 16];
+            updated_word[16 * lane +: 16] = prefix_sum(base_word[16 * lane +: 16], operand[16 * lane +: 16]);
         end
     end
 
@@ -93,13 +123,9 @@ module hist_count (
     end
 
     // READ REGISTER
-    // A word read up to two cycles before its own write-back misses that write, so it takes the newest sum of
-    // the same word still in flight instead.
-    logic forward_add;
     logic forward_write;
     logic read_clk;
 
-    assign forward_add = add_update & (add_address == read_address);
     assign forward_write = write_update & (write_address == read_address);
 
     clock_gate u_read_gate (
@@ -110,13 +136,7 @@ module hist_count (
     );
 
     always_ff @(posedge read_clk) begin
-        if (forward_add) begin
-            read_word <= updated_word;
-        end else if (forward_write) begin
-            read_word <= write_word;
-        end else begin
-            read_word <= ram_read_data;
-        end
+        read_word <= forward_write ? write_word : ram_read_data;
     end
 
     // MACRO PORT
