@@ -513,24 +513,29 @@
     end
     wait_drained(100000);
 
-    // 65,537 literals, of which the last two are not counted. The merge cost of 33,024 and 32,511
-    // single-symbol literals comes to 4,194,379 before the clamp, so with the threshold at the clamp
-    // value the two clusters stay apart, and a cost that wrapped would merge them.
+    // 65,537 literals, of which the last two are not counted. The 65,535th carries a symbol of its own,
+    // and the 65,537th another one, so the count limit shows in the code lengths. The merge cost of
+    // contexts 3 and 9 (33,024 and 32,511 literals) comes to 4,194,379 before the clamp, so with the
+    // threshold at the clamp value the two clusters stay apart, and a cost that wrapped would merge them.
     long_pass = new();
     long_pass.add_config(16, 22'h3ffffe);
     for (int i = 0; i < 32511; i++) begin
       long_pass.add_count_only(literal_token(3, 7));
       long_pass.add_count_only(literal_token(9, 200));
     end
-    for (int i = 32511; i < 33024; i++)
+    repeat (512)
       long_pass.add_count_only(literal_token(3, 7));
-    repeat (2)
-      long_pass.add_count_only(literal_token(9, 200));
+    long_pass.add_count_only(literal_token(3, 8));
+    long_pass.add_count_only(literal_token(9, 200));
+    long_pass.add_count_only(literal_token(3, 9));
     long_pass.add_code_only(status_token());
     repeat (20) begin
       long_pass.add_code_only(literal_token(3, 7));
       long_pass.add_code_only(literal_token(9, 200));
     end
+    long_pass.add_code_only(literal_token(3, 8));
+    long_pass.add_code_only(literal_token(3, 9));
+    long_pass.add_code_only(literal_token(3, 8));
     long_pass.add_code_only(status_token());
     long_pass.finish();
     gap_percent = 0;
