@@ -217,8 +217,13 @@ synchronous resets from the top. A pulse is high for one cycle. Widths in bracke
 
 * ``sweep_start`` (pulse, from ``cluster_seq``): reads every bank at address {t, w} in cycle 4w + t, for window w
   = 0 to 63 and slot t = 0 to 3, so bank j gives context {t, j} symbols 4w to 4w + 3.
-* ``sweep_valid``, ``sweep_window`` [6], ``sweep_slot`` [2], ``sweep_data`` [16 x 64]: the read words, registered,
-  two cycles after their read.
+* ``sweep_valid``, ``sweep_window`` [6], ``sweep_slot`` [2]: the sweep's progress.
+* ``job_load``, ``job_valid``, ``job_single``, ``job_a``, ``job_b`` (the lanes' jobs, also to ``hist_array``).
+  Each lane channel (``g_channel[1]`` beside banks 0 to 7, ``g_channel[2]`` beside banks 8 to 15) captures a
+  lane's operand words from its own eight banks in their slots and sends one 16-bit count of each operand a
+  cycle, the four symbols in order, in the next window.
+* ``sweep_count`` [lanes x 2 x 16]: for each lane, the counts from each channel. A channel that holds neither
+  operand sends zero, and the lane adds the two channels' counts.
 * ``merge_start`` (pulse), ``merge_a`` [6], ``merge_b`` [6], and ``merge_done`` (pulse): adds b's 64 words into
   a's.
 * ``gather_start`` (pulse), ``gather_context`` [6], and ``gather_valid``, ``gather_index`` [6], ``gather_word``
@@ -230,7 +235,7 @@ synchronous resets from the top. A pulse is high for one cycle. Widths in bracke
 
 * ``job_load`` (pulse, shared), ``job_valid[l]``, ``job_single[l]``, ``job_a[l]`` [6], ``job_b[l]`` [6],
   ``job_cost_sum[l]`` [29] (C(a) + C(b) for a pair): held until the next ``job_load``, loaded before
-  ``sweep_start``.
+  ``sweep_start``. The lane reads its counts from ``sweep_count``.
 * ``result_valid[l]`` (pulse), ``result_cost[l]`` [28]: C(a) for a single job, D(a, b) for a pair. It comes at
   most 12 cycles after the sweep's last read of either operand, which an assertion in ``cost_lane`` checks.
 
@@ -260,8 +265,8 @@ synchronous resets from the top. A pulse is high for one cycle. Widths in bracke
 Pipelines and fixed latencies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A sweep reads every bank once a cycle for 256 cycles. Each lane captures its operands' words from the bank
-  that holds them in their slot and processes the four symbols one a cycle in the next window. After the last
+* A sweep reads every bank once a cycle for 256 cycles. The channel beside an operand's bank captures its word
+  in its slot, and the lane processes the four symbols one a cycle in the next window. After the last
   symbol it puts T through the same lg and multiply stages, and ends with the final subtraction and clamp. The
   result must be ready at most 12 cycles after the last read of its operands, so a sweep and its results take
   about 268 cycles.
@@ -270,8 +275,9 @@ Pipelines and fixed latencies
   requirements, not slack to be traded.
 * A literal is a read-modify-write of one word of one bank. A bank takes two literals in a row and then waits,
   so a literal costs two cycles at worst. Literals for a word still being written are forwarded.
-* A merge reads b's word and a's word and writes a's, for 64 words: 128 cycles when a and b are in different
-  banks and 192 when they share one.
+* A merge reads b's word and a's word and writes a's, for 64 words: 132 cycles when a and b are in different
+  banks and 197 when they share one, because the merge bus has a register where it crosses the bank columns and
+  each bank writes from a register.
 
 Jobs and tables
 ~~~~~~~~~~~~~~~
@@ -376,7 +382,7 @@ coding                     code table 0 (mirrored, pins east), the packer channe
 =========================  =====================================================================================
 
 Over the macros M1 to M4 are blocked, and M5 and M7 run north and south, so M6 is the only layer that carries
-signals east and west across the columns. That is why each lane captures its operand in the channel and why each
+signals east and west across the columns. That is why each lane's operand is captured in the channel beside its bank and why each
 bank's read-modify-write logic sits beside it.
 
 The keep-out for the chip's thermal and process monitor is 24 x 36 um. Its east edge is 29 um in from the core's
