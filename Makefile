@@ -29,7 +29,7 @@ early: $(BUILD)/place/henc_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: lock bench synth place eqcheck-place early check-floorplan test-check-floorplan \
+ci: lock bench mutants synth place eqcheck-place early check-floorplan test-check-floorplan \
 	reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck scan-shift test-scan-shift model-cases
 
 clean:
