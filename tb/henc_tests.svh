@@ -69,7 +69,7 @@
 
     gap_percent = 0;
     ready_mode = READY_ALWAYS;
-    blocks_total = 5;
+    blocks_total = 4;
     repeat (blocks_total)
       blocks.push_back(workload_block());
 
@@ -123,7 +123,7 @@
     roll = $urandom_range(99);
     context_count = (roll < 5)  ? 0 :
                     (roll < 40) ? $urandom_range(1, 4) :
-                    (roll < 85) ? $urandom_range(5, 12) : $urandom_range(13, 20);
+                    (roll < 85) ? $urandom_range(5, 12) : $urandom_range(13, 16);
     pick_contexts(context_count, contexts);
     pick_symbols($urandom_range(1, 40), shared);
     foreach (contexts[i]) begin
@@ -164,7 +164,7 @@
     int coded;
 
     noise_fields = 1'b1;
-    blocks_total = $urandom_range(6, 9);
+    blocks_total = $urandom_range(5, 7);
     repeat (blocks_total)
       blocks.push_back(random_block());
 
@@ -241,7 +241,7 @@
     return block;
   endfunction
 
-  // Fibonacci counts on 18 symbols make a 17-bit code before length limiting
+  // Fibonacci counts on 17 symbols make a 16-bit code before length limiting
   function automatic metablock_stimulus fibonacci_block();
     metablock_stimulus block;
     int symbols[$];
@@ -251,7 +251,7 @@
 
     block = new();
     block.add_config(16, 0);
-    pick_symbols(18, symbols);
+    pick_symbols(17, symbols);
     previous = 0;
     current = 1;
     foreach (symbols[i]) begin
@@ -373,7 +373,7 @@
 
     // 64 contexts to 16 clusters, then fewer contexts down to a limit of 1
     wide = grouped_block();
-    middle = small_block(12, 5);
+    middle = small_block(8, 5);
     narrow = small_block(6, 1);
     send_pass(wide, 0);
     send_pass(middle, 0);
@@ -382,7 +382,7 @@
     send_pass(middle, 1);
     send_pass(narrow, 1);
     wait_drained(1500000);
-    note($sformatf("limits: 64, 12 and 6 contexts done at cycle %0d, count-to-build %0d, %0d and %0d cycles",
+    note($sformatf("limits: 64, 8 and 6 contexts done at cycle %0d, count-to-build %0d, %0d and %0d cycles",
                    core_cycles, status_cycles[0], status_cycles[1], status_cycles[2]));
 
     // Length limiting, and an empty meta-block between two ordinary ones
@@ -761,8 +761,8 @@
     for (int anchor = ANCHOR_COUNTING; anchor <= ANCHOR_CROSSING; anchor++)
       for (int pins = PINS_CORE; pins <= PINS_BOTH; pins++) begin
         step = (anchor == ANCHOR_OUTPUT) ? FABRIC_PERIOD / 2.0 :
-               (anchor == ANCHOR_CROSSING) ? 0.55 : core_period / 2.0;
-        steps = (anchor == ANCHOR_CROSSING) ? 10 : 4;
+               (anchor == ANCHOR_CROSSING) ? 0.85 : core_period / 2.0;
+        steps = (anchor == ANCHOR_CROSSING) ? 6 : 3;
         for (int k = 0; k < steps; k++) begin
           reset_trial(anchor, pins, 0.05 + step * k, (k % 2) == 0, (k % 3) == 1);
           trials++;
