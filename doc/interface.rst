@@ -197,6 +197,8 @@ two-flop synchronizer.
 * ``out_valid`` is low whenever the fabric logic is in reset. It falls as soon as ``rst_fabric_n`` falls, and
   within 3 ``clk_fabric`` cycles after ``rst_core_n`` falls. A word whose transfer has not happened by then is
   lost with its meta-block.
+* While the fabric logic is in reset and until the first word after it is offered, ``out_last``, ``out_bytes``
+  and ``out_status`` read 0. ``out_data`` has no defined value then.
 * After release the engine clears its histograms, and ``tok_ready`` stays low for that (about 260 ``clk_core``
   cycles). The pending configuration, the error bits and the meta-block counter return to their reset values,
   both code tables are marked empty and the output FIFO is empty.
