@@ -79,10 +79,11 @@ module henc_tb;
     .ready         (tok_ready),
     .data          (tok_data),
     .control       (tok_ready),
+    .flags         (1'b0),
     .failed        (token_failed)
   );
 
-  port_check #(.PORT("output port"), .WIDTH(69), .DUT_SENDS(1'b1), .CONTROLS(6)) output_check (
+  port_check #(.PORT("output port"), .WIDTH(69), .DUT_SENDS(1'b1), .CONTROLS(6), .FLAGS(5)) output_check (
     .clk           (clk_fabric),
     .own_reset_n   (rst_fabric_n),
     .other_reset_n (rst_core_n),
@@ -90,6 +91,7 @@ module henc_tb;
     .ready         (out_ready),
     .data          ({out_status, out_last, out_bytes, out_data}),
     .control       ({out_valid, out_last, out_bytes, out_status}),
+    .flags         ({out_last, out_bytes, out_status}),
     .failed        (output_failed)
   );
 

@@ -2,7 +2,8 @@ module port_check #(
   parameter string PORT      = "port",
   parameter int    WIDTH     = 56,
   parameter bit    DUT_SENDS = 1'b0,  // the design drives valid and data
-  parameter int    CONTROLS  = 1
+  parameter int    CONTROLS  = 1,
+  parameter int    FLAGS     = 1
 ) (
   input logic             clk,
   input logic             own_reset_n,    // resets this port's domain at once
@@ -11,6 +12,7 @@ module port_check #(
   input logic             ready,
   input logic [WIDTH-1:0] data,
   input logic [CONTROLS-1:0] control,  // must be known once reset has acted
+  input logic [FLAGS-1:0] flags,        // read 0 from a reset until the first transfer is offered
   output bit              failed
 );
 
@@ -21,6 +23,8 @@ module port_check #(
   bit               armed = 1'b0;
   int               reset_edges = 0;
   int               other_edges = 0;
+  bit               in_reset = 1'b0;
+  bit               quiet = 1'b0;
 
   assign gate = DUT_SENDS ? valid : ready;
 
@@ -62,6 +66,20 @@ module port_check #(
       if (gate !== 1'b0)
         fail($sformatf("%s is %b while the logic behind the port is in reset",
                        DUT_SENDS ? "valid" : "ready", gate));
+    end
+
+    // FLAGS AFTER RESET
+    // The first edge in reset clears the flags, so they are judged from the edge after it until valid rises.
+    if (valid === 1'b1)
+      quiet = 1'b0;
+    else if (quiet && flags !== '0)
+      fail($sformatf("flags %b are not 0 between a reset and the first transfer", flags));
+    if (!own_reset_n || (!other_reset_n && other_edges > 3)) begin
+      if (in_reset)
+        quiet = 1'b1;
+      in_reset = 1'b1;
+    end else begin
+      in_reset = 1'b0;
     end
 
     if (armed && $isunknown(gate))
