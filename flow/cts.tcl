@@ -39,19 +39,79 @@ load_modes
 set clock_wire_layer M5
 set_wire_rc -clock -layer $clock_wire_layer
 
+# PORT BUFFERS
+# Every switching port must meet a buffer first. Stitching leaves scan
+# outputs on their last flop, and repairs drop port buffers that gain no
+# time, so the missing ones are added and then kept.
+set_opt_config -keep_port_buffers 1
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in [list $core_clock $fabric_clock]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0 || ([llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]])} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$added]
+  set outside [odb::dbNet_create $block port_buffer_${added}_net]
+  $bterm disconnect
+  $bterm connect $outside
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outside
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $outside
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+detailed_placement
+puts "CTS $added ports buffered"
+
 # SCAN ENABLE TREE
 # The functional SDC holds scan_en by case analysis, and repairs leave such
-# nets alone unless told. It gets a tree here like any other high fanout net.
+# nets alone unless told. Sign-off still holds them to the slew limit, so
+# every repair_design below includes them.
+set slew_margin 10
 estimate_parasitics -placement
-repair_design -case_ports
-set scan_enable_net [port_net $scan_enable_port]
-puts "CTS scan_en drives [llength [$scan_enable_net getITerms]] pins after buffering"
+repair_design -case_ports -slew_margin $slew_margin
+set tree_nets [list [port_net $scan_enable_port]]
+set repeaters 0
+set largest 0
+while {$tree_nets ne {}} {
+  set net [lindex $tree_nets 0]
+  set tree_nets [lrange $tree_nets 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      incr repeaters
+      lappend tree_nets [[$inst findITerm Y] getNet]
+    } else {
+      incr loads
+    }
+  }
+  set largest [expr {max($largest, $loads)}]
+}
+puts "CTS scan_en tree of $repeaters buffers, at most $largest loads on one net"
 
 # MACRO CLOCK PINS
 # The tree builder puts macros on a tree of their own, which arrives well
 # ahead of the registers. Their clock pins are taken off the clock nets here
 # and joined to the nearest register leaf once the tree stands.
-set block [ord::get_db_block]
 set clock_nets [dict create]
 foreach clock [list $core_clock $fabric_clock] {
   dict set clock_nets [[port_net $clock] getId] $clock
@@ -138,7 +198,7 @@ repair_clock_tree -max_skew $max_skew
 # placement estimate.
 set setup_margin 20
 set hold_margin 10
-repair_design
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -64,8 +64,10 @@ if {[report_misses before] == 0} {
 # REPAIR ROUNDS
 # Each round repairs on extracted wires, routes the touched nets again and
 # keeps the round only if it gained.
+set_opt_config -keep_port_buffers 1
 repair_routed_timing -extract_args [list -ext_model_file $rc_rules] -rounds 4 -more_rounds \
-  -setup_margin 5 -hold_margin 5 -route_args [list -output_drc $route_dir/eco_drc.rpt]
+  -setup_margin 5 -hold_margin 5 -design_args [list -case_ports -slew_margin 10] \
+  -route_args [list -output_drc $route_dir/eco_drc.rpt]
 extract_parasitics -for_timing -ext_model_file $rc_rules
 
 # LAST HOLD ENDS

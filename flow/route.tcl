@@ -33,8 +33,10 @@ global_route -congestion_report_file $route_dir/congestion.rpt
 # REPAIR ON GLOBAL ROUTES
 set setup_margin 10
 set hold_margin 10
+set slew_margin 10
+set_opt_config -keep_port_buffers 1
 estimate_parasitics -global_routing
-repair_design
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -45,8 +47,8 @@ global_route -congestion_report_file $route_dir/congestion.rpt
 detailed_route -output_drc $route_dir/route_drc.rpt -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed_timing -extract_args [list -ext_model_file $rc_rules] \
-  -setup_margin 0 -hold_margin 5 -route_args [list -output_drc $route_dir/route_drc.rpt]
+repair_routed_timing -extract_args [list -ext_model_file $rc_rules] -setup_margin 0 -hold_margin 10 \
+  -design_args [list -case_ports -slew_margin $slew_margin] -route_args [list -output_drc $route_dir/route_drc.rpt]
 
 write_db $route_dir/henc_route.odb
 
