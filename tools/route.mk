@@ -48,7 +48,7 @@ $(ROUTE_DIR)/cts.sum: flow/cts.tcl flow/scan.tcl $(ROUTE_COMMON) route-always
 
 $(ROUTE_DIR)/henc_cts.odb: $(PLACE_DIR)/henc_placed.def $(ROUTE_DIR)/cts.sum
 	$(call route_stage,flow/cts.tcl,cts)
-	@grep -E '^CTS (scan|[0-9]+ macro|.* worst slack)' $(ROUTE_DIR)/cts.log
+	@grep -E '^CTS (scan|[0-9]+ (macro|ports)|.* worst slack)' $(ROUTE_DIR)/cts.log
 
 # ROUTING
 $(ROUTE_DIR)/route.sum: flow/route.tcl $(ROUTE_COMMON) route-always
