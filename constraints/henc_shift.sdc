@@ -9,6 +9,8 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fabric}]
 set_case_analysis 1 [get_ports scan_en]
 # The tester holds test_mode high in shift, which hands the resets to the pins.
 set_case_analysis 1 [get_ports test_mode]
+# Both reset pins stay released while the chains shift, so no reset path is timed in this mode.
+set_case_analysis 1 [get_ports {rst_core_n rst_fabric_n}]
 
 source [file join [file dirname [info script]] henc_common.sdc]
 
