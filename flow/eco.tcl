@@ -71,14 +71,17 @@ repair_routed_timing -extract_args [list -ext_model_file $rc_rules] -rounds 4 -m
 extract_parasitics -for_timing -ext_model_file $rc_rules
 
 # LAST HOLD ENDS
-# Hold repair can leave a few ends in every round. Each gets a buffer right
-# at its pin, with fixed names so that the ECO reads the same every run.
+# Hold repair can leave a few ends in every round. Each of them gets one
+# buffer right at its pin, which only ports cannot take.
 set hold [failing_ends min]
 if {[llength $hold] > 0} {
   global_route -start_incremental
   set index 0
   foreach end $hold {
     lassign $end pin slack
+    if {[llength [get_pins -quiet $pin]] == 0} {
+      continue
+    }
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index
     incr index
