@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/henc.toml
 
-.PHONY: all ci lock bench mutants early signoff clean
+.PHONY: all ci lock bench mutants early signoff check-routed clean
 
 all: place
 
@@ -31,6 +31,16 @@ early: $(BUILD)/place/henc_placed.def
 # CONTINUOUS INTEGRATION
 ci: lock bench mutants synth place eqcheck-place early check-floorplan test-check-floorplan \
 	reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck scan-shift test-scan-shift model-cases
+
+# FULL SIGN-OFF FROM A CLEAN CHECKOUT
+# The floorplan check reads the routed DEF too, for the keep-out, pins, macros and layers after routing.
+check-routed: $(BUILD)/route/henc_final.def
+	python3 scripts/check_floorplan.py --settings flow/henc.cfg \
+		--floorplan $(BUILD)/place/henc_floorplan.def --placed $<
+
+signoff: gds picture-route check-routed check-vt check-spares test-check-vt test-check-spares \
+		scan-shift-final reset-xcheck-rtl reset-xcheck-synth
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/henc
 
 clean:
 	rm -rf $(BUILD)/*
