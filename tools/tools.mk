@@ -2,6 +2,7 @@
 include tools/synth.mk
 include tools/eqcheck.mk
 include tools/pnr.mk
+include tools/route.mk
 
 # TOOLS ON THE PATH
 TOOL_COMMANDS := signoff gatesyn laypnr poppy eqcheck openroad klayout verilator python3
