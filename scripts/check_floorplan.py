@@ -308,6 +308,10 @@ def is_tap(masters, master):
     return masters[master]["class"] == "CORE WELLTAP"
 
 
+def is_filler(masters, master):
+    return masters[master]["class"] == "CORE SPACER"
+
+
 def is_macro(masters, master):
     return masters[master]["class"].startswith("BLOCK")
 
@@ -543,7 +547,7 @@ def check_spares(report, sections, components, masters, settings):
     logic = 0
     cells = []
     for name, component in components.items():
-        if is_tap(masters, component["master"]):
+        if is_tap(masters, component["master"]) or is_filler(masters, component["master"]):
             continue
         logic += 1
         box = component["box"]
