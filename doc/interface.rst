@@ -59,15 +59,15 @@ until a reset, because the second histogram would wait for a code table that wai
 
 What each token does:
 
-==================  ==================================================  =================================================
+==================  ==================================================  ==================================================
 Token               Counting pass                                       Coding pass
-==================  ==================================================  =================================================
+==================  ==================================================  ==================================================
 literal             counts the symbol in its context                    appends the symbol's code in its context's cluster
 precoded field      dropped                                             appends its L bits
-configuration       sets the pending limit and threshold               ignored
+configuration       sets the pending limit and threshold                ignored
 status request      ignored                                             sends a status reply (see Output)
 meta-block end      closes the pass, latches the pending configuration  pads to a byte and sends the last word
-==================  ==================================================  =================================================
+==================  ==================================================  ==================================================
 
 Configuration and status
 ------------------------

@@ -346,17 +346,17 @@ field for every four literals, and the counting pass of N+1 sent before the codi
 ``metablock_cycles`` is the largest count-to-build latency (status bits 63:40) of its meta-blocks after the first.
 The limit is 50,000 cycles at 8 lanes.
 
-=====================================================  ===========  ==========
-Step                                                   Typical      Bound
-=====================================================  ===========  ==========
-counting pass, 2,048 literals and 512 precoded fields  2,800        4,608
-own costs and 120 pairs (17 sweeps of 268 cycles)      4,556        4,556
-12 merges and 13 minimum scans                         3,136        3,136
-partner-table updates after each round's last sweep    416          416
-re-evaluation after merges                             8,000        20,100
-tree build, 4 clusters                                 6,000        13,200
-total                                                  about 25,000 about 46,000
-=====================================================  ===========  ==========
+=====================================================  ============  ============
+Step                                                   Typical       Bound
+=====================================================  ============  ============
+counting pass, 2,048 literals and 512 precoded fields  2,800         4,608
+own costs and 120 pairs (17 sweeps of 268 cycles)      4,556         4,556
+12 merges and 13 minimum scans                         3,136         3,136
+partner-table updates after each round's last sweep    416           416
+re-evaluation after merges                             8,000         20,100
+tree build, 4 clusters                                 6,000         13,200
+total                                                  about 25,000  about 46,000
+=====================================================  ============  ============
 
 Packing the previous meta-block runs beside this, so the steady-state period is the count-to-build latency.
 ``N_LANES`` is a parameter of ``henc`` (8 by default, 8 to 12 allowed). Six or seven lanes would miss the worst
