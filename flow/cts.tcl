@@ -57,16 +57,20 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] == 0 || ([llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]])} {
     continue
   }
+  # The port keeps its own net, so the written netlist still names it after the port. The logic moves to a new
+  # net behind the buffer.
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$added]
-  set outside [odb::dbNet_create $block port_buffer_${added}_net]
-  $bterm disconnect
-  $bterm connect $outside
+  set inside [odb::dbNet_create $block port_buffer_${added}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inside
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $outside
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $outside
+    [$buffer findITerm Y] connect $inside
+  } else {
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm Y] connect $net
   }
   set pin [$bterm getBBox]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
