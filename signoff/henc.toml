@@ -70,6 +70,15 @@ to = ["u_fabric_reset_cross.first_stage"]
 modes = ["func"]
 reason = "the core reset pin reaches the fabric domain through a two-flop synchronizer"
 
+# Synthesis builds each test-mode reset bypass as a hazard-free mux, whose consensus term leaves a structural path
+# from the pin to the domain's reset. With test_mode at 0 the pin cannot change that output, so in the functional
+# mode the pins reach the logic only through the synchronizers above.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "consensus term of the test-mode reset bypass mux, logically blocked while test_mode is 0"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
