@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/henc.toml
 
-.PHONY: all ci lock bench mutants early signoff check-routed clean
+.PHONY: all ci lock bench mutants coverage early signoff check-routed clean
 
 all: place
 
@@ -21,6 +21,9 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
+
 # The placement stage writes its netlist beside the DEF
 $(BUILD)/place/henc_placed.v: $(BUILD)/place/henc_placed.def ;
 
@@ -29,7 +32,7 @@ early: $(BUILD)/place/henc_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: lock bench mutants synth place eqcheck-place early check-floorplan test-check-floorplan \
+ci: lock bench mutants coverage synth place eqcheck-place early check-floorplan test-check-floorplan \
 	reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck scan-shift test-scan-shift model-cases
 
 # FULL SIGN-OFF FROM A CLEAN CHECKOUT
