@@ -36,6 +36,22 @@ Count-to-build cycles               23,258 (limit 50,000)
 Standard cells, utilization         84,636 placed (67,907 synthesized), 56.8%
 ==================================  =====================================================================
 
+Our own checks on the same layout (``make check-routed check-vt check-spares scan-shift-final reset-xcheck-rtl
+reset-xcheck-synth``) passed::
+
+    PASS utilization: 52.04% of the core at the floorplan (target 52% +/- 1)
+    PASS keep-out: (216.30, 133.63) to (240.30, 169.63) um
+    PASS scan chains: 16 chains, core 817 to 818 flops, fabric 239
+    PASS routing layers: signals M2-M7, clocks M4-M7
+    PASS vt: SLVT 9.2% of cells, at most 28%
+    PASS share: 1840 spare cells in 92 groups, 2.17% of 84660 instances, at least 2%
+    PASS reach: 0 of 82796 cells farther than 25 um from a spare group centre, worst 20.1 um
+    SCAN SHIFT PASS 16 chains, 12496 flops of 12496 scan flops
+    XCHECK PASS
+
+The routed check first failed its spare share (0.26% of 708,471 instances) because it counted the fill cells. It
+now leaves fill and decap cells out, as the spare check does.
+
 What failed, and the fixes
 --------------------------
 
