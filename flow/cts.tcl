@@ -166,7 +166,14 @@ proc tree_leaves {clock} {
   return $leaves
 }
 
+# A macro clock pin hung straight on a register leaf loads that leaf with
+# its own pin and a long wire, and the leaf's registers then miss the clock
+# slew limit after routing. Each macro pin gets a copy of the nearest leaf's
+# driver instead, fed from the same net and placed beside the pin, so it
+# keeps the registers' latency and leaves their leaf as it was.
 set dbu [$block getDefUnits]
+set gap [expr {round(($macro_halo + 1.0) * $dbu)}]
+set copies 0
 foreach entry $macro_pins {
   lassign $entry iterm clock
   lassign [$iterm getAvgXY] found x y
@@ -183,10 +190,33 @@ foreach entry $macro_pins {
   if {$best eq {}} {
     error "no leaf of $clock for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "CTS %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set driver_master [$leaf_driver getMaster]
+  set feed [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $driver_master macro_clock_buffer_$copies]
+  set net [odb::dbNet_create $block macro_clock_net_$copies]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  set macro_box [[$iterm getInst] getBBox]
+  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[$macro_box xMin] - $gap - [$driver_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $gap}]
+  }
+  set buffer_x [expr {min(max($buffer_x, [$core xMin]), [$core xMax] - [$driver_master getWidth])}]
+  set buffer_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$driver_master getHeight])}]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  puts [format "CTS %s/%s on %s, a copy of %s (%s) from %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$net getName] [$leaf_driver getName] [$driver_master getName] [$feed getName]]
+  incr copies
 }
+detailed_placement
+puts "CTS $copies macro clock buffers"
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC measures its port delays from the mean register arrival once the
