@@ -85,7 +85,7 @@ The register files are still the worst point on both nets, now with 34% margin t
 Open and unchecked
 ------------------
 
-* Both runs failed only on the pending rows ``henc:clocks:slew/*`` and ``henc:ir:drop/VSS``, because nothing
+* The new run failed ``clocks`` and ``ir`` only on the pending rows ``henc:clocks:slew/*`` and ``henc:ir:drop/VSS``, because nothing
   fails under them any more. Those rows must be removed.
 * Sign-off's slew check counts the 12,500 register clock pins, not the macros' own. Our extraction at TT still
   shows two macro pins over 60 ps (69.3 and 70.1 ps), both behind BUFx2 copies. A BUFx6f for every macro
