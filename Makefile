@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/henc.toml
 
-.PHONY: all ci lock bench mutants coverage early signoff check-routed clean
+.PHONY: all ci lock bench mutants coverage early signoff check-routed power-map clean
 
 all: place
 
@@ -44,6 +44,12 @@ check-routed: $(BUILD)/route/henc_final.def
 signoff: gds picture-route check-routed check-vt check-spares test-check-vt test-check-spares \
 		scan-shift-final reset-xcheck-rtl reset-xcheck-synth
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/henc
+
+# POWER DENSITY AGAINST THE KEEP-OUT, FROM THE FULL SIGN-OFF RUN
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+power-map: $(BUILD)/signoff/henc/power/instances.tsv
+	python3 scripts/power_map.py --def $(BUILD)/route/henc_final.def --power $< \
+		$(foreach macro,fakeram_256x64 fakeram7_2048x39 fakeram7_256x32 fakeram7_64x28 fakeregfile_32x46,--lef $(KIT_LEF)/$(macro).lef)
 
 clean:
 	rm -rf $(BUILD)/*
