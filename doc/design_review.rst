@@ -4,7 +4,7 @@ Design review
 The first floorplan and architecture were reviewed against the requirements before the specification was
 written. A second set of cases came later from a reading of the plan and the requirements, without runs. Each
 row below gives the failing case as it was shown, its severity, what the specification now says, and the bench
-run (``test=...``), test case or flow run that covers it. Rows marked "open" are not yet covered by a passing run.
+run (``test=...``), test case or flow run that covers it.
 
 First review
 ------------
@@ -56,7 +56,7 @@ First review
      - A clock-gated group misses the synchronous reset while its enable is low.
      - medium
      - Every clock gate's enable includes its domain's reset.
-     - ``test=resets`` (reset while the packer is stalled); the four-state reset simulation (open)
+     - ``test=resets`` (reset while the packer is stalled); the four-state reset check (``make reset-xcheck-rtl``)
    * - 8
      - Stale partner entries from a larger earlier meta-block are picked by the minimum scan.
      - medium
@@ -71,12 +71,12 @@ First review
      - About 103% of the usable M6 tracks over the histogram field were needed by the planned buses.
      - high
      - Operand words are captured per lane in the channel, and each bank's read-modify-write sits beside it.
-     - first global route with its congestion map (open)
+     - trial global route after the lane change: overflow 88 (placement record after the lane operand change)
    * - 11
      - The hottest area may be the lane channels rather than the keep-out's position over the packer channel.
      - medium
      - None to the position, which the chip fixes. The first workload power map is compared with it.
-     - power map of the first full sign-off run (open)
+     - ``make power-map`` on the first full sign-off run: the peak is 3.0 uW/um2 over bank columns B and C, the keep-out's area 0.2 uW/um2 (first sign-off record)
    * - 12
      - Precoded fields in the counting pass were not budgeted.
      - medium
@@ -128,7 +128,7 @@ Second review
        literals each) and wrap to a tiny cost.
      - high
      - D is computed with a sign in at least 30 bits and clamped to 2^22 - 2.
-     - the lanes' own assertion and ``test=limits`` (open until the case is in the bench)
+     - the lanes' own assertion and ``test=errors`` (a 65,537-literal pass whose merge cost is clamped)
    * - 19
      - Equal costs are stored twice (once per cluster), and the respin's tie rule would reverse which cluster
        survives.

@@ -89,6 +89,20 @@ What failed, and the fixes
   Open. The worst point is the output FIFO's register file in the south-east corner. The supply grid is being
   strengthened there.
 
+Power density against the keep-out
+----------------------------------
+
+``make power-map`` spreads the workload's cell power over 20 um tiles and adds each macro at the power that the
+specification states::
+
+    POWER total 50.9 mW over 153 tiles of 20 um
+    POWER peak x 80-100 y 120-140 um: 3.00 uW/um2
+    POWER box 216.298,133.63 to 240.298,169.63 um: 0.20 uW/um2 over 9 tiles
+
+The five densest tiles all lie over bank columns B and C, which stand back to back, at 2.7 to 3.0 uW/um2. The
+keep-out's tiles average 0.2 uW/um2, against 0.9 for the whole core. The monitor therefore does not sit at this
+engine's hot spot as the engine is laid out. Its position is the chip's, so we report this and keep it.
+
 Not checked
 -----------
 
