@@ -9,33 +9,34 @@ clock domain. It is one flat block in ASAP7 with 24 SRAM macros, clocked at 1.0 
 
 ![Routed layout of henc](doc/henc_layout.png)
 
-The picture is the routed design of run `signoff-first`, drawn by `make picture-route`: the histogram field on
+The picture is the routed design of run `signoff-pass`, drawn by `make picture-route`: the histogram field on
 the left, the sequencer and tree macros in the middle, the two code tables on the right with the keep-out
 between them.
 
 ## Targets and results
 
-The block is **not signed off**: the first full sign-off run ended in SIGNOFF FAIL, and two of its misses are
-still open (`signoff/pending`). Figures come from the run records in `runs/`.
+The base revision is **signed off**: a full sign-off run on commit c449035 gave SIGNOFF PASS at the block's one
+level, and the project's own checks passed on the same layout (`runs/signoff-pass.rst`). The metal-only respin
+is not built yet, so exit criteria 2 and 3 are still open.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Count-to-build cycles, sustained workload | at most 50,000 | 23,258 | `signoff-first` (bench `test=workload`) |
-| Setup, func, SS / TT / FF | >= 0 | +44 / +264 / +324 ps | `signoff-first` |
-| Setup, shift, SS | >= 0 | +814 ps | `signoff-first` |
-| Hold, both modes, SS / TT / FF | >= 0 | +30 / +18 / +10 ps | `signoff-first` |
-| Clock-pin slew at TT | at most 60 ps | 117 ps (open) | `signoff-first` |
-| Static IR drop, VDD / VSS | at most 2.5% | 2.07% / 2.57% (VSS open) | `signoff-first` |
-| Router violations, DRC, LVS | none | 0, 0, clean | `signoff-first` |
-| Bench, gate-level runs | all pass | 7 of 7, 14 of 14 | `signoff-first` |
-| Coverage, lines / branches | at least 90% | 99.9% / 98.8% | `signoff-first` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 90% / 100% | `signoff-first` |
-| Power, workload at SS | (estimate) | 122.9 mW | `signoff-first` |
-| Standard cells (planned about 50,000) | 1.5 x the planned size | 67,907 synthesized, 84,636 placed | `signoff-first` |
-| Utilization at the floorplan, aspect | 52%, 1.3 | 52.04%, 1.300 (267.14 x 205.47 um core) | `signoff-first` |
-| SLVT share | at most 28% of cells | 9.2% | `signoff-first` |
-| Spare cells | 2%, every cell within 25 um | 2.17%, worst 20.1 um | `signoff-first` |
-| Scan chains | 16, chain 15 fabric only | 15 x 817-818 core, 239 fabric, all shift | `signoff-first` |
+| Count-to-build cycles, sustained workload | at most 50,000 | 23,258 | `signoff-pass` (bench `test=workload`) |
+| Setup, func, SS / TT / FF | >= 0 | +23 / +273 / +321 ps | `signoff-pass` |
+| Setup, shift, SS | >= 0 | +818 ps | `signoff-pass` |
+| Hold, both modes, SS / TT / FF | >= 0 | +31 / +20 / +12 ps | `signoff-pass` |
+| Clock-pin slew at TT | at most 60 ps | 32.8 ps | `signoff-pass` |
+| Static IR drop, VDD / VSS | at most 2.5% | 1.51% / 1.64% | `signoff-pass` |
+| Router violations, DRC, LVS | none | 0, 0, clean | `signoff-pass` |
+| Bench, gate-level runs | all pass | 7 of 7, 14 of 14 | `signoff-pass` |
+| Coverage, lines / branches | at least 90% | 99.9% / 98.8% | `signoff-pass` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 90% / 100% | `signoff-pass` |
+| Power, workload at SS | (estimate) | 122.4 mW | `signoff-pass` |
+| Standard cells (planned about 50,000) | 1.5 x the planned size at synthesis | 67,907 synthesized, 85,483 placed | `signoff-pass` |
+| Utilization at the floorplan, aspect | 52%, 1.3 | 52.04%, 1.300 (267.14 x 205.47 um core) | `signoff-pass` |
+| SLVT share | at most 28% of cells | 6.4% | `signoff-pass` |
+| Spare cells | 2%, every cell within 25 um | 2.15%, worst 20.0 um | `signoff-pass` |
+| Scan chains | 16, chain 15 fabric only | 15 x 817-818 core, 239 fabric, all shift | `signoff-pass` |
 
 Every timing and power figure that involves a macro is an estimate, because the kit's macro views are typical
 only. The block is one flat level, so flat timing across a hierarchy does not apply.
@@ -85,13 +86,12 @@ core of 267.14 x 205.47 um at 52% and an aspect of 1.3.
 
 Open:
 
-- Clock-pin slew at TT is over the 60 ps limit on 78 pins, and the VSS drop is 2.57% at the output FIFO's
-  register file (`signoff/pending`).
 - The crossings of the reset pins through the test-mode bypass muxes are listed with a reason and not verified
-  (see `runs/signoff-first.rst`).
+  by the sign-off command (`runs/signoff-first.rst`).
 - The seven bench runs take 26 to 53 s, depending on the load of the machine, against the 40 s that the sign-off
   command asks for.
 - Four mutants survive. Two cannot be seen at the ports, and two in the lanes' prefix adders were left undecided
   by the proof (`tb/README.rst`).
 - The cell count is above the planned 50,000 at the smallest allowed `N_LANES` of 8, so `N_LANES` stays at 8.
-- The metal-only respin for the two late changes has not been started.
+- The metal-only respin for the two late changes, and the hand-off views (LEF, Liberty, SPEF, SDC) with the map
+  of remaining spare cells, have not been built yet.
