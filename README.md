@@ -74,7 +74,7 @@ check-tools` lists anything missing. `build/` holds every output and is not comm
 | `flow/` | layout scripts and settings by stage |
 | `tools/` | everything that names a particular tool |
 | `scripts/` | the project's own checks of the layout |
-| `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
+| `signoff/` | sign-off configuration and the specification's locked limits (a pending list stands here while an item is open) |
 | `doc/` | the plan (specification, floorplan, clocking), the interface, the design review |
 | `runs/` | run table (`runs.csv`), run records and the sign-off figures (`signoff.csv`) |
 
