@@ -96,15 +96,22 @@ Bits       Field
 ``27``     literal with no code seen (nothing is sent for it)
 ``28``     precoded field longer than 46 seen (nothing is sent for it)
 ``29``     counting pass of more than 65,535 literals seen (the later literals are not counted)
-``32``     reserved, reads 0
+``32``     length-limited tree seen (respin only, reads 0 in the base)
 ``63:40``  count-to-build cycles of the meta-block being coded, saturating (a measurement, see below)
 others     0
 =========  ===================================================================================================
 
 The error bits (24 to 29) are sticky until reset. Each is set by its token in port order, so a reply shows
-exactly the tokens that were sent before its request. Bits 63:40 count clk_core cycles from the decode of the
-first token of the meta-block's counting pass (after any wait for the histograms) to the end of its tree build. They depend on back-pressure, so the
-testbench reads them as a measurement and the reference model leaves them out.
+exactly the tokens that were sent before its request.
+
+In the respin, bit 32 is set when the header of a meta-block with a length-limited cluster (plan, section Tree
+build) is written. The header comes before any reply of its coding pass, so every reply of that pass and of
+later passes shows the bit, and no reply of an earlier pass does, even when the meta-block was built while an
+earlier one was still being coded. Only a reset clears it. The base reads 0 there.
+
+Bits 63:40 count clk_core cycles from the decode of the first token of the meta-block's counting pass (after any
+wait for the histograms) to the end of its tree build. They depend on back-pressure, so the testbench reads them
+as a measurement and the reference model leaves them out.
 
 Output
 ------
@@ -219,3 +226,50 @@ Port group         Budget outside the block                       Reference
 reset pins         asynchronous, bounded at 1.0 ns                 -
 scan pins          4.0 ns in and out at 10 ns                      shift mode
 =================  =============================================  ============================
+
+Revisions
+---------
+
+The block is delivered in two revisions. The base follows the host encoder's current release and the respin its
+next one, which changes two rules:
+
+* Equal minimum merge costs go to the later table entry. When several live clusters share the smallest
+  best-partner cost in a round, the base takes the pair of the lowest such index and the respin the pair of the
+  highest (plan, section Clustering). The surviving cluster is the lower index of the chosen pair in both.
+* Status bit 32 is the sticky length-limit bit described under Configuration and status.
+
+Ports, tokens, protocol errors, resets and port timing are the same in both. Every word of a stream is the same
+in both revisions, bits 63:40 of replies aside, unless a round meets a tie that the two rules settle on different
+pairs or a cluster is length-limited. The differences at the ports are:
+
+==========================  =====================================================  ===============  ===============
+Output                      When it differs                                        Base             Respin
+==========================  =====================================================  ===============  ===============
+every word of a meta-block  a round of its clustering has equal minimum costs,     lowest tied      highest tied
+                            and the lowest and the highest of those indices name   index's pair     index's pair
+                            different pairs. The cluster count, context map,       merges           merges
+                            code lengths, literal codes, word count and the last
+                            word's ``out_bytes`` can change, and so can the later
+                            rounds and the stop.
+bits 20:16 of its replies   as above, when the cluster count differs               n of the base    n of the respin
+bit 32 of every reply       from the header of the first meta-block with a         0                1
+                            length-limited cluster until the next reset
+bits 63:40 of its replies   as in the first row                                    a measurement    a measurement
+==========================  =====================================================  ===============  ===============
+
+Two clusters that name each other as best partners give the same pair under both rules, so a tie between them
+alone does not change the output.
+
+No register gives the revision. A host or a testbench tells the two apart with a short stream at the start, after
+a reset:
+
+* A tie between different pairs. Four contexts get one literal each (symbol 0 in contexts 0 and 2, symbol 1 in
+  contexts 1 and 3) under a cluster limit of 3. Every pair of equal symbols costs 0, so all four clusters tie.
+  The base merges 2 into 0 and the respin 3 into 1, so the first output word of that meta-block is 0x40203 in
+  the base and 0x24203 in the respin.
+* A length-limited cluster. Seventeen symbols of one context with the Fibonacci counts 1, 1, 2, ..., 1597 need
+  length 16 with a floor of 1, so the cluster is limited. A status request in its coding pass then reads bit 32
+  as 0 in the base and 1 in the respin.
+
+The reference model follows either revision, and a hand case or a bench run written for one revision fails on
+the other wherever it meets one of the rows above.

@@ -68,15 +68,15 @@ another one. For each live cluster k the best partner is
 
 A round finds the minimum over the live clusters:
 
-* (k*, D*) = the live k with the smallest best(k).D, the lower k on equal D (in the respin, the higher k), and p*
-  its partner.
+* (k*, D*) = the live k with the smallest best(k).D, and p* its partner. On equal D the base takes the lower k
+  and the respin the higher k.
 * If the live count is at most the cluster limit and D* is at least the merge threshold, clustering ends. With one
   live cluster D* is all ones, so it always ends there.
 * Otherwise a = min(k*, p*) survives and b = max(k*, p*) merges into it: h_a becomes h_a + h_b, C(a) is updated as
   above, b is no longer live and every context of b now belongs to a. Then the next round starts.
 
 The survivor is the lower index in both revisions, so the respin's tie rule changes only which pair is taken when
-two live clusters have equal minimum costs. The result depends only on these rules, never on the order in which
+live clusters have equal minimum costs. The result depends only on these rules, never on the order in which
 the hardware evaluates pairs.
 
 At the end the live clusters are numbered 0 to n - 1 in increasing order of their index, and each present context
@@ -139,8 +139,10 @@ Bits        Field
 ``38``      the cluster is length-limited
 ==========  ===================================================
 
-Every word of a built cluster is written, so no word of an earlier meta-block survives in a cluster in use. Bit
-38 travels with the header read in stream order, for the respin's status bit.
+Every word of a built cluster is written, so no word of an earlier meta-block survives in a cluster in use. The
+packer reads bit 38 with each header word, and the respin ORs it into the sticky status bit 32. Taking the bit
+from the header read, and not from the tree build, keeps it in stream order, because a meta-block is often built
+while the one before it is still being coded.
 
 Units
 -----
@@ -394,9 +396,36 @@ at SS, with each 256 x 64 or 2048 x 39 macro at 2 mW and each smaller one at 0.5
 Late changes
 ------------
 
-Both respin changes are prepared in the base. The running-minimum compare is ``min_select``, kept as its own
-hierarchy, in which the tie rule is one gate. The length-limit flag is bit 38 of every code-table word and comes
-back with the header in stream order, and status bit 32 is reserved for the sticky bit. Spare groups of about 20
-cells (logic gates, ties and two scan flops on ``clk_core``, on the chains) are placed so that every cell is within
-25 um of one, with a group beside ``min_select`` and one beside the packer's status logic. Spares are 2% of the
-instances.
+The block has two revisions. The base follows the host encoder's current release and the respin its next one,
+which takes equal minimum merge costs to the later table entry (section Clustering) and adds the sticky status
+bit 32. The interface note gives the bit and every difference that the two revisions show at the ports.
+
+Both changes are prepared in the base, so each is a metal-only edit on spare cells:
+
+* The running minimum is ``min_select``, kept as its own hierarchy, in which the tie rule is one AND gate. Its
+  ``later_wins`` input is tied low in the base. Tied high, an entry of equal cost replaces the running minimum,
+  and because the scan reads the partner table in increasing index, the highest tied index wins.
+* The packer collects bit 38 of the header words in the register ``limited``. Nothing reads it in the base, so it
+  is marked to be kept through synthesis, and the respin drives status bit 32 from it in place of the constant 0.
+  Either reset clears it, as it does the other status registers.
+
+Spare groups of about 20 cells (logic gates, ties and two scan flops on ``clk_core``, on the chains) are placed so
+that every cell is within 25 um of one, with a group beside ``min_select`` and one beside the packer's status
+logic. Spares are 2% of the instances.
+
+The RTL stays frozen for the respin. Its two changes are patches against ``rtl/``, which make applies in order to
+copies in the build folder:
+
+====================  ======================================================  ==================================
+Patch                 Change                                                  Copy
+====================  ======================================================  ==================================
+``eco/tie.patch``     ``later_wins`` of ``u_min`` in ``cluster_seq`` from     ``$(BUILD)/eco/tie/rtl``, tie
+                      1'b0 to 1'b1                                            alone
+``eco/sticky.patch``  status bit 32 in ``bit_pack`` from 1'b0 to ``limited``  ``$(BUILD)/eco/respin/rtl``, tie
+                                                                              then sticky
+====================  ======================================================  ==================================
+
+A copy is made again only when ``rtl/`` or a patch changes in content, and a patch that does not apply exactly
+(with fuzz or an offset) stops the build. The respin has its own sign-off configuration, which includes the same
+locked limits and runs the same bench runs on the patched RTL, with the testbench and the reference model
+switched to the respin (``make bench-respin``).
