@@ -3,6 +3,7 @@
   "files": [
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
+    "rtl/reset_bypass.sv",
     "rtl/reset_sync.sv",
     "rtl/hist_ram.sv",
     "rtl/table_ram.sv",

@@ -68,8 +68,19 @@ module henc #(
     );
 
     // In test mode both pins reach both domains directly, like the bypassed synchronizers
-    assign core_other_n = test_mode ? rst_fabric_n : core_crossed_n;
-    assign fabric_other_n = test_mode ? rst_core_n : fabric_crossed_n;
+    reset_bypass u_core_other_bypass (
+        .test_mode    (test_mode),
+        .test_reset_n (rst_fabric_n),
+        .func_reset_n (core_crossed_n),
+        .reset_n      (core_other_n)
+    );
+
+    reset_bypass u_fabric_other_bypass (
+        .test_mode    (test_mode),
+        .test_reset_n (rst_core_n),
+        .func_reset_n (fabric_crossed_n),
+        .reset_n      (fabric_other_n)
+    );
 
     assign core_reset = ~core_own_n | ~core_other_n;
     assign fabric_reset = ~fabric_own_n | ~fabric_other_n;

@@ -20,6 +20,11 @@ module reset_sync (
     end
 
     // Scan controls the reset from the pin in test mode
-    assign rst_n = test_mode ? arst_n : second_stage;
+    reset_bypass u_bypass (
+        .test_mode    (test_mode),
+        .test_reset_n (arst_n),
+        .func_reset_n (second_stage),
+        .reset_n      (rst_n)
+    );
 
 endmodule

@@ -21,12 +21,16 @@ rtl/code_ram.sv
 rtl/fifo_rf.sv
 rtl/clock_gate.sv
 rtl/sync_cell.sv
+rtl/reset_bypass.sv
 rtl/reset_sync.sv
 sim/macros/fakeram_256x64.v
 sim/macros/fakeram7_64x28.v
 sim/macros/fakeram7_256x32.v
 sim/macros/fakeram7_2048x39.v
 sim/macros/fakeregfile_32x46.v
+sim/cells/AND2x2_ASAP7_75t_R.v
+sim/cells/AO21x1_ASAP7_75t_R.v
 sim/cells/ICGx1_ASAP7_75t_R.v
+sim/cells/INVx1_ASAP7_75t_R.v
 tb/port_check.sv
 tb/henc_tb.sv
