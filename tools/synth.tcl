@@ -65,6 +65,8 @@ set_keep_hierarchy -in_place min_select
 read_sdc -read_dir /opt/signoff $sdc_file
 # A clock gate whose enable is constant would otherwise be removed. Every gate is the u_icg cell of a clock_gate.
 set_dont_touch [get_cells -hierarchical *.u_icg]
+# The reset bypass is an AND-OR mux of kit cells. Left free, synthesis rebuilds it with a consensus term.
+set_dont_touch [get_cells -hierarchical {*.u_select *.u_gate *.u_mux}]
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
