@@ -70,14 +70,15 @@ to = ["u_fabric_reset_cross.first_stage"]
 modes = ["func"]
 reason = "the core reset pin reaches the fabric domain through a two-flop synchronizer"
 
-# Synthesis builds each test-mode reset bypass as a hazard-free mux, whose consensus term leaves a structural path
-# from the pin to the domain's reset. With test_mode at 0 the pin cannot change that output, so in the functional
-# mode the pins reach the logic only through the synchronizers above.
+# The test-mode reset bypass (reset_bypass) gates each pin with test_mode in an AND of its own, so with test_mode
+# held at 0 the timer sees the gate's output constant and no path from the pin. The crossings search holds only
+# muxes with the case analysis and still follows the pin through that AND to every register that the domain's
+# reset clears, and its 'to' names registers only, so the entry cannot be narrowed to the bypass outputs.
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
-reason = "consensus term of the test-mode reset bypass mux, logically blocked while test_mode is 0"
+reason = "test-mode reset bypass, gated by test_mode held at 0 in the functional mode; the timer finds no path"
 
 # SCAN
 [[inserted]]
