@@ -50,3 +50,129 @@ Spare cells
 Spare groups of 20 cells (logic gates, ties and two scan flops on ``clk_core``, on the chains) stand on a grid
 so that every cell is within 25 um of one. They are named ``spare_NN_*``. The first full sign-off run had 1,840
 spare cells in 92 groups, 2.17% of the instances, with the farthest cell 20.1 um from a group.
+
+Hand-off views
+--------------
+
+Each revision goes to the chip as one folder, ``build/handoff/base`` or ``build/handoff/respin``, written by
+``make handoff``. Every file is taken or derived from the revision's final layout and from the full sign-off run
+on that layout, and the GDS and DEF must be the files that the run judged (their checksums are compared with the
+run's inputs). Nothing is rebuilt for the hand-off. ``MANIFEST.txt`` lists every file with its size, how it was
+made and where it comes from, together with the sign-off verdict and the project commit that made the views.
+
+=========================================  ==================================================================
+File                                       Content
+=========================================  ==================================================================
+``henc.gds``                               final layout, with the macros as empty cells (the PDK has no
+                                           layout for them)
+``henc.lef``                               abstract, described below
+``henc.v``                                 routed netlist
+``henc_SS.lib``, ``_TT``, ``_FF``          timing views, one per corner
+``henc_SS.spef``, ``_TT``, ``_FF``         parasitics of the sign-off run
+``henc_func.sdc``, ``henc_shift.sdc``      constraints of each mode, as signed off
+``henc_spares.csv``                        spare cells left free, by group
+``reports/``                               setup and hold reports of every mode and corner, the static IR
+                                           reports, and summaries of the run's timing and IR checks
+``check_views.txt``                        the view checks below
+``logs/``                                  logs of the router sessions that wrote the LEF, views and SDC
+=========================================  ==================================================================
+
+The three SPEF files are the same file, because the PDK has one set of extraction rules and the sign-off run
+extracts every corner with it. The manifest says so when the checksums agree.
+
+Abstract
+~~~~~~~~
+
+The LEF is a ``CLASS BLOCK`` macro of the die size with the signal pins at the die edge (M4 on the west and
+east edges, M5 on the south edge) and the VDD and VSS pins on the M9 straps. Every layer that the block uses is
+blocked over the whole die, with one exception. Over the keep-out, M1 to M5 and the threshold implant layers are
+left open, because the block has nothing there and the chip places its monitor in that area. M6 to M9 stay
+blocked over the keep-out, since the block's own signals and grid cross it on those layers. Every layer around
+the keep-out is blocked too, so the chip has to plan how the monitor's wires reach it.
+
+The script finds the keep-out as the one hard placement blockage of the layout and opens exactly the layers on
+which routing obstructions of the same outline stand.
+
+Timing views
+~~~~~~~~~~~~
+
+Each view is written in a router session of its own, with only that corner's libraries and parasitics loaded.
+With several corners loaded, a fast view can take the slow clock-to-output, which would hide hold misses
+at the chip level.
+
+======  =========  ===========  ===========
+View    Library    Voltage      Temperature
+======  =========  ===========  ===========
+SS      henc_SS    0.63 V       100 C
+TT      henc_TT    0.70 V       25 C
+FF      henc_FF    0.77 V       0 C
+======  =========  ===========  ===========
+
+The cell is ``henc`` in every view. Note the following when the views are used:
+
+* The views come from ``constraints/henc_handoff.sdc``, which reads the functional constraints with the driving
+  cell left off ``clk_core`` and ``clk_fabric``. A clock port's driving cell would otherwise be counted into
+  every arc, and the chip's own tree drives these pins. With the router version in ``tools/README.rst`` the FF
+  view came out the same with and without those driving cells, and we keep the variant so that the views do not
+  depend on it.
+* They describe the functional mode, with ``scan_en`` and ``test_mode`` at 0. The chip must hold both low in
+  function. Scan shift is timed flat, from ``henc.v``, the SPEF and ``henc_shift.sdc``.
+* The arcs include the block's clock tree (the clock tree path arcs of both clock pins) but no clock
+  uncertainty and no OCV derate. The chip applies its own 5% derate to the ``henc`` cell as to its other cells.
+  The block's 10% derate on its macros touches no port arc, because no path from an input or to an output
+  passes through a macro.
+* Exceptions inside the block, such as the bounds on the FIFO pointer crossings, are not in the views. None of
+  them lies on a port path.
+* The area in the views is that of the block's cells and macros (30,577.0 um2). The footprint is the LEF's.
+
+Constraints
+~~~~~~~~~~~
+
+``henc_func.sdc`` and ``henc_shift.sdc`` are the sign-off constraints as the router reads them on the final
+layout with the SS parasitics, written out flat in ps and fF. The port delays stand against a reference
+register whose clock arrival is nearest the mean at SS, so these files serve for timing with the block's own
+netlist and SPEF, as in a flat run of the chip.
+
+View checks
+~~~~~~~~~~~
+
+``scripts/check_handoff_views.py`` runs on every hand-off, which fails if a check fails. The clock-to-output
+figure is read from each view at an ideal clock edge and the 10 fF load of the output stream.
+
+==================  ==================================================  ================================
+Check               Rule                                                Base
+==================  ==================================================  ================================
+LEF size            equals the die of the DEF                           271.458 x 209.790 um, equal
+Pins                the LEF's signal pins are the pins of every view     167 in each
+Keep-out            the LEF leaves it open on every layer that the       open on M1 to M5
+                    DEF closes there
+FF below SS         every ``out_*`` port has a smaller clock-to-output   70 of 70, slowest ``out_valid``
+                    from ``clk_fabric``, late and early, at FF than at   at 418.3 ps (SS), 289.2 (TT),
+                    SS                                                   217.1 (FF)
+==================  ==================================================  ================================
+
+The base figures come from the layout and sign-off run of commit c449035 (run ``signoff-pass``). ``make
+test-check-handoff HANDOFF_REVISION=base`` runs the check on a copy with the SS and FF views swapped and a LEF
+with a wider size and an M3 obstruction over the keep-out, where it must fail on exactly those three checks.
+The same target shows the manifest refusing a GDS that the sign-off run did not judge, an empty file and a file
+of no known kind.
+
+Building the hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` builds both revisions, and ``HANDOFF_REVISION=base`` or ``respin`` selects one. The inputs of a
+revision are set by three variables.
+
+==========  ========================  =======================  ================================
+Revision    ``LAYOUT_DIR_<rev>``      ``LAYOUT_STEM_<rev>``    ``SIGNOFF_DIR_<rev>``
+==========  ========================  =======================  ================================
+base        ``build/route``           ``henc_final``           ``build/signoff/henc``
+respin      ``build/respin``          ``henc_respin``          ``build/signoff/henc_respin``
+==========  ========================  =======================  ================================
+
+A hand-off needs the final database, DEF, GDS and netlist under the stem, and from the sign-off run its
+``report.json``, the parasitics of each corner, the setup and hold reports of each mode and corner and the IR
+reports. A missing or empty input stops that revision, and ``make handoff`` then fails. The spare map is written
+by ``scripts/spare_map.py``, and the manifest records it as not built where that script is missing. The base
+hand-off took under two minutes on two threads (103 s) and fills 675 MB, most of it the GDS and the three SPEF files.
+The respin hand-off has not been built, because the respin's layout and sign-off run do not exist yet.
