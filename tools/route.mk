@@ -92,6 +92,14 @@ $(ROUTE_DIR)/henc_route.png: $(ROUTE_DIR)/henc_final.def flow/picture.tcl flow/h
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=480 \
 		openroad -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 || (tail -20 $(ROUTE_DIR)/picture.log; exit 1)
 
+# ROOM FOR THE RESPIN
+# The worst paths through the logic that the respin changes, and the nearest
+# spare group with the cells of each change.
+.PHONY: respin-room
+respin-room: $(ROUTE_DIR)/henc_final.def flow/respin_room.tcl
+	$(call route_stage,flow/respin_room.tcl,respin_room)
+	@grep '^ROOM' $(ROUTE_DIR)/respin_room.log
+
 # CHECKS
 VT_LIMIT = 28
 SPARE_ARGS = --share 2 --reach 25 --clock clk_core
