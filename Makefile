@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/henc.toml
 
-.PHONY: all ci lock bench mutants coverage early signoff check-routed power-map clean
+.PHONY: all ci lock bench mutants coverage early signoff check-routed check-hotspot test-check-hotspot clean
 
 all: place
 
@@ -42,14 +42,29 @@ check-routed: $(BUILD)/route/henc_final.def
 		--floorplan $(BUILD)/place/henc_floorplan.def --placed $<
 
 signoff: gds picture-route check-routed check-vt check-spares test-check-vt test-check-spares \
-		scan-shift-final reset-xcheck-rtl reset-xcheck-synth
+		scan-shift-final reset-xcheck-rtl reset-xcheck-synth respin-room
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/henc
+	$(MAKE) check-hotspot test-check-hotspot
 
 # POWER DENSITY AGAINST THE KEEP-OUT, FROM THE FULL SIGN-OFF RUN
+# The keep-out must touch the densest tile. The bad copy moves the keep-out's
+# M1 blockage, which the map reads as the box, 100 um west.
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
-power-map: $(BUILD)/signoff/henc/power/instances.tsv
-	python3 scripts/power_map.py --def $(BUILD)/route/henc_final.def --power $< \
-		$(foreach macro,fakeram_256x64 fakeram7_2048x39 fakeram7_256x32 fakeram7_64x28 fakeregfile_32x46,--lef $(KIT_LEF)/$(macro).lef)
+POWER_MAP_LEFS = $(foreach macro,fakeram_256x64 fakeram7_2048x39 fakeram7_256x32 fakeram7_64x28 \
+	fakeregfile_32x46,--lef $(KIT_LEF)/$(macro).lef)
+
+check-hotspot: $(BUILD)/signoff/henc/power/instances.tsv $(BUILD)/route/henc_final.def
+	python3 scripts/power_map.py --def $(BUILD)/route/henc_final.def --power $< $(POWER_MAP_LEFS)
+
+test-check-hotspot: $(BUILD)/signoff/henc/power/instances.tsv $(BUILD)/route/henc_final.def
+	mkdir -p $(BUILD)/check-hotspot
+	awk '/^ *- LAYER M1 \+ EXCEPTPGNET RECT/ { $$7 -= 100000; $$10 -= 100000 } { print }' \
+		$(BUILD)/route/henc_final.def > $(BUILD)/check-hotspot/moved.def
+	! cmp -s $(BUILD)/route/henc_final.def $(BUILD)/check-hotspot/moved.def
+	! python3 scripts/power_map.py --def $(BUILD)/check-hotspot/moved.def --power $< $(POWER_MAP_LEFS) \
+		> $(BUILD)/check-hotspot/moved.txt
+	cat $(BUILD)/check-hotspot/moved.txt
+	grep -q '^POWER FAIL' $(BUILD)/check-hotspot/moved.txt
 
 clean:
 	rm -rf $(BUILD)/*

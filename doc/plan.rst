@@ -367,31 +367,58 @@ case.
 Floorplan
 ---------
 
-The outline is a rectangle 1.3 times as wide as it is tall, at 52% utilization, where utilization is the
-synthesized standard-cell area plus the macro area over the core area. The layout flow derives the core from the
-netlist. From west to east, following the data:
+The outline was frozen at RTL freeze: a core of 267.14 x 205.47 um (761 rows of 4,947 sites), aspect 1.3, with
+2.16 um on each side for the pins, which gives a die of 271.46 x 209.79 um (56,949 um2). At freeze the netlist had
+9,470.1 um2 of standard cells and 19,091.9 um2 of macros, 52.0% of the core. The outline is a setting of the
+flow, not a result of it, and the floorplan stage stops when a netlist fills the core more than one point off 52%.
 
-=========================  =====================================================================================
-Zone                       Content
-=========================  =====================================================================================
-ingress                    ``tok_ingress``, the literal path, token pins at mid height
-histogram field            four columns of four banks: A and B face lane channel 1, C and D face lane channel 2,
-                           B and C back to back
-sequencer and tree         ``cluster_seq`` with its two tables where the lane results meet, ``tree_build`` with
-                           its two work macros
-coding                     code table 0 (mirrored, pins east), the packer channel, code table 1 (pins west), the
-                           FIFO and the fabric logic in the south-east corner
-=========================  =====================================================================================
+From west to east the zones follow the data:
+
+=========================  ===========  ========================================================================
+Zone                       x (um)       Content
+=========================  ===========  ========================================================================
+ingress                    2 to 28      ``tok_ingress``, the literal path, token pins at mid height
+histogram field            28 to 145    four columns of four banks (16.72 um each): A and B face lane channel 1
+                                        (25 um), C and D face lane channel 2 (25 um), B and C back to back
+sequencer and tree         145 to 174   the keep-out, the cost and partner tables under it, ``cluster_seq``
+                                        east and south of them, the two work macros and ``tree_build``
+coding                     174 to 269   code table 0 (mirrored, pins east), the packer channel (54.6 um), code
+                                        table 1 (pins west), the FIFO and the fabric logic in the south-east
+=========================  ===========  ========================================================================
 
 Over the macros M1 to M4 are blocked, and M5 and M7 run north and south, so M6 is the only layer that carries
-signals east and west across the columns. That is why each lane's operand is captured in the channel beside its bank and why each
-bank's read-modify-write logic sits beside it.
+signals east and west across the columns. That is why each lane's operand is captured in the channel beside its
+bank and why each bank's read-modify-write logic sits beside it.
 
-The keep-out for the chip's thermal and process monitor is 24 x 36 um. Its east edge is 29 um in from the core's
-east edge and its north edge 38 um below the core's north edge, over the packer channel. It holds no cells and no
-routing below M6. Signals route on M1 to M7. The power grid uses the kit's rails and M5/M6 straps, adds M7 and
-ends in an M8/M9 mesh whose M9 straps are the block's supply pins. Static IR drop must stay at most 2.5% per rail
-at SS, with each 256 x 64 or 2048 x 39 macro at 2 mW and each smaller one at 0.5 mW.
+Keep-out
+~~~~~~~~
+
+The chip's thermal and process monitor reads this engine's hot spot through a keep-out of 24 x 36 um, which holds
+no cells and no routing below M6. It must lie in the north half and off the block's centre, and it must touch the
+densest 20 um tile of the workload's power map. The map takes the cells' power from the sign-off run's workload
+and each macro at the power that the requirements give for the IR analysis (2 mW for a 256 x 64 or 2048 x 39
+macro, 0.5 mW for the others), spread evenly over its area, because the kit has no power view of the macros.
+
+At those powers the two 64 x 28 tables are the densest macros (5.7 uW/um2, against 2.85 for a histogram bank
+and 0.6 for a code table). A tile that lies wholly over the back-to-back columns B and C reads 2.85 uW/um2, and
+every such tile reads the same. We therefore put the two tables together in one tile against column D's east
+edge, which has no pins: the tile x 140 to 160, y 140 to 160 um then holds 1.0 mW of tables, a 5 um strip of bank
+D and the running minimum's logic, about 3.1 uW/um2. The keep-out stands on that tile's north edge, from
+(145.04, 160.00) to (169.04, 196.00) um, with its west edge on column D. The tables face east, towards the running
+minimum in the 14 um between them and code table 0, and the partner table's read, compare and select loop stays
+inside the sequencer zone. The rows north of the keep-out, closed in by column D and code table 0, are removed,
+because a cell there could reach the rest only over the keep-out.
+
+The tree's work macros stand at the zone's east side below the tables, with their pins west. The lane results
+reach ``cluster_seq`` from channel 2 at the same distance as before. The packer channel no longer holds the
+keep-out, so its code-table read loop has the whole channel.
+
+Power and routing
+~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. The power grid uses the kit's rails and M5/M6 straps, adds M7 and ends in an M8/M9
+mesh whose M9 straps are the block's supply pins. The FIFO register files get M5 straps of their own at a finer
+pitch. Static IR drop must stay at most 2.5% per rail at SS, with the macros at the powers above.
 
 Late changes
 ------------

@@ -31,6 +31,8 @@ proc size_of {cell} {
 }
 
 # CORE SIZE
+# The outline was frozen with the RTL. A netlist whose cells no longer fill it
+# near the planned utilization stops here, before anything is placed.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -52,13 +54,17 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set sites [expr {round($aspect_ratio * $rows * $row_height / $site_width)}]
-puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows of %d sites)" \
-  $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set netlist_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows of %d sites), utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $core_rows $core_sites [expr {100.0 * $netlist_utilization}]]
+if {abs($netlist_utilization - $utilization) > $utilization_tolerance} {
+  error [format "netlist fills %.2f%% of the frozen core, more than %.0f point off %.0f%%" \
+    [expr {100.0 * $netlist_utilization}] [expr {100.0 * $utilization_tolerance}] [expr {100.0 * $utilization}]]
+}
 
-initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $die_margin
+initialize_floorplan -site $site_name -rows $core_rows -sites $core_sites -core_space $die_margin
 source $platform_dir/openRoad/make_tracks.tcl
 align_tracks
 
@@ -117,28 +123,37 @@ foreach inst [macros_of fakeram7_2048x39] {
   }
 }
 
+# KEEP-OUT
+# It stands on column D's east edge, where the sequencer zone starts, with
+# its south edge on a line of the power map's tile grid.
+lassign $keepout_size keepout_width keepout_height
+set keepout_x0 $field_east
+set keepout_y0 $keepout_south
+set keepout_x1 [expr {$keepout_x0 + $keepout_width}]
+set keepout_y1 [expr {$keepout_y0 + $keepout_height}]
+set keepout [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+
 # SEQUENCER AND TREE
+# The cost and partner tables stand right under the keep-out against column
+# D, pins east towards the running minimum. The tree's work macros stand at
+# the zone's east side, below the tables.
 lassign [size_of fakeram7_64x28] table_width table_height
 lassign [size_of fakeram7_256x32] work_width work_height
 set sequencer_east [expr {$code0_x - $macro_halo}]
-set middle [expr {$core_y0 + $core_height / 2.0}]
 
 foreach inst [macros_of fakeram7_64x28] {
   if {[string match *u_partner_ram* [$inst getName]]} {
-    set y [expr {$middle - $table_gap / 2.0 - $table_height}]
+    set y [expr {$keepout_y0 - $top_margin - 2 * $table_height - $table_gap}]
   } else {
-    set y [expr {$middle + $table_gap / 2.0}]
+    set y [expr {$keepout_y0 - $top_margin - $table_height}]
   }
-  place_macro -macro_name [$inst getName] -location [list [expr {$sequencer_east - $table_width}] $y]
+  place_macro -macro_name [$inst getName] -location [list $field_east $y] -orientation MY
 }
 
+set work_top [expr {$keepout_y0 - $top_margin - 2 * $table_height - $table_gap - $work_drop}]
 foreach inst [macros_of fakeram7_256x32] {
   regexp {u_work(\d)} [$inst getName] -> work
-  if {$work == 0} {
-    set y [expr {$middle - 1.5 * $table_gap - $table_height - $work_height}]
-  } else {
-    set y [expr {$middle + 1.5 * $table_gap + $table_height}]
-  }
+  set y [expr {$work_top - (2 - $work) * $work_height - (1 - $work) * $table_gap}]
   place_macro -macro_name [$inst getName] -location [list [expr {$sequencer_east - $work_width}] $y]
 }
 
@@ -160,23 +175,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# KEEP-OUT
-lassign $keepout_size keepout_width keepout_height
-set keepout_x1 [expr {$core_x1 - $keepout_east}]
-set keepout_y1 [expr {$core_y1 - $keepout_north}]
-set keepout [list [expr {$keepout_x1 - $keepout_width}] [expr {$keepout_y1 - $keepout_height}] \
-  $keepout_x1 $keepout_y1]
+# KEEP-OUT BLOCKAGES
 create_blockage -region $keepout
 foreach layer $keepout_layers {
   create_obstruction -region $keepout -layer $layer -except_pg
 }
 
 # Tap insertion ignores placement blockages, so the rows are cut at the
-# keep-out's edges instead. Their ends then get end caps like any other.
-lassign $keepout keepout_x0 keepout_y0
+# keep-out's edges instead. Their ends then get end caps like any other. The
+# rows north of it, closed in by column D and code table 0, are cut too,
+# since a cell there could reach the rest only over the keep-out.
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[um [$box yMax]] <= $keepout_y0 || [um [$box yMin]] >= $keepout_y1} {
+  if {[um [$box yMax]] <= $keepout_y0} {
     continue
   }
   set name [$row getName]

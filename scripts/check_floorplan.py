@@ -297,11 +297,22 @@ def core_of(sections, settings):
     return (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
 
 
-def keepout_of(core, settings):
+def keepout_of(sections, settings):
     width, height = setting(settings, "keepout_size", float)
-    east = core[2] - setting(settings, "keepout_east", float)
-    north = core[3] - setting(settings, "keepout_north", float)
-    return (east - width, north - height, east, north)
+    scale = sections["scale"]
+    found = []
+    for item in sections["BLOCKAGES"]:
+        if not item.startswith("- PLACEMENT") or "SOFT" in item or "PARTIAL" in item:
+            continue
+        rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+        if not rect:
+            raise Unreadable(f"unparsed blockage: {item}")
+        box = tuple(int(value) / scale for value in rect.groups())
+        if abs(box[2] - box[0] - width) < 0.01 and abs(box[3] - box[1] - height) < 0.01:
+            found.append(box)
+    if len(found) != 1:
+        raise Unreadable(f"{len(found)} hard placement blockages of {width:g} x {height:g} um, expected one keep-out")
+    return found[0]
 
 
 def is_tap(masters, master):
@@ -353,10 +364,18 @@ def check_outline(report, sections, components, masters, settings):
 
 
 def check_keepout(report, sections, components, settings):
-    keepout = keepout_of(core_of(sections, settings), settings)
+    keepout = keepout_of(sections, settings)
+    core = core_of(sections, settings)
     scale = sections["scale"]
     faults = [f"{name} ({component['master']}) lies in it" for name, component in components.items()
               if overlaps(component["box"], keepout)]
+    centre = ((core[0] + core[2]) / 2.0, (core[1] + core[3]) / 2.0)
+    if keepout[1] < centre[1]:
+        faults.append(f"it reaches south of the core's middle at y {centre[1]:.2f} um")
+    if keepout[0] <= centre[0] <= keepout[2] and keepout[1] <= centre[1] <= keepout[3]:
+        faults.append(f"it covers the core's centre ({centre[0]:.2f}, {centre[1]:.2f}) um")
+    if not covers(core, keepout):
+        faults.append("it is not inside the core")
     placement = False
     layers = set()
     for item in sections["BLOCKAGES"]:
@@ -423,7 +442,7 @@ def check_macros(report, components, masters, settings):
     columns = setting(settings, "hist_columns")
     orient_names = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
     column_orient = [orient_names[columns[index + 1]] for index in range(0, len(columns), 2)]
-    expected = {"fakeram7_64x28": "N", "fakeram7_256x32": "N", "fakeregfile_32x46": "N"}
+    expected = {"fakeram7_64x28": "FN", "fakeram7_256x32": "N", "fakeregfile_32x46": "N"}
     faults = []
     banks = {}
     count = 0

@@ -75,12 +75,13 @@ def main():
             y = int(match.group(4)) / unit
             if cell in MACRO_POWER_W:
                 width, height = sizes[cell]
-                steps = 40
-                share = MACRO_POWER_W[cell] / steps / steps
-                for i in range(steps):
-                    for j in range(steps):
-                        grid[(int((x + (i + 0.5) * width / steps) // tile),
-                              int((y + (j + 0.5) * height / steps) // tile))] += share
+                density = MACRO_POWER_W[cell] / (width * height)
+                for i in range(int(x // tile), int((x + width) // tile) + 1):
+                    for j in range(int(y // tile), int((y + height) // tile) + 1):
+                        overlap_x = min(x + width, (i + 1) * tile) - max(x, i * tile)
+                        overlap_y = min(y + height, (j + 1) * tile) - max(y, j * tile)
+                        if overlap_x > 0 and overlap_y > 0:
+                            grid[(i, j)] += density * overlap_x * overlap_y
             elif name in power:
                 grid[(int(x // tile), int(y // tile))] += power[name]
                 placed += 1
@@ -93,7 +94,8 @@ def main():
     area = tile * tile
     total = sum(grid.values())
     print(f"POWER total {total * 1e3:.1f} mW over {len(grid)} tiles of {tile:g} um")
-    for (i, j), watts in grid.most_common(5):
+    ranked = grid.most_common()
+    for (i, j), watts in ranked[:5]:
         print(f"POWER peak x {i * tile:.0f}-{(i + 1) * tile:.0f} y {j * tile:.0f}-{(j + 1) * tile:.0f} um: "
               f"{watts * 1e6 / area:.2f} uW/um2")
     x0, y0, x1, y1 = box
@@ -101,6 +103,21 @@ def main():
              for j in range(int(y0 // tile), int(y1 // tile) + 1)]
     density = sum(grid[key] for key in tiles) * 1e6 / (area * len(tiles))
     print(f"POWER box {x0:g},{y0:g} to {x1:g},{y1:g} um: {density:.2f} uW/um2 over {len(tiles)} tiles")
+
+    # The keep-out must touch the densest tile, sharing at least an edge with it. A tile within 1% of the
+    # peak counts as a tie, and then every tied tile must touch it, since the peak is not decided.
+    (peak_i, peak_j), peak = ranked[0]
+    tied = [key for key, watts in ranked if watts >= 0.99 * peak]
+    touching = [key for key in tied if x0 <= (key[0] + 1) * tile and key[0] * tile <= x1
+                and y0 <= (key[1] + 1) * tile and key[1] * tile <= y1]
+    if len(tied) > 1:
+        print(f"POWER {len(tied)} tiles within 1% of the peak, {len(touching)} of them touch the box")
+    if len(touching) == len(tied):
+        print(f"POWER PASS the box touches the densest tile x {peak_i * tile:.0f}-{(peak_i + 1) * tile:.0f} "
+              f"y {peak_j * tile:.0f}-{(peak_j + 1) * tile:.0f} um")
+    else:
+        print("POWER FAIL the box does not touch the densest tile")
+        sys.exit(1)
 
 
 if __name__ == "__main__":
