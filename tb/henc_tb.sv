@@ -11,19 +11,30 @@ module henc_tb;
   localparam int  CLEAR_CYCLES  = 256;   // one write per histogram word after reset
 
   // CLOCKS
+  // The timed loops toggle bench bits and plain always blocks copy them to the pins. The simulator evaluates
+  // every piece of logic that reads a signal written from a timed loop at every time step, so a pin written
+  // straight from the loop made it evaluate the whole design on the edges of both clocks.
   real  core_period = 1.0;
   logic clk_core    = 1'b0;
   logic clk_fabric  = 1'b0;
+  bit   core_phase  = 1'b0;
+  bit   fabric_phase = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever #(core_period / 2.0) core_phase = ~core_phase;
   end
 
   initial begin
     #(FABRIC_START);
-    forever #(FABRIC_PERIOD / 2.0) clk_fabric = ~clk_fabric;
+    forever #(FABRIC_PERIOD / 2.0) fabric_phase = ~fabric_phase;
   end
+
+  always @(core_phase)
+    clk_core = core_phase;
+
+  always @(fabric_phase)
+    clk_fabric = fabric_phase;
 
   longint core_cycles = 0;
 
@@ -36,6 +47,33 @@ module henc_tb;
   logic        scan_en      = 1'b0;
   logic        test_mode    = 1'b0;
   logic [15:0] scan_in      = '0;
+
+  // Tasks set these and trigger pins_changed, for the same reason as the clocks
+  bit          core_pin     = 1'b1;
+  bit          fabric_pin   = 1'b1;
+  bit          test_pin     = 1'b0;
+  event        pins_changed;
+
+  always @(pins_changed) begin
+    rst_core_n = core_pin;
+    rst_fabric_n = fabric_pin;
+    test_mode = test_pin;
+  end
+
+  task automatic drive_core_reset(bit level);
+    core_pin = level;
+    -> pins_changed;
+  endtask
+
+  task automatic drive_fabric_reset(bit level);
+    fabric_pin = level;
+    -> pins_changed;
+  endtask
+
+  task automatic drive_test_mode(bit level);
+    test_pin = level;
+    -> pins_changed;
+  endtask
   logic [15:0] scan_out;
   logic        tok_valid    = 1'b0;
   logic        tok_ready;
@@ -365,17 +403,17 @@ module henc_tb;
         #(core_delay);
         if (!discard)
           begin_reset();
-        rst_core_n = 1'b0;
+        drive_core_reset(1'b0);
         #(core_length);
-        rst_core_n = 1'b1;
+        drive_core_reset(1'b1);
       end
       if (fabric_length > 0) begin
         #(fabric_delay);
         if (!discard)
           begin_reset();
-        rst_fabric_n = 1'b0;
+        drive_fabric_reset(1'b0);
         #(fabric_length);
-        rst_fabric_n = 1'b1;
+        drive_fabric_reset(1'b1);
       end
     join
     restart_model();
@@ -457,11 +495,11 @@ module henc_tb;
     // Power-up reset from whatever state the design starts in, at the shortest legal length
     #0.2;
     begin_reset();
-    rst_core_n = 1'b0;
-    rst_fabric_n = 1'b0;
+    drive_core_reset(1'b0);
+    drive_fabric_reset(1'b0);
     #(min_reset);
-    rst_core_n = 1'b1;
-    rst_fabric_n = 1'b1;
+    drive_core_reset(1'b1);
+    drive_fabric_reset(1'b1);
     restart_model();
     fork
       check_clear();

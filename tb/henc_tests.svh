@@ -687,6 +687,19 @@
     return block;
   endfunction
 
+  // The stream after a reset has no literals, so it skips the cost sweep and the tree build. The next trial's
+  // meta-block codes literals after this reset, and the status request shows the sticky bits cleared.
+  function automatic metablock_stimulus restart_block();
+    metablock_stimulus block;
+    block = new();
+    block.add_config(16, 0);
+    block.add_random_precoded();
+    block.add_status();
+    block.add_random_precoded();
+    block.finish();
+    return block;
+  endfunction
+
   function automatic real random_length();
     return min_reset + 0.001 * $urandom_range(20000);
   endfunction
@@ -733,7 +746,7 @@
       fabric_length = 0;
 
     // The next stream is offered during the reset or from the first cycle after it
-    restarted = reset_block(1'b0);
+    restarted = restart_block();
     fork
       pulse_reset(core_delay, core_length, fabric_delay, fabric_length);
       if (offer_early) begin
@@ -787,7 +800,7 @@
     wait_drained(50000);
 
     // In test mode the pins reset the logic without the synchronizers
-    test_mode = 1'b1;
+    drive_test_mode(1'b1);
     pulse_reset(0.3, min_reset, 0.3, min_reset);
     block = reset_block(1'b0);
     send_pass(block, 0);
@@ -796,13 +809,13 @@
     @(posedge clk_core);
     #0.3;
     begin_reset();
-    rst_core_n = 1'b0;
-    rst_fabric_n = 1'b0;
+    drive_core_reset(1'b0);
+    drive_fabric_reset(1'b0);
     #(min_reset);
-    test_mode = 1'b0;
+    drive_test_mode(1'b0);
     #(min_reset);
-    rst_core_n = 1'b1;
-    rst_fabric_n = 1'b1;
+    drive_core_reset(1'b1);
+    drive_fabric_reset(1'b1);
     restart_model();
     fork
       check_clear();
