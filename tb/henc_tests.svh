@@ -360,6 +360,52 @@
     return block;
   endfunction
 
+  // Lane arithmetic at a kept carry. Of four contexts, the fourth lane takes the pair of the second and third
+  // in the first pair sweep. They are twins of 4,150 literals each, so their running total carries into bit 13
+  // once, and they must merge. Their literals alternate between the two banks, because back-to-back literals
+  // in one bank stall the counting pass a cycle each.
+  function automatic metablock_stimulus lane_total_block();
+    metablock_stimulus block;
+    block = new();
+    block.add_config(3, 0);
+    block.add_counts(2, 30, 3);
+    block.add_counts(2, 31, 2);
+    block.add_counts(2, 32, 1);
+    for (int s = 40; s < 44; s++)
+      block.add_counts(13, s, 1);
+    block.shuffle_pool();
+    block.emit_pool(0, 1);
+    for (int i = 0; i < 4150; i++) begin
+      block.add_literal(6, 64 + i % 4);
+      block.add_literal(9, 64 + i % 4);
+    end
+    block.finish();
+    return block;
+  endfunction
+
+  // Of five contexts, the eighth job of the first pair sweep is the third and fourth, one from each lane channel
+  // (banks 4 and 8). They are twins, so they must merge, and symbol 50 sums 8 and 8, which carries out of
+  // bit 3 with nothing to propagate in bits 4 to 7.
+  function automatic metablock_stimulus lane_channel_block();
+    metablock_stimulus block;
+    int contexts[5] = '{1, 2, 4, 24, 33};
+    block = new();
+    block.add_config(4, 0);
+    foreach (contexts[i])
+      if (i == 2 || i == 3) begin
+        block.add_counts(contexts[i], 50, 8);
+        block.add_counts(contexts[i], 51, 3);
+        block.add_counts(contexts[i], 52, 5);
+      end else begin
+        block.add_counts(contexts[i], 100 + 2 * i, 2);
+        block.add_counts(contexts[i], 101 + 2 * i, 1);
+      end
+    block.shuffle_pool();
+    block.emit_pool(0, 1);
+    block.finish();
+    return block;
+  endfunction
+
   task automatic test_limits();
     metablock_stimulus wide;
     metablock_stimulus middle;
@@ -418,6 +464,16 @@
     else
       note($sformatf("limits: 256-symbol clusters, count-to-build %0d cycles, tree build not visible alone",
                      status_cycles[first_status]));
+
+    // Carries in the cost lanes
+    blocks = '{lane_total_block(), lane_channel_block()};
+    send_pass(blocks[0], 0);
+    send_pass(blocks[1], 0);
+    send_pass(blocks[0], 1);
+    send_pass(blocks[1], 1);
+    wait_drained(100000);
+    note($sformatf("limits: lane carry meta-blocks done at cycle %0d, count-to-build %0d and %0d cycles",
+                   core_cycles, status_cycles[status_cycles.size() - 2], status_cycles[status_cycles.size() - 1]));
     finish_test(20000);
   endtask
 
