@@ -4,9 +4,8 @@ ECO_RTL = $(sort $(wildcard rtl/*.sv))
 ECO_PATCHES_tie = eco/tie.patch
 ECO_PATCHES_respin = eco/tie.patch eco/sticky.patch
 
-# Bench revision switch for the respin, added to the bench entry of the generated design description.
-# Empty until the testbench has its switch.
-RESPIN_BENCH_DEFINES =
+# Bench revision switch for the respin, added to the bench entry of the generated design description
+RESPIN_BENCH_DEFINES = HENC_RESPIN
 RESPIN_BENCH_PLUSARG =
 
 .PHONY: eco-tie eco-respin bench-respin eco-sources
