@@ -7,9 +7,8 @@ design = "$eco/design.json"
 eco = "build/eco/respin"
 
 # BENCH REVISION SWITCH
-# The testbench checks the base revision unless it is switched. The switch goes into RESPIN_BENCH_DEFINES (a
-# define) or RESPIN_BENCH_PLUSARG (a plusarg of every run) in eco/eco.mk, which adds it to the bench entry of the
-# design description above. While both are empty, the bench checks the respin RTL against the base's words.
+# The testbench checks the base revision unless HENC_RESPIN is defined. eco/eco.mk adds that define
+# (RESPIN_BENCH_DEFINES) to the bench entry of the design description above, with the base's runs unchanged.
 
 # MODES
 [[mode]]
