@@ -1,6 +1,7 @@
 BUILD ?= build
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/henc.toml
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci lock bench mutants coverage early signoff check-routed check-hotspot test-check-hotspot clean
 
@@ -10,6 +11,8 @@ include tools/tools.mk
 include tests/reset_xcheck/reset_xcheck.mk
 include tests/scan_shift/scan_shift.mk
 include model/model.mk
+include eco/eco.mk
+include tools/handoff.mk
 
 # FUNCTION
 lock:
@@ -43,7 +46,7 @@ check-routed: $(BUILD)/route/henc_final.def
 
 signoff: gds picture-route check-routed check-vt check-spares test-check-vt test-check-spares \
 		scan-shift-final reset-xcheck-rtl reset-xcheck-synth respin-room
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/henc
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/henc
 	$(MAKE) check-hotspot test-check-hotspot
 
 # POWER DENSITY AGAINST THE KEEP-OUT, FROM THE FULL SIGN-OFF RUN
