@@ -202,8 +202,15 @@ module henc_tb;
   end
 
   // MODEL AND SCOREBOARD
-  // Every expected word keeps the index and text of the token that completed it, for reports.
-  henc_model  model = new();
+  // The respin's sign-off configuration defines HENC_RESPIN, and the model then follows the respin's tie rule
+  // and status bit 32. Every expected word keeps the index and text of the token that completed it, for reports.
+`ifdef HENC_RESPIN
+  localparam bit RESPIN = 1'b1;
+`else
+  localparam bit RESPIN = 1'b0;
+`endif
+
+  henc_model  model = new(RESPIN);
   bit         discard = 1'b0;
   int         token_index = 0;
   int         origin_index[$];
@@ -512,6 +519,7 @@ module henc_tb;
       "errors":   test_errors();
       "status":   test_status();
       "resets":   test_resets();
+      "revisions": test_revisions();
       default:    fail($sformatf("unknown test '%s'", test_name));
     endcase
     fail("the test ended without a verdict");
