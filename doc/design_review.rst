@@ -163,3 +163,61 @@ Own findings
      - medium
      - Errors travel to the packer as marks in port order.
      - ``test=errors``
+
+Revised floorplan
+-----------------
+
+The floorplan that moved the keep-out to column D's east edge on the frozen outline (commit 860dfe5) was checked
+on its first placed and routed layout. The power figures take the macros at the specification's powers and the
+cells at the power of the c449035 sign-off run, matched by instance name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 23
+     - The keep-out touches the densest 20 um tile only on the power map's own grid. Moved in 1 um steps, the
+       grid puts the peak against the keep-out at 45 of 400 offsets of the routed layout, and a grid moved 5 um
+       in y puts it over columns B and C (2.86 uW/um2). A window of the keep-out's own size (24 x 36 um) is
+       densest over B and C at 2.87 uW/um2, against 2.30 for the best window that touches the keep-out, and a
+       40 um window gives 2.47 against 1.96. On the grid itself, tables of 0.43 mW instead of 0.5 mW also move
+       the peak to B and C.
+     - medium
+     - None to the position inside the frozen outline. A window over B and C can only be touched from a lane
+       channel, and the keep-out would close 36 um of that channel on M1 to M5. The hot spot should be judged
+       with a window of the keep-out's size, and the area that the monitor averages must come from the chip
+       team.
+     - open
+   * - 24
+     - The plan puts the running minimum in the 14 um strip between the tables and code table 0 and counts its
+       logic in the keep-out's tile. In the placed and routed layouts all 83 cells of ``u_seq.u_min`` stand at
+       x 198 to 203 um in the packer channel, so all 28 read data wires of the partner table cross code table 0
+       on M6, and the tile holds 0.09 mW of cells. The loop still has 180.2 ps of setup slack at SS after routing.
+     - low
+     - A placement region for ``u_seq.u_min`` and the minimum registers beside the tables' pins, or the plan
+       states where the loop is placed.
+     - ``make respin-room`` holds the loop's slack at 40 ps or more. Its position is open.
+   * - 25
+     - ``make check-hotspot`` passes on the routed layout of this floorplan with the power report of the
+       c449035 sign-off run. The map skips 6,122 of its 85,745 instances without a message (the clock tree and the
+       repair buffers, which that report does not name), and a cell of the same name is not shown to be the
+       same cell.
+     - low
+     - The map stops when a placed cell other than fill, tap or decap has no power in the report, and it reads
+       the report of the sign-off run on the same DEF.
+     - open
+   * - 26
+     - The hand-off abstract opens M1 to M5 only inside the keep-out and blocks them all around it, and it
+       blocks M6 to M9 over the whole die, the keep-out included. A monitor placed in the keep-out has no
+       layer on which a chip route can reach it. In the routed layout the block runs 132 nets on M6 and 102 on
+       M7 over the keep-out, and 27 nets on M2 to M5 through the empty area north of it.
+     - high
+     - Keep the area from the keep-out to the die's north edge (24 x 13.8 um, already without rows) free of
+       block routing on M1 to M5 by extending the keep-out's obstructions to the edge, and open it in the
+       abstract as the path for the monitor's wires.
+     - open
