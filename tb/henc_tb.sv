@@ -7,17 +7,18 @@ module henc_tb;
   import henc_model_pkg::word_text;
 
   localparam real FABRIC_PERIOD = 1.25;
-  localparam real FABRIC_START  = 0.37;  // keeps the fabric edges off the core edges
+  localparam real FABRIC_HIGH   = 0.5;   // high phase of clk_fabric
   localparam int  CLEAR_CYCLES  = 256;   // one write per histogram word after reset
 
   // CLOCKS
-  // The timed loops toggle bench bits and plain always blocks copy them to the pins. The simulator evaluates
-  // every piece of logic that reads a signal written from a timed loop at every time step, so a pin written
-  // straight from the loop made it evaluate the whole design on the edges of both clocks.
-  real  core_period = 1.0;
-  logic clk_core    = 1'b0;
-  logic clk_fabric  = 1'b0;
-  bit   core_phase  = 1'b0;
+  // Timed loops toggle bench bits, which plain always blocks copy to the pins. Logic that reads a signal written
+  // from a timed loop is evaluated at every time step, so the pins stay out of the loops. clk_fabric is high for
+  // 0.5 ns, so every other fabric edge lands on a core edge and takes no time step of its own. Its rising edges
+  // fall 0.75, 0, 0.25 and 0.5 ns after a rising core edge.
+  real  core_period  = 1.0;
+  logic clk_core     = 1'b0;
+  logic clk_fabric   = 1'b0;
+  bit   core_phase   = 1'b0;
   bit   fabric_phase = 1'b0;
 
   initial begin
@@ -26,8 +27,12 @@ module henc_tb;
   end
 
   initial begin
-    #(FABRIC_START);
-    forever #(FABRIC_PERIOD / 2.0) fabric_phase = ~fabric_phase;
+    forever begin
+      #(FABRIC_PERIOD - FABRIC_HIGH);
+      fabric_phase = 1'b1;
+      #(FABRIC_HIGH);
+      fabric_phase = 1'b0;
+    end
   end
 
   always @(core_phase)
