@@ -52,8 +52,19 @@ module henc_tb;
   logic        scan_en      = 1'b0;
   logic        test_mode    = 1'b0;
   logic [15:0] scan_in      = '0;
+  logic [15:0] scan_out;
+  logic        tok_valid    = 1'b0;
+  logic        tok_ready;
+  logic [55:0] tok_data     = '0;
+  logic        out_valid;
+  logic        out_ready    = 1'b0;
+  logic [63:0] out_data;
+  logic        out_last;
+  logic [2:0]  out_bytes;
+  logic        out_status;
 
-  // Tasks set these and trigger pins_changed, for the same reason as the clocks
+  // RESET AND TEST PINS
+  // Tasks set these bits and trigger pins_changed, for the same reason as the clocks
   bit          core_pin     = 1'b1;
   bit          fabric_pin   = 1'b1;
   bit          test_pin     = 1'b0;
@@ -79,17 +90,8 @@ module henc_tb;
     test_pin = level;
     -> pins_changed;
   endtask
-  logic [15:0] scan_out;
-  logic        tok_valid    = 1'b0;
-  logic        tok_ready;
-  logic [55:0] tok_data     = '0;
-  logic        out_valid;
-  logic        out_ready    = 1'b0;
-  logic [63:0] out_data;
-  logic        out_last;
-  logic [2:0]  out_bytes;
-  logic        out_status;
 
+  // DESIGN INSTANCE
   henc dut (
     .clk_core     (clk_core),
     .tok_valid    (tok_valid),
