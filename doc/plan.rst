@@ -402,12 +402,17 @@ macro, 0.5 mW for the others), spread evenly over its area, because the kit has 
 At those powers the two 64 x 28 tables are the densest macros (5.7 uW/um2, against 2.85 for a histogram bank
 and 0.6 for a code table). A tile that lies wholly over the back-to-back columns B and C reads 2.85 uW/um2, and
 every such tile reads the same. We therefore put the two tables together in one tile against column D's east
-edge, which has no pins: the tile x 140 to 160, y 140 to 160 um then holds 1.0 mW of tables, a 5 um strip of bank
-D and the running minimum's logic, about 3.1 uW/um2. The keep-out stands on that tile's north edge, from
-(145.04, 160.00) to (169.04, 196.00) um, with its west edge on column D. The tables face east, towards the running
-minimum in the 14 um between them and code table 0, and the partner table's read, compare and select loop stays
-inside the sequencer zone. The rows north of the keep-out, closed in by column D and code table 0, are removed,
-because a cell there could reach the rest only over the keep-out.
+edge, which has no pins: the tile x 140 to 160, y 140 to 160 um then holds 1.0 mW of tables and a 5 um strip of
+bank D, about 3.1 uW/um2. The keep-out stands on that tile's north edge, from (145.04, 160.00) to
+(169.04, 196.00) um, with its west edge on column D. Note that the peak holds only on the map's grid, which starts
+at the die's origin: a window of the keep-out's size is densest over columns B and C, where the keep-out cannot
+go without closing a lane channel.
+
+The tables face east. The running minimum (``min_select``, 83 cells) is held by a placement region to the 12 um
+between their pins and the work macros, so the partner table's read, compare and select loop stays beside the
+table instead of crossing code table 0. The rows north of the keep-out, closed in by column D and code table 0,
+are removed, and that strip is kept clear up to the die's north edge on M1 to M5 like the keep-out itself, so
+that the monitor's wires can leave the block there without crossing the block's own routing.
 
 The tree's work macros stand at the zone's east side below the tables, with their pins west. The lane results
 reach ``cluster_seq`` from channel 2 at the same distance as before. The packer channel no longer holds the

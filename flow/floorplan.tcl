@@ -176,10 +176,36 @@ foreach inst [$block getInsts] {
 }
 
 # KEEP-OUT BLOCKAGES
+# A corridor of the keep-out's width runs from it to the north edge of the
+# die, clear on the same layers, so that the monitor's wires can leave the
+# block there below M6.
 create_blockage -region $keepout
 foreach layer $keepout_layers {
   create_obstruction -region $keepout -layer $layer -except_pg
 }
+set die_y1 [um [[$block getDieArea] yMax]]
+set corridor [list $keepout_x0 $keepout_y1 $keepout_x1 $die_y1]
+create_blockage -region $corridor
+foreach layer $keepout_layers {
+  create_obstruction -region $corridor -layer $layer -except_pg
+}
+
+# RUNNING MINIMUM
+# The compare and select of the running minimum stay at the partner table's
+# pins, so the table's read loop does not cross code table 0.
+set minimum_box [list [expr {$field_east + $table_width + $macro_halo / 4.0}] \
+  [expr {$work_top + $macro_halo / 4.0}] $sequencer_east [expr {$keepout_y0 - $top_margin}]]
+set region [odb::dbRegion_create $block running_minimum]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $minimum_box {expr {round($value * $dbu)}}]
+set group [odb::dbGroup_create $region running_minimum]
+foreach inst [$block getInsts] {
+  if {[string match "u_seq.u_min/*" [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+puts [format "FLOORPLAN running minimum: %d cells in (%.2f, %.2f) to (%.2f, %.2f) um" \
+  [llength [$group getInsts]] {*}$minimum_box]
 
 # Tap insertion ignores placement blockages, so the rows are cut at the
 # keep-out's edges instead. Their ends then get end caps like any other. The

@@ -17,22 +17,32 @@ set block [ord::get_db_block]
 
 # ABSTRACT
 if {$view eq "abstract"} {
-  # The keep-out is the one hard placement blockage, and the layers that it closes carry routing obstructions of
-  # the same outline.
-  set keepout {}
+  # The keep-out and the corridor from it to the north edge are the hard placement blockages, one column of the
+  # keep-out's width. The layers that they close carry routing obstructions of the keep-out's outline.
+  set boxes {}
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
-      set keepout [$blockage getBBox]
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  if {$keepout eq ""} {
+  if {$boxes eq ""} {
     error "no hard placement blockage marks the keep-out"
   }
-  set outline [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
+  set boxes [lsort -integer -index 1 $boxes]
+  set keepout_box [lindex $boxes 0]
+  lassign $keepout_box x0 y0 x1 y1
+  foreach box [lrange $boxes 1 end] {
+    if {[lindex $box 0] != $x0 || [lindex $box 2] != $x1 || [lindex $box 1] != $y1} {
+      error "hard placement blockage $box is not the keep-out's corridor"
+    }
+    set y1 [lindex $box 3]
+  }
+  set outline [list $x0 $y0 $x1 $y1]
   set open_layers {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $outline} {
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $keepout_box} {
       lappend open_layers [[$box getTechLayer] getName]
     }
   }
@@ -53,7 +63,10 @@ if {$view eq "abstract"} {
   set die [$block getDieArea]
   lassign [lmap value [list [$die xMax] [$die yMax] {*}$outline] {expr {double($value) / $dbu}}] \
     width height x0 y0 x1 y1
-  set around [list "0 0 $width $y0" "0 $y1 $width $height" "0 $y0 $x0 $y1" "$x1 $y0 $width $y1"]
+  set around [list "0 0 $width $y0" "0 $y0 $x0 $y1" "$x1 $y0 $width $y1"]
+  if {$y1 < $height} {
+    lappend around "0 $y1 $width $height"
+  }
   set file [open $output.whole]
   set text [read $file]
   close $file

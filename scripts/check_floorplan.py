@@ -376,26 +376,31 @@ def check_keepout(report, sections, components, settings):
         faults.append(f"it covers the core's centre ({centre[0]:.2f}, {centre[1]:.2f}) um")
     if not covers(core, keepout):
         faults.append("it is not inside the core")
-    placement = False
-    layers = set()
-    for item in sections["BLOCKAGES"]:
-        rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
-        if not rect:
-            raise Unreadable(f"unparsed blockage: {item}")
-        box = tuple(int(value) / scale for value in rect.groups())
-        if not covers(box, keepout):
-            continue
-        layer = re.match(r"- LAYER (\w+)", item)
-        if layer:
-            layers.add(layer.group(1))
-        elif item.startswith("- PLACEMENT") and "SOFT" not in item and "PARTIAL" not in item:
-            placement = True
-    if not placement:
-        faults.append("no hard placement blockage covers it")
-    for layer in setting(settings, "keepout_layers"):
-        if layer not in layers:
-            faults.append(f"no routing blockage on {layer} covers it")
-    figure = "({:.2f}, {:.2f}) to ({:.2f}, {:.2f}) um".format(*keepout)
+    # The corridor from the keep-out to the die's north edge, for the monitor's wires, is held the same way.
+    corridor = (keepout[0], keepout[3], keepout[2], sections["die"][3])
+    faults += [f"{name} ({component['master']}) lies in its corridor" for name, component in components.items()
+               if overlaps(component["box"], corridor)]
+    for area, label in ((keepout, "it"), (corridor, "its corridor to the north edge")):
+        placement = False
+        layers = set()
+        for item in sections["BLOCKAGES"]:
+            rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+            if not rect:
+                raise Unreadable(f"unparsed blockage: {item}")
+            box = tuple(int(value) / scale for value in rect.groups())
+            if not covers(box, area):
+                continue
+            layer = re.match(r"- LAYER (\w+)", item)
+            if layer:
+                layers.add(layer.group(1))
+            elif item.startswith("- PLACEMENT") and "SOFT" not in item and "PARTIAL" not in item:
+                placement = True
+        if not placement:
+            faults.append(f"no hard placement blockage covers {label}")
+        for layer in setting(settings, "keepout_layers"):
+            if layer not in layers:
+                faults.append(f"no routing blockage on {layer} covers {label}")
+    figure = "({:.2f}, {:.2f}) to ({:.2f}, {:.2f}) um, corridor to y {:.2f} um".format(*keepout, corridor[3])
     report.check("keep-out", faults, figure)
 
 

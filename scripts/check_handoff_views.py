@@ -210,10 +210,18 @@ def read_def_outline(path):
     if units is None or die is None or len(die) != 4:
         raise Unreadable(f"{path}: no UNITS or DIEAREA")
     size = ((die[2] - die[0]) / units, (die[3] - die[1]) / units)
-    if len(placement) != 1:
+    # The keep-out and its corridor to the north edge form one column of hard placement blockages.
+    if not placement:
         return size, None, []
-    keepout = tuple(value / units for value in placement[0])
-    layers = [layer for layer, rect in routing if rect == placement[0]]
+    placement.sort(key=lambda rect: rect[1])
+    first = placement[0]
+    top = first[3]
+    for rect in placement[1:]:
+        if rect[0] != first[0] or rect[2] != first[2] or rect[1] != top:
+            return size, None, []
+        top = rect[3]
+    keepout = tuple(value / units for value in (first[0], first[1], first[2], top))
+    layers = [layer for layer, rect in routing if rect == first]
     return size, keepout, layers
 
 
@@ -275,7 +283,7 @@ def main():
 
         # KEEP-OUT
         if keepout is None:
-            report.result("keep-out", False, "the DEF has no single hard placement blockage")
+            report.result("keep-out", False, "the DEF has no column of hard placement blockages for the keep-out")
         else:
             closed = [layer for layer in keepout_layers
                       if any(overlaps(rect, keepout) for rect in obstructions.get(layer, []))]

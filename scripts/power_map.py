@@ -22,7 +22,8 @@ def main():
     parser.add_argument("--power", required=True, help="the sign-off run's power/instances.tsv")
     parser.add_argument("--tile", type=float, default=20.0)
     parser.add_argument("--box-layer", default="M1",
-                        help="the keep-out is the routing blockage on this layer in the DEF")
+                        help="the keep-out is the routing blockage of --box-size on this layer in the DEF")
+    parser.add_argument("--box-size", type=float, nargs=2, default=(24.0, 36.0))
     args = parser.parse_args()
 
     # MACRO SIZES
@@ -54,11 +55,17 @@ def main():
     unit = None
     inside = False
     placed = 0
+    missing = []
     box = None
     for line in open(args.def_file):
         blockage = BLOCKAGE.match(line)
         if blockage and blockage.group(1) == args.box_layer and unit:
-            box = [int(value) / unit for value in blockage.groups()[1:]]
+            found = [int(value) / unit for value in blockage.groups()[1:]]
+            if (abs(found[2] - found[0] - args.box_size[0]) < 0.01
+                    and abs(found[3] - found[1] - args.box_size[1]) < 0.01):
+                if box is not None:
+                    sys.exit(f"two {args.box_layer} routing blockages of the keep-out's size in the DEF")
+                box = found
         if line.startswith("UNITS DISTANCE MICRONS"):
             unit = float(line.split()[3])
         elif line.startswith("COMPONENTS"):
@@ -85,8 +92,13 @@ def main():
             elif name in power:
                 grid[(int(x // tile), int(y // tile))] += power[name]
                 placed += 1
+            else:
+                missing.append(name)
     if unit is None or placed == 0:
         sys.exit("no placed instance matched the power report")
+    if missing:
+        sys.exit(f"{len(missing)} placed instances have no power in the report, such as {missing[0]}: "
+                 "the report is not this layout's")
     if box is None:
         sys.exit(f"no {args.box_layer} routing blockage for the keep-out in the DEF")
 

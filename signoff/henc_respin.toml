@@ -74,16 +74,6 @@ to = ["u_fabric_reset_cross.first_stage"]
 modes = ["func"]
 reason = "the core reset pin reaches the fabric domain through a two-flop synchronizer"
 
-# The test-mode reset bypass (reset_bypass) gates each pin with test_mode in an AND of its own, so with test_mode
-# held at 0 the timer sees the gate's output constant and no path from the pin. The crossings search holds only
-# muxes with the case analysis and still follows the pin through that AND to every register that the domain's
-# reset clears, and its 'to' names registers only, so the entry cannot be narrowed to the bypass outputs.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fabric_n"]
-modes = ["func"]
-reason = "test-mode reset bypass, gated by test_mode held at 0 in the functional mode; the timer finds no path"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
