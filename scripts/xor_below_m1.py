@@ -104,7 +104,7 @@ def main():
         print(f"{verdict} {label} {layer}/{datatype}: {count} differences")
 
     verdict = "FAIL" if failed else "PASS"
-    print(f"{verdict} xor below M1: {total} differences on {failed} of {len(below)} layers")
+    print(f"{verdict} xor below M1: {total} differences, {failed} of {len(below)} layers differ")
     if unmapped:
         print("note: not in the layer map, so not compared: " + " ".join(f"{l}/{d}" for l, d in unmapped))
     return 1 if failed else 0
