@@ -2,6 +2,7 @@ BUILD ?= build
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/henc.toml
 SIGNOFF_FLAGS ?=
+SIGNOFF_RESPIN_CONFIG := signoff/henc_respin.toml
 
 .PHONY: all ci lock bench mutants coverage early signoff check-routed check-hotspot test-check-hotspot clean
 
@@ -12,6 +13,7 @@ include tests/reset_xcheck/reset_xcheck.mk
 include tests/scan_shift/scan_shift.mk
 include model/model.mk
 include eco/eco.mk
+include tools/respin.mk
 include tools/handoff.mk
 
 # FUNCTION
@@ -44,10 +46,19 @@ check-routed: $(BUILD)/route/henc_final.def
 	python3 scripts/check_floorplan.py --settings flow/henc.cfg \
 		--floorplan $(BUILD)/place/henc_floorplan.def --placed $<
 
-signoff: gds picture-route check-routed check-vt check-spares test-check-vt test-check-spares \
+# Both revisions, the base first because the respin is an edit of its routed database, then the hand-off views.
+signoff: signoff-base signoff-respin handoff
+
+.PHONY: signoff-base signoff-respin
+signoff-base: gds picture-route check-routed check-vt check-spares test-check-vt test-check-spares \
 		scan-shift-final reset-xcheck-rtl reset-xcheck-synth respin-room
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/henc
 	$(MAKE) check-hotspot test-check-hotspot
+
+signoff-respin: eco-respin route-respin gds-respin eqcheck-tie eqcheck-respin test-eqcheck-respin \
+		xor-below-m1 test-xor-below-m1 spare-use test-spare-use spare-map test-spare-map
+	signoff run $(SIGNOFF_RESPIN_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) -D eco=$(BUILD)/eco/respin \
+		--out $(BUILD)/signoff/henc_respin
 
 # POWER DENSITY AGAINST THE KEEP-OUT, FROM THE FULL SIGN-OFF RUN
 # The keep-out must touch the densest tile. The bad copy moves the keep-out's

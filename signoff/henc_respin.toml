@@ -6,6 +6,19 @@ design = "$eco/design.json"
 [vars]
 eco = "build/eco/respin"
 
+[files]
+synth = "build/respin/synth-respin/henc.v"
+def = "build/respin/henc_respin.def"
+gds = "build/respin/henc_respin.gds"
+
+# The respin rewires spare cells of the filled base layout and reroutes the
+# touched nets on M1 to M7. Cells, fill, ports, pins, outline and the clock
+# tree stay as the base has them.
+[frozen]
+start = "build/route/henc_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "metal-only respin on the routed base: the tie and sticky-bit changes use spare cells and change only wires"
+
 # BENCH REVISION SWITCH
 # The testbench checks the base revision unless HENC_RESPIN is defined. eco/eco.mk adds that define
 # (RESPIN_BENCH_DEFINES) to the bench entry of the design description above, with the base's runs unchanged.
