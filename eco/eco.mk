@@ -7,6 +7,8 @@ ECO_PATCHES_respin = eco/tie.patch eco/sticky.patch
 # Bench revision switch for the respin, added to the bench entry of the generated design description
 RESPIN_BENCH_DEFINES = HENC_RESPIN
 RESPIN_BENCH_PLUSARG =
+# The run that shows both changes at the ports. The base's seven runs already take most of the bench time.
+RESPIN_BENCH_RUNS = +test=revisions
 
 .PHONY: eco-tie eco-respin bench-respin eco-sources
 
@@ -54,9 +56,9 @@ $(ECO_DIR)/respin/design.json: $(ECO_DIR)/respin/applied eco-sources
 		design["files"] = [sys.argv[1] + "/" + name if name.startswith("rtl/") else name for name in design["files"]]; \
 		design["inc"] = [sys.argv[1] + "/" + name if name.startswith("rtl") else name for name in design["inc"]]; \
 		bench.update({"defines": bench.get("defines", []) + defines} if defines else {}); \
-		bench["plusargs"] = [(run + " " + sys.argv[3]).strip() for run in bench["plusargs"]]; \
+		bench["plusargs"] = [(run + " " + sys.argv[3]).strip() for run in bench["plusargs"] + sys.argv[5].split(",")]; \
 		json.dump(design, open(sys.argv[4], "w"), indent=2)' \
-		$(ECO_DIR)/respin "$(RESPIN_BENCH_DEFINES)" "$(RESPIN_BENCH_PLUSARG)" $@.new
+		$(ECO_DIR)/respin "$(RESPIN_BENCH_DEFINES)" "$(RESPIN_BENCH_PLUSARG)" $@.new "$(RESPIN_BENCH_RUNS)"
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # RESPIN BENCH

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] eco_spares.tcl]
 
 # TIE RULE GATE
 # later_wins is a constant in the base, so synthesis leaves one tie-low cell
-# in u_seq.u_min that drives an input of the equality AND.
+# in u_seq.u_min that drives one input of the gate that forms the tie term
+# (an AND or a complex gate, as mapping chose). The equivalence proof of the
+# result against the patched RTL shows that this input is later_wins.
 set block [ord::get_db_block]
 set found {}
 foreach inst [$block getInsts] {
@@ -14,13 +16,11 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach load [loads_of $net] {
-    if {[string match AND* [[[$load getInst] getMaster] getName]]} {
-      lappend found [list $inst $load]
-    }
+    lappend found [list $inst $load]
   }
 }
 if {[llength $found] != 1} {
-  error "expected one tie-low cell in u_seq.u_min driving an AND, found [llength $found]"
+  error "expected one tie-low cell in u_seq.u_min with one load, found [llength $found] loads"
 }
 lassign [lindex $found 0] tie_low and_pin
 set and_gate [$and_pin getInst]
