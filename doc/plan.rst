@@ -434,16 +434,19 @@ bit 32. The interface note gives the bit and every difference that the two revis
 
 Both changes are prepared in the base, so each is a metal-only edit on spare cells:
 
-* The running minimum is ``min_select``, kept as its own hierarchy, in which the tie rule is one AND gate. Its
-  ``later_wins`` input is tied low in the base. Tied high, an entry of equal cost replaces the running minimum,
-  and because the scan reads the partner table in increasing index, the highest tied index wins.
+* The running minimum is ``min_select``, kept as its own hierarchy, in which the tie rule is one AND gate in the
+  RTL. Its ``later_wins`` input is tied low in the base, and synthesis keeps it as one input of one gate, driven
+  by a tie-low cell (the gate that mapping chooses, an OAI21 in the current netlist). Tied high, an entry of
+  equal cost replaces the running minimum, and because the scan reads the partner table in increasing index, the
+  highest tied index wins.
 * The packer collects bit 38 of the header words in the register ``limited``. Nothing reads it in the base, so it
   is marked to be kept through synthesis, and the respin drives status bit 32 from it in place of the constant 0.
   Either reset clears it, as it does the other status registers.
 
 Spare groups of about 20 cells (logic gates, ties and two scan flops on ``clk_core``, on the chains) are placed so
-that every cell is within 25 um of one, with a group beside ``min_select`` and one beside the packer's status
-logic. Spares are 2% of the instances.
+that every cell is within 25 um of one, with a group beside ``min_select`` and one beside the status register
+(bit 32 of the packer's output word). Spares are 2% of the instances. The layout holds both changed paths to at
+least 40 ps of setup slack at SS and a group with the cells of each change within 10 um (``make respin-room``).
 
 The RTL stays frozen for the respin. Its two changes are patches against ``rtl/``, which make applies in order to
 copies in the build folder:
