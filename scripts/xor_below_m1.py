@@ -93,6 +93,10 @@ def main():
             present.add((info.layer, info.datatype))
     unmapped = sorted(present - mapped)
 
+    # A layer that the map does not name cannot be placed above M1, so it is compared as well.
+    for layer, datatype in unmapped:
+        below[(layer, datatype)] = "unmapped"
+
     # XOR
     failed = 0
     total = 0
@@ -106,7 +110,7 @@ def main():
     verdict = "FAIL" if failed else "PASS"
     print(f"{verdict} xor below M1: {total} differences, {failed} of {len(below)} layers differ")
     if unmapped:
-        print("note: not in the layer map, so not compared: " + " ".join(f"{l}/{d}" for l, d in unmapped))
+        print("note: not in the layer map, compared as if below M1: " + " ".join(f"{l}/{d}" for l, d in unmapped))
     return 1 if failed else 0
 
 
