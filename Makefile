@@ -37,7 +37,7 @@ early: $(BUILD)/place/henc_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: lock bench mutants coverage synth place eqcheck-place early check-floorplan test-check-floorplan \
+ci: lock bench bench-respin mutants coverage synth place eqcheck-place early check-floorplan test-check-floorplan \
 	reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck scan-shift test-scan-shift model-cases
 
 # FULL SIGN-OFF FROM A CLEAN CHECKOUT
