@@ -5,7 +5,7 @@ include tools/pnr.mk
 include tools/route.mk
 
 # TOOLS ON THE PATH
-TOOL_COMMANDS := signoff gatesyn laypnr poppy eqcheck openroad klayout verilator python3
+TOOL_COMMANDS := signoff gatesyn laypnr poppy eqcheck openroad klayout verilator python3 patch
 
 .PHONY: check-tools
 check-tools:
