@@ -199,25 +199,25 @@ cells at the power of the c449035 sign-off run, matched by instance name.
        x 198 to 203 um in the packer channel, so all 28 read data wires of the partner table cross code table 0
        on M6, and the tile holds 0.09 mW of cells. The loop still has 180.2 ps of setup slack at SS after routing.
      - low
-     - A placement region for ``u_seq.u_min`` and the minimum registers beside the tables' pins, or the plan
-       states where the loop is placed.
-     - ``make respin-room`` holds the loop's slack at 40 ps or more. Its position is open.
+     - Fixed: a placement region holds ``u_seq.u_min`` between the tables' pins and the work macros
+       (c2e1a69). The plan no longer counts its logic in the keep-out's tile.
+     - ``make respin-room``: the loop's worst path +190.6 ps at SS after routing, the tie's spare group 8.8 um
+       away.
    * - 25
      - ``make check-hotspot`` passes on the routed layout of this floorplan with the power report of the
        c449035 sign-off run. The map skips 6,122 of its 85,745 instances without a message (the clock tree and the
        repair buffers, which that report does not name), and a cell of the same name is not shown to be the
        same cell.
      - low
-     - The map stops when a placed cell other than fill, tap or decap has no power in the report, and it reads
-       the report of the sign-off run on the same DEF.
-     - open
+     - Fixed: the map stops when any placed instance has no power in the report (c2e1a69). Fill, taps and decap
+       are in the sign-off run's report with zero power, so a report of another layout fails on them at once.
+     - ``make check-hotspot`` after the sign-off run; the c449035 report on the new layout now fails.
    * - 26
      - The hand-off abstract opens M1 to M5 only inside the keep-out and blocks them all around it, and it
        blocks M6 to M9 over the whole die, the keep-out included. A monitor placed in the keep-out has no
        layer on which a chip route can reach it. In the routed layout the block runs 132 nets on M6 and 102 on
        M7 over the keep-out, and 27 nets on M2 to M5 through the empty area north of it.
      - high
-     - Keep the area from the keep-out to the die's north edge (24 x 13.8 um, already without rows) free of
-       block routing on M1 to M5 by extending the keep-out's obstructions to the edge, and open it in the
-       abstract as the path for the monitor's wires.
-     - open
+     - Fixed: the area from the keep-out to the die's north edge is blocked on M1 to M5 like the keep-out, and
+       the abstract opens the keep-out and this corridor together (c2e1a69). M6 and up stay the block's.
+     - ``make check-floorplan`` checks the corridor's blockages, and the hand-off view check the opening.
