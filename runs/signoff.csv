@@ -1,15 +1,29 @@
 name,figure,value
 henc,bench_metablock_cycles,23258
-henc,cell_area_um2,11858.5
+henc,cell_area_um2,11783.3
 henc,core_area_um2,54888.8
 henc,die_area_um2,56949.2
-henc,excepted_endpoints,2934
+henc,excepted_endpoints,68
 henc,exceptions,11
-henc,hold_slack_ns,0.012419
+henc,hold_slack_ns,0.008196
 henc,max_delays_ns,1
 henc,period_ns,1
-henc,power_mw,122.424
-henc,setup_slack_ns,0.02302
-henc,synth_cells,67907
-henc,timed_endpoints,53388
-henc,wire_length_um,759238
+henc,power_mw,122.431
+henc,setup_slack_ns,0.043327
+henc,synth_cells,67866
+henc,timed_endpoints,53392
+henc,wire_length_um,772723
+henc_respin,bench_metablock_cycles,23258
+henc_respin,cell_area_um2,11783.3
+henc_respin,core_area_um2,54888.8
+henc_respin,die_area_um2,56949.2
+henc_respin,excepted_endpoints,68
+henc_respin,exceptions,11
+henc_respin,hold_slack_ns,0.008196
+henc_respin,max_delays_ns,1
+henc_respin,period_ns,1
+henc_respin,power_mw,122.431
+henc_respin,setup_slack_ns,0.043327
+henc_respin,synth_cells,67678
+henc_respin,timed_endpoints,53392
+henc_respin,wire_length_um,772767
