@@ -7,8 +7,8 @@ notes give what the chip needs beyond the interface note. Every figure names the
 Outline and pins
 ----------------
 
-* Core 267.14 x 205.47 um, die 271.46 x 209.79 um (first full sign-off run). The die adds 2.16 um on each side
-  for the pins.
+* Core 267.14 x 205.47 um, die 271.46 x 209.79 um (56,949 um2), fixed at RTL freeze and held by the flow
+  settings. The die adds 2.16 um on each side for the pins.
 * Token port and ``clk_core`` on the west edge at mid height, the output stream and ``clk_fabric`` on the east
   edge, resets and scan on the south edge. Signal pins are on M4 (131) and M5 (36).
 * Signals route on M1 to M7. M8 and M9 carry the supply mesh, whose M9 straps are the VDD and VSS pins (25
@@ -17,11 +17,21 @@ Outline and pins
 Keep-out
 --------
 
-The chip's thermal and process monitor sits in a 24 x 36 um keep-out whose east edge is 29 um in from the core's
-east edge and whose north edge is 38 um below the core's north edge. The block places no cell there and routes
-nothing below M6. The workload's power map puts the block's hot spot over the histogram bank columns B and C
-(x 80 to 100 um from the die origin), at about 3.0 uW/um2, while the keep-out's area draws about 0.2 uW/um2 (first
-full sign-off run, ``make power-map``). The monitor therefore reads a cool part of the engine.
+The chip's thermal and process monitor sits in a 24 x 36 um keep-out from (145.04, 160.00) to (169.04, 196.00) um
+in die coordinates, in the north half and 9 um east of the block's centre at its nearest. The block
+places no cell there and routes nothing below M6. Its own wires cross the keep-out on M6 and M7, and M8 and M9
+carry the supply mesh over it. The strip from the keep-out's north edge to the die's north edge (24 x 13.79 um)
+is kept free of cells and of block routing on M1 to M5 as well, so that the monitor's wires can leave the block
+there. The LEF abstract opens both on M1 to M5.
+
+The keep-out stands at the densest 20 um tile of the workload's power map, which holds the sequencer's cost and
+partner tables against histogram column D. The map takes each cell at the power of the sign-off run's workload
+and each macro at the power that the requirements give for the IR analysis (2 mW for the 256 x 64 and 2048 x 39
+macros, 0.5 mW for the others), spread evenly over the macro, because the PDK has no power view of the macros;
+``make check-hotspot`` writes it after the sign-off run. The peak holds on the map's grid from the die's origin
+only. A window of the keep-out's own size is densest over the back-to-back bank columns B and C, where a
+keep-out would close a lane channel, so the chip team should judge the monitor's reading with that in mind
+(design review, row 23).
 
 Clocks and resets
 -----------------

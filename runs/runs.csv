@@ -7,3 +7,9 @@ route-1,2026-12-22,885b284,routed,8,68847,,-0.114,-31.19,,+0.0007,,0,,runs/route
 route-4,2026-12-23,521a96d,routed,8,72558,,+0.030,0,met,+0.0097,,0,,runs/route-first.rst
 signoff-first,2026-12-23,5b22162,signed off (FAIL: structure equiv rtl crossings clocks ir),8,84636,56.8,+0.044,0,met,+0.010,,0,11833,runs/signoff-first.rst
 signoff-pass,2026-12-23,c449035,signed off (PASS),8,85483,56.8,+0.023,0,met,+0.012,,0,11858,runs/signoff-pass.rst
+hotspot-1,2026-12-23,860dfe5 (before the status anchor),routed,8,77379,55.5,+0.0335,0,met,+0.0126,,0,,runs/floorplan-hotspot.rst
+hotspot-2,2026-12-23,860dfe5,routed,8,77378,55.5,+0.0469,0,met,+0.0128,,0,,runs/floorplan-hotspot.rst
+signoff-hotspot-2,2026-12-23,860dfe5,signed off (stopped before drc; FAIL: crossings),8,,,,,,,,,,runs/floorplan-hotspot.rst
+hotspot-3,2026-12-23,c2e1a69,routed,8,77540,55.5,+0.0361,0,met,+0.0106,,0,,runs/floorplan-hotspot.rst
+checks-hotspot-3,2026-12-23,c2e1a69,signed off (only crossings slack clocks electrical structure: PASS),8,,,+0.0433,0,met,+0.0082,,,,runs/floorplan-hotspot.rst
+respin-eco,2026-12-23,c488b1f,respin stages (tie and sticky),8,,,+0.0433,0,met,+0.0082,,0,,runs/respin-eco.rst
