@@ -72,7 +72,7 @@ check-hotspot: $(BUILD)/signoff/henc/power/instances.tsv $(BUILD)/route/henc_fin
 
 test-check-hotspot: $(BUILD)/signoff/henc/power/instances.tsv $(BUILD)/route/henc_final.def
 	mkdir -p $(BUILD)/check-hotspot
-	awk '/^ *- LAYER M1 \+ EXCEPTPGNET RECT/ { $$7 -= 100000; $$10 -= 100000 } { print }' \
+	awk '/^ *- LAYER M1 \+ EXCEPTPGNET RECT/ { $$8 -= 100000; $$12 -= 100000 } { print }' \
 		$(BUILD)/route/henc_final.def > $(BUILD)/check-hotspot/moved.def
 	! cmp -s $(BUILD)/route/henc_final.def $(BUILD)/check-hotspot/moved.def
 	! python3 scripts/power_map.py --def $(BUILD)/check-hotspot/moved.def --power $< $(POWER_MAP_LEFS) \
