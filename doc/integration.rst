@@ -33,14 +33,37 @@ only. A window of the keep-out's own size is densest over the back-to-back bank 
 keep-out would close a lane channel, so the chip team should judge the monitor's reading with that in mind
 (design review, row 23).
 
+Revisions
+---------
+
+Two revisions are delivered, built from one checkout by ``make signoff``. They share every cell, placement,
+pin, the clock tree and every layer below M1. The respin differs only in the wiring of three spare cells on M1
+to M7, made by two scripted stages on the base's routed database:
+
+=========  ============================================  ===================================================
+Change     Effect at the ports                           Spare cells used
+=========  ============================================  ===================================================
+tie        equal minimum merge costs go to the later     ``spare_00_tiehix1_0`` drives the ``later_wins``
+           table entry, which can change the clustering  input of ``u_seq.u_min`` in place of its tie-low
+           and so the header and codes                   cell
+sticky     status reply bit 32 is set once any tree      ``spare_01_aoi22x1_0`` and ``spare_01_invx1_0``
+           needed length limiting, until a reset; the    put ``merge_status AND limited`` on the D input of
+           base reads 0                                  status bit 32
+=========  ============================================  ===================================================
+
+The interface note gives every difference at the ports. Each revision's netlist is proved equal to its own RTL
+(the respin's is the frozen RTL with ``eco/tie.patch`` and ``eco/sticky.patch``), and the XOR of every GDS layer
+below M1 against the base is empty (run ``release-1.0``).
+
 Clocks and resets
 -----------------
 
 * ``clk_core`` (1.0 GHz) and ``clk_fabric`` (800 MHz) are asynchronous. The block's own trees give ``clk_core``
-  an insertion delay of about 264 ps at SS and ``clk_fabric`` about 136 ps. Port budgets count from the mean
-  arrival at the registers.
+  a mean insertion delay of 257 ps at SS and ``clk_fabric`` 123 ps (run ``release-1.0``). Port budgets count
+  from the mean arrival at the registers.
 * Both resets are asynchronous, active low, and each resets the whole engine. A pin must stay low for at least
-  5 ns with both clocks running.
+  5 ns with both clocks running. In test mode each pin reaches its domains through the ``reset_bypass`` gates,
+  and with ``test_mode`` low it reaches nothing but the synchronizers.
 * Scan: 16 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 100 MHz with ``scan_en`` and ``test_mode`` high
   and both resets released. Chain 15 holds the fabric domain alone. Chains invert an even or odd number of times,
   as the chain report of the layout flow gives.
@@ -48,18 +71,24 @@ Clocks and resets
 Power
 -----
 
-* Workload power at SS is 122.9 mW, of which 111.0 mW is in the macros (first full sign-off run). Macro power is
-  an estimate, because the kit's macro views are typical only.
-* Static drop inside the block is at most 2.5% of the supply per rail, fed at the M9 pins. The block measured
-  1.51% on VDD and 1.64% on VSS after the grid change for the output FIFO (clock slew and supply drop record).
-  The chip's own drop adds to it, so the chip's share is what the chip's budget leaves after these figures.
+* Workload power at SS is 122.4 mW, of which 111.0 mW is in the macros (run ``release-1.0``, both revisions).
+  Macro power is an estimate, because the PDK's macro views are typical only.
+* Static drop inside the block, fed at its M9 pins with the macros at the requirements' powers, is 1.51% on VDD
+  (at the FIFO register file) and 1.74% on VSS (at the cost table under the keep-out), against 2.5% (run
+  ``release-1.0``). The chip's grid and bumps add their own drop, so of a chip budget of 2.5% per rail the block
+  uses 1.51% and 1.74%, and the chip keeps 0.99% and 0.76% for its own part. The requirements share the limit
+  between the levels, so the chip must fit in what is left.
 
 Spare cells
 -----------
 
 Spare groups of 20 cells (logic gates, ties and two scan flops on ``clk_core``, on the chains) stand on a grid
-so that every cell is within 25 um of one. They are named ``spare_NN_*``. The first full sign-off run had 1,840
-spare cells in 92 groups, 2.17% of the instances, with the farthest cell 20.1 um from a group.
+so that every cell is within 25 um of one, with one group at the running minimum and one at status bit 32. They
+are named ``spare_NN_*``. The base has 1,860 spare cells in 93 groups, 2.20% of the instances, with the farthest
+cell 19.9 um from a group. The respin uses three of them, and ``henc_spares.csv`` in each hand-off folder lists
+the cells still free by group, with the group's location and the free cells by type (1,764 after the respin,
+written by ``scripts/spare_map.py``). A spare's inputs are tied to its group's tie cell, so an edit moves pins
+from that net, and a spare flop is clocked by ``clk_core`` and sits on a scan chain.
 
 Hand-off views
 --------------
@@ -150,18 +179,19 @@ View checks
 figure is read from each view at an ideal clock edge and the 10 fF load of the output stream.
 
 ==================  ==================================================  ================================
-Check               Rule                                                Base
+Check               Rule                                                Base and respin
 ==================  ==================================================  ================================
 LEF size            equals the die of the DEF                           271.458 x 209.790 um, equal
 Pins                the LEF's signal pins are the pins of every view     167 in each
-Keep-out            the LEF leaves it open on every layer that the       open on M1 to M5
-                    DEF closes there
+Keep-out            the LEF leaves the keep-out and its corridor open    open on M1 to M5 from
+                    on every layer that the DEF closes there            (145.04, 160.00) to
+                                                                        (169.04, 209.79) um
 FF below SS         every ``out_*`` port has a smaller clock-to-output   70 of 70, slowest ``out_valid``
-                    from ``clk_fabric``, late and early, at FF than at   at 418.3 ps (SS), 289.2 (TT),
-                    SS                                                   217.1 (FF)
+                    from ``clk_fabric``, late and early, at FF than at   at 394.5 ps (SS), 271.9 (TT),
+                    SS                                                   203.1 (FF)
 ==================  ==================================================  ================================
 
-The base figures come from the layout and sign-off run of commit c449035 (run ``signoff-pass``). ``make
+The figures come from the hand-off of run ``release-1.0``, where both revisions gave the same figures. ``make
 test-check-handoff HANDOFF_REVISION=base`` runs the check on a copy with the SS and FF views swapped and a LEF
 with a wider size and an M3 obstruction over the keep-out, where it must fail on exactly those three checks.
 The same target shows the manifest refusing a GDS that the sign-off run did not judge, an empty file and a file
@@ -183,6 +213,5 @@ respin      ``build/respin``          ``henc_respin``          ``build/signoff/h
 A hand-off needs the final database, DEF, GDS and netlist under the stem, and from the sign-off run its
 ``report.json``, the parasitics of each corner, the setup and hold reports of each mode and corner and the IR
 reports. A missing or empty input stops that revision, and ``make handoff`` then fails. The spare map is written
-by ``scripts/spare_map.py``, and the manifest records it as not built where that script is missing. The base
-hand-off took under two minutes on two threads (103 s) and fills 675 MB, most of it the GDS and the three SPEF files.
-The respin hand-off has not been built, because the respin's layout and sign-off run do not exist yet.
+by ``scripts/spare_map.py``, and the manifest records it as not built where that script is missing. Each hand-off fills 676 MB, most of it the GDS and the three SPEF files.
+The respin hand-off is built the same way from the respin's layout and sign-off run.
