@@ -1,7 +1,7 @@
 Respin stages on the routed base
 ================================
 
-The respin's two changes are laypnr stages on the base's final database (``flow/eco_tie.tcl``, then
+The respin's two changes are router stages on the base's final database (``flow/eco_tie.tcl``, then
 ``flow/eco_sticky.tcl``), run by ``make route-respin``. Each finds its cells by query, moves pins from one net to
 another, rewires only spare cells, reroutes the touched nets and stops if any instance moved, changed cell, or
 the router left a violation.
