@@ -15,3 +15,6 @@ checks-hotspot-3,2026-12-23,c2e1a69,signed off (only crossings slack clocks elec
 respin-eco,2026-12-23,c488b1f,respin stages (tie and sticky),8,,,+0.0433,0,met,+0.0082,,0,,runs/respin-eco.rst
 release-1.0 base,2026-12-23,ce3cf5d,signed off with the release bars (PASS),8,84699,56.7,+0.0433,0,met,+0.0082,,0,11783,runs/release-1.0.rst
 release-1.0 respin,2026-12-23,e4c7565,signed off with the release bars (PASS),8,84699,56.7,+0.0433,0,met,+0.0082,,0,11783,runs/release-1.0.rst
+release-attempt,2026-12-23,44109d7,stopped: --release with --record refused,8,,,+0.0361,0,met,+0.0106,,0,,runs/release-1.0.rst
+record-base,2026-12-23,c2e1a69,figure checks with --record (9 passed),8,84699,56.7,+0.0433,0,met,+0.0082,,0,11783,runs/release-1.0.rst
+record-respin,2026-12-23,c2e1a69,figure checks with --record (9 passed),8,84699,56.7,+0.0433,0,met,+0.0082,,0,11783,runs/release-1.0.rst

@@ -90,7 +90,7 @@ check-tools` lists anything missing. `build/` holds every output and is not comm
 | `flow/` | layout, respin and hand-off scripts and settings by stage |
 | `tools/` | everything that names a particular tool |
 | `scripts/` | the project's own checks of the layout and the hand-off |
-| `signoff/` | sign-off configurations of both revisions and the specification's locked limits |
+| `signoff/` | sign-off configurations of both revisions, the specification's locked limits and the pending list of open misses |
 | `doc/` | the plan (specification, floorplan, clocking), the interface, the design review, integration notes |
 | `runs/` | run table (`runs.csv`), run records and the recorded sign-off figures (`signoff.csv`) |
 
@@ -109,11 +109,13 @@ came nearest the planned 50,000 cells at the first synthesis (53,029, against ab
 freeze, grown from 53,029 by the path fixes of `runs/rtl-paths.rst`, and 67,866 now. The specification's cell
 limit is on synthesized cells, at most 1.5 times its planned 100,000.
 
-Open:
+Open (the misses stand in `signoff/pending`):
 
 - The bench's seven runs took 34.6 s of processor time in the release run, under the 40 s that the sign-off
   command asks for, but other calls on a loaded machine took up to 46 s, and the respin's eight runs take about
-  50 s (`tb/README.rst`). The cost is the design's own evaluation, and no listed case was dropped.
+  50 s (`tb/README.rst`). The cost is the design's own evaluation, and no listed case was dropped. This row of
+  `signoff/pending` (key `bench_time`, a figure of our own) was added after the release run, whose pending list
+  was empty.
 - The keep-out touches the densest tile of the power map only on the map's 20 um grid from the die's origin. A
   window of the keep-out's size is densest over histogram columns B and C, where the keep-out would close a lane
   channel (design review row 23).
