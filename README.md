@@ -20,7 +20,7 @@ Release 1.0 is commit e4c7565. Both revisions were rebuilt from one clean checko
 release bars (run `release-1.0`, `runs/release-1.0.rst`): the base signed off at ce3cf5d, and the same checkout,
 moved to e4c7565 for a fix to the bad input of the hot-spot check (a Makefile rule only), built and signed off the
 respin and the hand-off views without building anything of the base again. Both gave SIGNOFF PASS, and every
-check of our own passed. Commits after e4c7565 change only documents and run records.
+check of our own passed. Commits after e4c7565 change only documents, run records and the pending list.
 
 | Target | Limit | Base | Respin | Run |
 | --- | --- | --- | --- | --- |
@@ -62,8 +62,8 @@ the sign-off command, synthesis, the layout flow through global placement with i
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of
 the placed netlist against the RTL, the early sign-off check on the placed DEF, the floorplan and scan check, the
 four-state reset check, the scan shift simulation and the model's hand-worked cases. Each check of our own also
-runs once on a bad input, where it must fail. It took 24 minutes on a clean clone of 44109d7, on a machine that
-was running a layout at the same time.
+runs once on a bad input, where it must fail. It took 18 minutes (1,079 s) on a clean clone of 0bdabb8 with an
+empty HOME.
 
 `make signoff` rebuilds both revisions from a clean checkout and signs both off: the base to GDS with our own
 checks (floorplan and keep-out, Vt share, spares, room for the respin, scan shift, reset X check) and the full
