@@ -60,25 +60,44 @@ signoff-respin: eco-respin route-respin gds-respin eqcheck-tie eqcheck-respin te
 	signoff run $(SIGNOFF_RESPIN_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) -D eco=$(BUILD)/eco/respin \
 		--out $(BUILD)/signoff/henc_respin
 
-# POWER DENSITY AGAINST THE KEEP-OUT, FROM THE FULL SIGN-OFF RUN
-# The keep-out must touch the densest tile. The bad copy moves the keep-out's
-# M1 blockage, which the map reads as the box, 100 um west.
-KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
-POWER_MAP_LEFS = $(foreach macro,fakeram_256x64 fakeram7_2048x39 fakeram7_256x32 fakeram7_64x28 \
-	fakeregfile_32x46,--lef $(KIT_LEF)/$(macro).lef)
+# TEMPERATURE RISE AT THE KEEP-OUT
+# The keep-out's hottest point must read at least 95% of the block's peak rise at every substrate thickness,
+# on the routed layout with the full sign-off run's power. The placed check takes the cell powers of an
+# earlier run and only guides the floorplan. The bad input is release 1.0, built again from its commit.
+THERMAL_MAP = python3 scripts/thermal_map.py $(addprefix --lef ,$(ROUTE_LEFS))
+HOTSPOT_DIR = $(BUILD)/check-hotspot
+HOTSPOT_POWER ?= $(BUILD)/signoff/henc/power/instances.tsv
+RELEASE_1_0 = e4c7565
+RELEASE_1_0_DIR = $(BUILD)/release-1.0
 
 check-hotspot: $(BUILD)/signoff/henc/power/instances.tsv $(BUILD)/route/henc_final.def
-	python3 scripts/power_map.py --def $(BUILD)/route/henc_final.def --power $< $(POWER_MAP_LEFS)
+	mkdir -p $(HOTSPOT_DIR)
+	$(THERMAL_MAP) --def $(BUILD)/route/henc_final.def --power $< --png $(HOTSPOT_DIR)/rise_50um.png \
+		--png-inf $(HOTSPOT_DIR)/rise_semi_infinite.png > $(HOTSPOT_DIR)/routed.txt; \
+		status=$$?; cat $(HOTSPOT_DIR)/routed.txt; exit $$status
 
-test-check-hotspot: $(BUILD)/signoff/henc/power/instances.tsv $(BUILD)/route/henc_final.def
-	mkdir -p $(BUILD)/check-hotspot
-	awk '/^ *- LAYER M1 \+ EXCEPTPGNET RECT/ { $$8 -= 100000; $$12 -= 100000 } { print }' \
-		$(BUILD)/route/henc_final.def > $(BUILD)/check-hotspot/moved.def
-	! cmp -s $(BUILD)/route/henc_final.def $(BUILD)/check-hotspot/moved.def
-	! python3 scripts/power_map.py --def $(BUILD)/check-hotspot/moved.def --power $< $(POWER_MAP_LEFS) \
-		> $(BUILD)/check-hotspot/moved.txt
-	cat $(BUILD)/check-hotspot/moved.txt
-	grep -q '^POWER FAIL' $(BUILD)/check-hotspot/moved.txt
+.PHONY: check-hotspot-placed
+check-hotspot-placed: $(BUILD)/place/henc_placed.def
+	mkdir -p $(HOTSPOT_DIR)
+	$(THERMAL_MAP) --quick --def $< --power $(HOTSPOT_POWER) --png $(HOTSPOT_DIR)/placed_50um.png \
+		> $(HOTSPOT_DIR)/placed.txt; status=$$?; cat $(HOTSPOT_DIR)/placed.txt; exit $$status
+
+$(RELEASE_1_0_DIR)/power.tsv:
+	rm -rf $(RELEASE_1_0_DIR)
+	mkdir -p $(RELEASE_1_0_DIR)/src
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)/src
+	$(MAKE) -C $(RELEASE_1_0_DIR)/src BUILD=build THREADS=$(THREADS) finish > $(RELEASE_1_0_DIR)/build.log 2>&1 \
+		|| (tail -20 $(RELEASE_1_0_DIR)/build.log; exit 1)
+	cd $(RELEASE_1_0_DIR)/src && signoff run signoff/henc.toml --only power -j $(THREADS) \
+		--out build/signoff/power > ../power.log 2>&1 || (tail -20 ../power.log; exit 1)
+	cp $(RELEASE_1_0_DIR)/src/build/signoff/power/power/instances.tsv $@
+
+test-check-hotspot: $(RELEASE_1_0_DIR)/power.tsv
+	mkdir -p $(HOTSPOT_DIR)
+	! $(THERMAL_MAP) --def $(RELEASE_1_0_DIR)/src/build/route/henc_final.def --power $< \
+		> $(HOTSPOT_DIR)/release-1.0.txt
+	cat $(HOTSPOT_DIR)/release-1.0.txt
+	grep -q "^THERMAL FAIL the keep-out's hottest point" $(HOTSPOT_DIR)/release-1.0.txt
 
 clean:
 	rm -rf $(BUILD)/*
