@@ -91,6 +91,10 @@ foreach {column orient} $hist_columns {
   if {$previous_orient eq "MY" && $orient eq "R0"} {
     set column_x [expr {$column_x + $lane_channel}]
   }
+  if {$column eq $spine_before} {
+    set spine_x0 $column_x
+    set column_x [expr {$column_x + $spine_width}]
+  }
   dict set column_left $column $column_x
   dict set column_orient $column $orient
   set column_x [expr {$column_x + $bank_width}]
@@ -124,36 +128,56 @@ foreach inst [macros_of fakeram7_2048x39] {
 }
 
 # KEEP-OUT
-# It stands on column D's east edge, where the sequencer zone starts, with
-# its south edge on a line of the power map's tile grid.
+# It fills the spine between columns B and C from the south edge of bank row
+# keepout_row as placed on the track grid, so that banks flank it on the west
+# and east and the tables under it meet its south edge.
 lassign $keepout_size keepout_width keepout_height
-set keepout_x0 $field_east
-set keepout_y0 $keepout_south
+if {abs($keepout_width - $spine_width) > 1e-6} {
+  error "the spine ($spine_width um) must be as wide as the keep-out ($keepout_width um)"
+}
+set keepout_x0 $spine_x0
+set keepout_y0 {}
+foreach inst [macros_of fakeram_256x64] {
+  regexp {g_bank\\?\[(\d+)} [$inst getName] -> bank
+  if {$bank % 4 == $keepout_row} {
+    set keepout_y0 [um [lindex [$inst getLocation] 1]]
+  }
+}
 set keepout_x1 [expr {$keepout_x0 + $keepout_width}]
 set keepout_y1 [expr {$keepout_y0 + $keepout_height}]
 set keepout [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+puts [format "FLOORPLAN keep-out (%.2f, %.2f) to (%.2f, %.2f) um" {*}$keepout]
 
-# SEQUENCER AND TREE
-# The cost and partner tables stand right under the keep-out against column
-# D, pins east towards the running minimum. The tree's work macros stand at
-# the zone's east side, below the tables.
+# TABLES
+# The partner and cost tables stand side by side in the gap under bank row
+# keepout_row, their tops on the keep-out's south edge, centred on the spine
+# and reaching under the banks of B and C. Their pins face each other across
+# table_pin_gap, where the running minimum sits.
 lassign [size_of fakeram7_64x28] table_width table_height
-lassign [size_of fakeram7_256x32] work_width work_height
-set sequencer_east [expr {$code0_x - $macro_halo}]
-
+set table_row [expr {2 * $table_width + $table_pin_gap}]
+set table_x0 [expr {$spine_x0 + ($spine_width - $table_row) / 2.0}]
+set table_y [expr {$keepout_y0 - $table_height}]
+if {$table_y < $keepout_y0 - $bank_gap} {
+  error "the tables do not fit in the gap under bank row $keepout_row"
+}
 foreach inst [macros_of fakeram7_64x28] {
   if {[string match *u_partner_ram* [$inst getName]]} {
-    set y [expr {$keepout_y0 - $top_margin - 2 * $table_height - $table_gap}]
+    place_macro -macro_name [$inst getName] -location [list $table_x0 $table_y] -orientation MY
   } else {
-    set y [expr {$keepout_y0 - $top_margin - $table_height}]
+    place_macro -macro_name [$inst getName] \
+      -location [list [expr {$table_x0 + $table_width + $table_pin_gap}] $table_y] -orientation R0
   }
-  place_macro -macro_name [$inst getName] -location [list $field_east $y] -orientation MY
 }
 
-set work_top [expr {$keepout_y0 - $top_margin - 2 * $table_height - $table_gap - $work_drop}]
+# TREE
+# The tree's work macros stand at the sequencer zone's east side, pins west,
+# stacked and centred on the core's height.
+lassign [size_of fakeram7_256x32] work_width work_height
+set sequencer_east [expr {$code0_x - $macro_halo}]
+set work_bottom [expr {$core_y0 + ($core_height - 2 * $work_height - $table_gap) / 2.0}]
 foreach inst [macros_of fakeram7_256x32] {
   regexp {u_work(\d)} [$inst getName] -> work
-  set y [expr {$work_top - (2 - $work) * $work_height - (1 - $work) * $table_gap}]
+  set y [expr {$work_bottom + $work * ($work_height + $table_gap)}]
   place_macro -macro_name [$inst getName] -location [list [expr {$sequencer_east - $work_width}] $y]
 }
 
@@ -191,10 +215,11 @@ foreach layer $keepout_layers {
 }
 
 # RUNNING MINIMUM
-# The compare and select of the running minimum stay at the partner table's
-# pins, so the table's read loop does not cross code table 0.
-set minimum_box [list [expr {$field_east + $table_width + $macro_halo / 4.0}] \
-  [expr {$work_top + $macro_halo / 4.0}] $sequencer_east [expr {$keepout_y0 - $top_margin}]]
+# The compare and select of the running minimum stay between the tables'
+# pins, under the keep-out, so the partner table's read loop stays short.
+set minimum_box [list [expr {$table_x0 + $table_width + $macro_halo / 4.0}] \
+  [expr {$keepout_y0 - $bank_gap + $macro_halo / 4.0}] \
+  [expr {$table_x0 + $table_width + $table_pin_gap - $macro_halo / 4.0}] $keepout_y0]
 set region [odb::dbRegion_create $block running_minimum]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[lmap value $minimum_box {expr {round($value * $dbu)}}]
@@ -209,8 +234,7 @@ puts [format "FLOORPLAN running minimum: %d cells in (%.2f, %.2f) to (%.2f, %.2f
 
 # Tap insertion ignores placement blockages, so the rows are cut at the
 # keep-out's edges instead. Their ends then get end caps like any other. The
-# rows north of it, closed in by column D and code table 0, are cut too,
-# since a cell there could reach the rest only over the keep-out.
+# rows north of it are cut too, which leaves the corridor free.
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[um [$box yMax]] <= $keepout_y0} {

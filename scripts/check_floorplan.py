@@ -447,7 +447,8 @@ def check_macros(report, components, masters, settings):
     columns = setting(settings, "hist_columns")
     orient_names = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
     column_orient = [orient_names[columns[index + 1]] for index in range(0, len(columns), 2)]
-    expected = {"fakeram7_64x28": "FN", "fakeram7_256x32": "N", "fakeregfile_32x46": "N"}
+    expected = {"fakeram7_256x32": "N", "fakeregfile_32x46": "N"}
+    tables = {"u_seq.u_partner_ram": "FN", "u_seq.u_cost_ram": "N"}
     faults = []
     banks = {}
     count = 0
@@ -464,6 +465,8 @@ def check_macros(report, components, masters, settings):
             want = column_orient[index // 4]
         elif master == "fakeram7_2048x39" and code:
             want = "FN" if code.group(1) == "0" else "N"
+        elif master == "fakeram7_64x28" and any(name.startswith(table) for table in tables):
+            want = next(want for table, want in tables.items() if name.startswith(table))
         elif master in expected:
             want = expected[master]
         else:
