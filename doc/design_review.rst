@@ -221,3 +221,113 @@ cells at the power of the c449035 sign-off run, matched by instance name.
      - Fixed: the area from the keep-out to the die's north edge is blocked on M1 to M5 like the keep-out, and
        the abstract opens the keep-out and this corridor together (c2e1a69). M6 and up stay the block's.
      - ``make check-floorplan`` checks the corridor's blockages, and the hand-off view check the opening.
+
+Spine floorplan
+---------------
+
+The floorplan that puts the keep-out in a spine between columns B and C, with the cost and partner tables under
+it (commit 3503b60), was checked on its routed trial layout and on the partial sign-off run of that layout.
+Timing figures come from OpenROAD's sta on the routed database with that run's SS parasitics and propagated
+clocks. The temperature figures use the run's own cell power. On this clone the make targets would start again
+from synthesis, because the sources are newer than the trial, so their recipes were run on the trial's files
+instead.
+
+Some checks pass and have no row. The floorplan check passes on the placed and on the routed DEF (8 of 8). The
+spare check finds 1,860 spares in 93 groups (2.16% of 86,149 instances) and no cell farther than 20.0 um from a
+group. ``make respin-room`` finds spare groups 00 and 01 at 0.6 um from the tie cell and from status register
+bit 32, and over 600 ps of slack on the status register's paths. The hand-off abstract written from the routed
+database opens (86.6, 111.12) to (110.6, 209.79) um on M1 to M5, and the routed DEF holds no supply wiring on
+those layers there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 27
+     - The hot-spot check fails on the trial. With the run's cell power the keep-out's hottest point reads
+       93.8% of the peak at 50 um and 94.9% at 75 um, against 95%. It passes from 100 um (95.5%) to
+       semi-infinite (96.9%). The placed mode gives 93.9% and 95.0%. ``make check-hotspot`` itself cannot run
+       on the trial, because it needs the full sign-off run's power report.
+     - high
+     - proposed: no release layout of this floorplan until the check passes at every thickness with the full
+       sign-off run's power.
+     - ``make check-hotspot`` after the full sign-off run
+   * - 28
+     - The verdict depends on the grid. The hottest "keep-out" node is the south-east corner, whose 1 um square
+       holds 0.5 um2 of the cost table and 0.25 um2 of bank C. With every cell spread over its footprint, the
+       corner reads 93.8%, 92.1% and 86.7% of the peak at 50 um on grids of 1, 0.5 and 0.25 um, and 96.9%,
+       96.0% and 93.1% semi-infinite, so it fails at every thickness once the grid is fine. Nodes inside the
+       edge read 86.8% at 50 um. The phase matters as well. A 1 um grid moved by 0.5 um passes at 50 um
+       (96.9%), but its hottest node lies 0.52 um south of the keep-out inside the cost table, and a grid from
+       the die's origin reads 95.2%. Cells as points at their centres put the peak at (113.8, 54.1) um on a
+       0.25 um grid, with the keep-out at 61.1%.
+     - high
+     - proposed: spread cells over their footprints, judge only points on or inside the keep-out's outline,
+       and take the step at which the ratio stops moving (0.25 um here). The check states that step.
+     - a case of the hot-spot check that compares the ratio on two steps and fails on a change of more than
+       one point
+   * - 29
+     - The peak sits in the cost table only because of the tables' assumed power (0.5 mW each, 5.7 uW/um2).
+       At 1 um, tables of 0.43 mW read 94.7% at 50 um, 0.35 mW 92.0%, and 0.25 mW 87.2% with the peak at
+       (118.6, 81.1) um over column C. Tables of 0.75 mW read 90.9%. Four other table positions, with the cells
+       left in place, read lower than this one at 50 um: abutted and centred 92.1%, stacked in the spine 78.7%,
+       and the present pair 3 um east 92.6% or 3 um west 92.9%. No position tried reads higher.
+     - medium
+     - proposed: the tables' power in the workload must come from the memory's own view before the position
+       is frozen, since the monitor would otherwise read the tables' assumed heating.
+     - the hot-spot check with the tables at their workload power
+   * - 30
+     - The running minimum's loop leaves the spine. The partner-table read to ``u_seq.minimum_index[5]`` has
+       60.1 ps of setup slack at SS. It passes ``u_seq.u_min/rebuffer8855``, which stands at (102.3, 77.2) um,
+       22 um south of the region, and ends in the sequencer zone at (183.3, 26.5) um, about 160 um from
+       ``min_select``. The partner table's clock arrives 83 ps after the capture flop's (317 against 234 ps).
+       ``make respin-room`` reports 137.5 ps for the same loop from its own extraction, so the tie path holds
+       20 ps more than the respin's 40 ps, not 97.5 ps.
+     - medium
+     - proposed: put the minimum's index and cost registers in the running minimum's region with its
+       rebuffers, and let the respin check read the sign-off run's parasitics.
+     - ``make respin-room`` on the sign-off run's SS parasitics
+   * - 31
+     - Setup slack at SS is 28.5 ps with the sign-off parasitics and 19.7 ps in the router's own report,
+       against 43.3 ps and 36.1 ps for release 1.0. The worst block path is inside lane 5
+       (``multiply_log[3]`` to ``partial_low[16]``). In ``u_seq`` the cost table's write data from
+       ``cost_sum[0]`` has 30.1 ps and carries three hold buffers (``hold11011``, ``hold17550`` and
+       ``hold11012``, 119 ps). The partner table's write enable from ``queue_pending[7]`` has 42.5 ps. The
+       lane sums hold at least 53.3 ps (channel 1 to lane 7) and 57.8 ps (channel 2 to lane 3), although
+       lanes 1 and 6 are placed in the spine, lane 4 in the ingress zone (x 17 um) and lane 3 reaches
+       y 175 um. The code-table reads have 553.6 ps or more.
+     - medium
+     - proposed: move the hold repair on the cost table's write data to the register side, where setup is not
+       short, and hold the lanes to their channels with regions.
+     - the full sign-off run at SS
+   * - 32
+     - Of the 126 tracks of global-route overflow, 96 lie on column D's east edge (x 168.2 to 168.7 um, y 84 to
+       193 um), all horizontal, most at 7 wires on 6 tracks. Detailed routing ends with no violation. Cells
+       fill 40.4% of the free area of the 20 um sequencer zone and 25.6% of the 39.6 um packer channel, against
+       49.3% and 53.4% in the lane channels, so neither narrowed zone is short of room on this trial.
+     - low
+     - None.
+     - global-route overflow in the routing log
+   * - 33
+     - The trial's sign-off run holds no IR result (an empty VDD log, no VSS run). Its VDD script, run on the
+       trial, and a copy of it on the VSS straps give 1.51% on VDD (9.48 mV) and 1.64% on VSS (10.33 mV), both
+       at the FIFO register files, against 2.5%. The moved tables come next at 8.49 mV and 9.40 mV, four times
+       the drop of a histogram bank (2.1 mV).
+     - low
+     - None to the grid. The sign-off run must report both rails.
+     - the IR step of the full sign-off run
+   * - 34
+     - The integration note still gives the old keep-out, from (145.04, 160.00) to (169.04, 196.00) um with a
+       24 x 13.79 um strip and the tables against column D. Its Abstract section says that every layer around
+       the keep-out is blocked and that the script finds one hard blockage, and its check table gives
+       (145.04, 160.00) to (169.04, 209.79) um. The abstract of this layout opens (86.6, 111.12) to
+       (110.6, 209.79) um. The plan's Floorplan and Keep-out sections also describe the old floorplan.
+     - high
+     - proposed: write the integration note's Keep-out, Abstract and Power sections and the plan's Floorplan
+       and Keep-out sections again for the spine, with the figures of the full sign-off run.
+     - the hand-off view check, and a reading of the note against the abstract before hand-off
