@@ -215,8 +215,9 @@ foreach layer $keepout_layers {
 }
 
 # RUNNING MINIMUM
-# The compare and select of the running minimum stay between the tables'
-# pins, under the keep-out, so the partner table's read loop stays short.
+# The compare and select of the running minimum and the registers that close
+# its loop stay between the tables' pins, under the keep-out, so the partner
+# table's read loop stays short.
 set minimum_box [list [expr {$table_x0 + $table_width + $macro_halo / 4.0}] \
   [expr {$keepout_y0 - $bank_gap + $macro_halo / 4.0}] \
   [expr {$table_x0 + $table_width + $table_pin_gap - $macro_halo / 4.0}] $keepout_y0]
@@ -225,8 +226,11 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[lmap value $minimum_box {expr {round($value * $dbu)}}]
 set group [odb::dbGroup_create $region running_minimum]
 foreach inst [$block getInsts] {
-  if {[string match "u_seq.u_min/*" [$inst getName]]} {
-    $group addInst $inst
+  foreach pattern $minimum_cells {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      break
+    }
   }
 }
 puts [format "FLOORPLAN running minimum: %d cells in (%.2f, %.2f) to (%.2f, %.2f) um" \
