@@ -85,10 +85,14 @@ puts "CTS $added ports buffered"
 # SCAN ENABLE TREE
 # The functional SDC holds scan_en by case analysis, and repairs leave such
 # nets alone unless told. Sign-off still holds them to the slew limit, so
-# every repair_design below includes them.
+# every repair_design below includes them. Timing-driven placement buffers
+# the enables by slack, into nets that span up to 220 um, and the router's
+# own slew check does not see them under case analysis, so wires are also cut
+# at 60 um here.
 set slew_margin 10
+set scan_wire_length 60
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin $slew_margin
+repair_design -case_ports -slew_margin $slew_margin -max_wire_length $scan_wire_length
 set tree_nets [list [port_net $scan_enable_port]]
 set repeaters 0
 set largest 0
