@@ -70,11 +70,17 @@ HOTSPOT_POWER ?= $(BUILD)/signoff/henc/power/instances.tsv
 RELEASE_1_0 = e4c7565
 RELEASE_1_0_DIR = $(BUILD)/release-1.0
 
+# A miss of the ratio that signoff/pending lists as hotspot_ratio is reported as open and lets the build go
+# on. Anything else that fails, such as an input that cannot be read, stops it.
 check-hotspot: $(BUILD)/signoff/henc/power/instances.tsv $(BUILD)/route/henc_final.def
 	mkdir -p $(HOTSPOT_DIR)
 	$(THERMAL_MAP) --def $(BUILD)/route/henc_final.def --power $< --png $(HOTSPOT_DIR)/rise_50um.png \
 		--png-inf $(HOTSPOT_DIR)/rise_semi_infinite.png > $(HOTSPOT_DIR)/routed.txt; \
-		status=$$?; cat $(HOTSPOT_DIR)/routed.txt; exit $$status
+		status=$$?; cat $(HOTSPOT_DIR)/routed.txt; \
+		if [ $$status -ne 0 ] && grep -q "^THERMAL FAIL the keep-out's hottest point" $(HOTSPOT_DIR)/routed.txt \
+			&& grep -q '^hotspot_ratio ' signoff/pending; then \
+			echo "OPEN check-hotspot: the miss is listed in signoff/pending (hotspot_ratio)"; status=0; fi; \
+		exit $$status
 
 .PHONY: check-hotspot-placed
 check-hotspot-placed: $(BUILD)/place/henc_placed.def

@@ -16,7 +16,8 @@ step. It passes at a thickness when that value is at least --ratio of the block'
 
 --quick judges a placed DEF with the cell powers of an earlier run: placed cells that the report lacks get the
 report's mean cell power, and the report's power of cells that are not placed yet (the clock tree, repair
-buffers) is spread over the placed flip-flops. The sign-off run's power on the routed DEF decides.
+buffers) is spread over the placed flip-flops. With it, --move tries other macro positions on the same placement
+before a floorplan is drawn. The sign-off run's power on the routed DEF decides.
 """
 import argparse
 import math
@@ -147,6 +148,21 @@ def read_def(path, sizes, box_layer, box_size):
     if box is None:
         raise Unreadable(f"no {box_layer} routing blockage of {box_size[0]:g} x {box_size[1]:g} um in the DEF")
     return die_box, placed, box
+
+
+def move_macros(placed, moves):
+    wanted = {name: (float(x), float(y)) for name, x, y in moves}
+    moved = []
+    for name, master, box in placed:
+        if name in wanted:
+            if master not in MACRO_POWER_W:
+                raise Unreadable(f"{name} is not a macro")
+            x, y = wanted.pop(name)
+            box = (x, y, x + box[2] - box[0], y + box[3] - box[1])
+        moved.append((name, master, box))
+    if wanted:
+        raise Unreadable(f"no instance {sorted(wanted)[0]} in the DEF")
+    return moved
 
 
 # POWER GRID
@@ -324,6 +340,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEFs of every master in the DEF")
     parser.add_argument("--power", required=True, help="a sign-off run's power/instances.tsv")
     parser.add_argument("--quick", action="store_true", help="a placed DEF with an earlier run's cell powers")
+    parser.add_argument("--move", nargs=3, action="append", default=[], metavar=("INSTANCE", "X", "Y"),
+                        help="with --quick, puts a macro's lower-left corner here, in um")
     parser.add_argument("--grid", type=float, default=1.0)
     parser.add_argument("--thickness", default=THICKNESSES, help="um, comma-separated; inf for semi-infinite")
     parser.add_argument("--ratio", type=float, default=0.95)
@@ -338,6 +356,9 @@ def main():
         sizes = read_sizes(args.lef)
         cells = read_power(args.power)
         die, placed, box = read_def(args.def_file, sizes, args.box_layer, args.box_size)
+        if args.move and not args.quick:
+            raise Unreadable("--move tries positions on a placement, so it needs --quick")
+        placed = move_macros(placed, args.move)
         origin = grid_origin(box, args.grid)
         grid, macro_watts, cell_watts, notes = power_grid(die, placed, cells, origin, args.grid, args.quick)
     except (Unreadable, ValueError) as error:
@@ -349,6 +370,8 @@ def main():
           f"{die[2]:.2f} x {die[3]:.2f} um; k = {CONDUCTIVITY:g} W/(m K)")
     for note in notes:
         print(f"THERMAL note: {note}")
+    for name, x, y in args.move:
+        print(f"THERMAL note: {name} moved to ({float(x):.2f}, {float(y):.2f}) um")
     print(f"THERMAL keep-out ({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}) um")
     failed = []
     for thickness in thicknesses:
