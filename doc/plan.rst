@@ -374,49 +374,92 @@ flow, not a result of it, and the floorplan stage stops when a netlist fills the
 
 From west to east the zones follow the data:
 
-=========================  ===========  ========================================================================
-Zone                       x (um)       Content
-=========================  ===========  ========================================================================
-ingress                    2 to 28      ``tok_ingress``, the literal path, token pins at mid height
-histogram field            28 to 145    four columns of four banks (16.72 um each): A and B face lane channel 1
-                                        (25 um), C and D face lane channel 2 (25 um), B and C back to back
-sequencer and tree         145 to 174   the keep-out, the cost and partner tables under it, ``cluster_seq``
-                                        east and south of them, the two work macros and ``tree_build``
-coding                     174 to 269   code table 0 (mirrored, pins east), the packer channel (54.6 um), code
-                                        table 1 (pins west), the FIFO and the fabric logic in the south-east
-=========================  ===========  ========================================================================
+=========================  ============  =======================================================================
+Zone                       x (um)        Content
+=========================  ============  =======================================================================
+ingress                    2 to 28       ``tok_ingress``, the literal path, token pins at mid height
+histogram field            28 to 169     four columns of four banks (16.72 um each): A and B face lane channel 1
+                                         (25 um), C and D face lane channel 2 (25 um), and the spine (24 um)
+                                         between B and C holds the keep-out, its corridor and the cost and
+                                         partner tables
+sequencer and tree         169 to 189    the two work macros at the east side and ``tree_build``
+coding                     189 to 269    code table 0 (mirrored, pins east), the packer channel (39.6 um), code
+                                         table 1 (pins west), the FIFO and the fabric logic in the south-east
+=========================  ============  =======================================================================
 
 Over the macros M1 to M4 are blocked, and M5 and M7 run north and south, so M6 is the only layer that carries
 signals east and west across the columns. That is why each lane's operand is captured in the channel beside its
 bank and why each bank's read-modify-write logic sits beside it.
 
+The banks stand in four rows with their south edges at y 2.16, 56.64, 111.12 and 165.60 um, 42 um tall, so the
+three gaps between rows are 12.48 um each.
+
 Keep-out
 ~~~~~~~~
 
 The chip's thermal and process monitor reads this engine's hot spot through a keep-out of 24 x 36 um, which holds
-no cells and no routing below M6. It must lie in the north half and off the block's centre, and it must touch the
-densest 20 um tile of the workload's power map. The map takes the cells' power from the sign-off run's workload
-and each macro at the power that the requirements give for the IR analysis (2 mW for a 256 x 64 or 2048 x 39
-macro, 0.5 mW for the others), spread evenly over its area, because the kit has no power view of the macros.
+no cells and no routing below M6. It must lie in the north half and off the block's centre, with a way out for
+the monitor's wires below M6, and it must stand at the hot spot.
 
-At those powers the two 64 x 28 tables are the densest macros (5.7 uW/um2, against 2.85 for a histogram bank
-and 0.6 for a code table). A tile that lies wholly over the back-to-back columns B and C reads 2.85 uW/um2, and
-every such tile reads the same. We therefore put the two tables together in one tile against column D's east
-edge, which has no pins: the tile x 140 to 160, y 140 to 160 um then holds 1.0 mW of tables and a 5 um strip of
-bank D, about 3.1 uW/um2. The keep-out stands on that tile's north edge, from (145.04, 160.00) to
-(169.04, 196.00) um, with its west edge on column D. Note that the peak holds only on the map's grid, which starts
-at the die's origin: a window of the keep-out's size is densest over columns B and C, where the keep-out cannot
-go without closing a lane channel.
+The hot spot is the maximum of the block's steady temperature-rise estimate, which ``scripts/thermal_map.py``
+computes as follows:
 
-The tables face east. The running minimum (``min_select``, 83 cells) is held by a placement region to the 12 um
-between their pins and the work macros, so the partner table's read, compare and select loop stays beside the
-table instead of crossing code table 0. The rows north of the keep-out, closed in by column D and code table 0,
-are removed, and that strip is kept clear up to the die's north edge on M1 to M5 like the keep-out itself, so
-that the monitor's wires can leave the block there without crossing the block's own routing.
+* The power is the sign-off run's workload power of each standard cell, at the cell's centre, and each macro at
+  the power that the requirements give for the IR analysis (2 mW for a 256 x 64 or 2048 x 39 macro, 0.5 mW for
+  the others), spread evenly over its area, because the kit has no power view of the macros. Neighbouring blocks
+  add nothing.
+* The power enters the top of a silicon slab of thickness t, whose top is otherwise adiabatic and whose back side
+  is isothermal. The rise at the surface is then the sum over the sources of P / (2 pi k) times
+  sum over n of (-1)^n / sqrt(r^2 + (2nt)^2), the method of images, and P / (2 pi k r) for a semi-infinite slab.
+  The conductivity k scales the field and not its shape.
+* The grid is 1 um, with the keep-out's edges on grid lines. A source's own square is averaged over its area.
+* Thickness runs from 50 um to semi-infinite, judged at 50, 75, 100, 150, 200, 300, 500 and 1000 um and
+  semi-infinite.
 
-The tree's work macros stand at the zone's east side below the tables, with their pins west. The lane results
-reach ``cluster_seq`` from channel 2 at the same distance as before. The packer channel no longer holds the
-keep-out, so its code-table read loop has the whole channel.
+The keep-out stands at the hot spot when its hottest grid point, edge included, reads at least 95% of the block's
+peak rise at every thickness. ``make check-hotspot`` judges the routed layout on the full sign-off run's power,
+and ``make check-hotspot-placed`` a placed layout with an earlier run's cell powers, to judge a floorplan before
+routing.
+
+With columns B and C back to back, the block's peak lies on their shared edge at the third bank row, because the
+two columns form one 33.4 um strip of 2.85 uW/um2, the densest large area of the block. The keep-out cannot cover
+a bank, and a keep-out in a lane channel would close it. We therefore split B and C by a spine exactly as wide as
+the keep-out, so that the banks of B and C flank the keep-out on the west and east. A spine lowers the bank field
+at the peak, and the two 64 x 28 tables (5.7 uW/um2, twice a bank's density) then become the peak wherever the
+field around them is high. Their own rise falls off within a few microns, so they must touch the keep-out. We put
+them side by side under the keep-out, their tops on its south edge, in the gap under bank row 2. The peak then
+lies in a table 3 um below the keep-out's edge, half the table's height, which is as close as a table can come.
+
+The spine also suits the data flow. Each lane adds the counts of lane channel 1 and lane channel 2, and the spine
+is the one place at equal distance from both channels (one bank width, 16.72 um). The lane results are written
+into the two tables there, and the running minimum reads the partner table beside them.
+
+The sizes follow:
+
+* Spine: 24 um from x 86.60 to 110.60 um. Its width comes from the sequencer zone, which the tables leave
+  (29 to 20 um), and from the packer channel (54.6 to 39.6 um).
+* Keep-out: (86.60, 111.12) to (110.60, 147.12) um, from the south edge of bank row 2. Its south edge lies
+  6.2 um north of the core's middle, and its centre (98.6, 129.1) um is 44 um from the block's centre.
+* Corridor: the spine from the keep-out's north edge to the die's north edge (y 147.12 to 209.79 um) is blocked
+  on M1 to M5 and for placement like the keep-out, and its rows are removed, so the monitor's wires can leave
+  the block there without crossing the block's own routing.
+* Tables: 14.63 + 6.0 + 14.63 = 35.26 um wide, centred on the spine from x 80.97 to 116.23 um, at y 105.12 to
+  111.12 um. Each reaches 5.63 um under a bank of B or C, and 6.48 um stay free under them. The partner table is
+  mirrored with its pins east and the cost table has its pins west, so the pins face each other across 6 um.
+* Running minimum: ``min_select`` (83 cells) and the registers that close its loop (``minimum_*``,
+  ``scan_entry_*``, ``scan_data_valid``), 125 cells in all, are held by a placement region to the 6 um between
+  the tables' pins, from the bank row under them to the keep-out, so the partner table's read, compare and
+  select loop stays beside the table.
+* Work macros: stacked with 1.08 um between them and centred on the core's height, at the sequencer zone's east
+  side with their pins west.
+
+On the first trial layout of this floorplan the keep-out's south-east corner reads 93.8% of the peak at
+t = 50 um, 94.9% at 75 um and 95.5% to 96.9% from 100 um to semi-infinite (run record Keep-out in a spine
+between columns B and C). The miss at thin substrates is the cost table's own rise between its centre line and
+its top edge, which no position of a 6 um tall table can remove, so it stands as an open miss. Release 1.0's
+floorplan, with the tables against column D and the keep-out on a 20 um tile line, read 74.2% to 83.0% on the
+same check. Tables stacked in the spine, tables left at column D, pins closer together or further apart (0.5 to
+15 um) and bank row 1 raised to the tables all read lower at 50 um.
 
 Power and routing
 ~~~~~~~~~~~~~~~~~

@@ -1,29 +1,29 @@
 name,figure,value
 henc,bench_metablock_cycles,23258
-henc,cell_area_um2,11783.3
+henc,cell_area_um2,11964.8
 henc,core_area_um2,54888.8
 henc,die_area_um2,56949.2
 henc,excepted_endpoints,68
 henc,exceptions,11
-henc,hold_slack_ns,0.008196
+henc,hold_slack_ns,0.012883
 henc,max_delays_ns,1
 henc,period_ns,1
-henc,power_mw,122.431
-henc,setup_slack_ns,0.043327
+henc,power_mw,122.654
+henc,setup_slack_ns,0.028541
 henc,synth_cells,67866
-henc,timed_endpoints,53392
-henc,wire_length_um,772723
+henc,timed_endpoints,53396
+henc,wire_length_um,772295
 henc_respin,bench_metablock_cycles,23258
-henc_respin,cell_area_um2,11783.3
+henc_respin,cell_area_um2,11964.8
 henc_respin,core_area_um2,54888.8
 henc_respin,die_area_um2,56949.2
 henc_respin,excepted_endpoints,68
 henc_respin,exceptions,11
-henc_respin,hold_slack_ns,0.008196
+henc_respin,hold_slack_ns,0.012883
 henc_respin,max_delays_ns,1
 henc_respin,period_ns,1
-henc_respin,power_mw,122.431
-henc_respin,setup_slack_ns,0.043327
+henc_respin,power_mw,122.654
+henc_respin,setup_slack_ns,0.028541
 henc_respin,synth_cells,67678
-henc_respin,timed_endpoints,53392
-henc_respin,wire_length_um,772767
+henc_respin,timed_endpoints,53396
+henc_respin,wire_length_um,772323
