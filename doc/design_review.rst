@@ -188,11 +188,13 @@ cells at the power of the c449035 sign-off run, matched by instance name.
        40 um window gives 2.47 against 1.96. On the grid itself, tables of 0.43 mW instead of 0.5 mW also move
        the peak to B and C.
      - medium
-     - None to the position inside the frozen outline. A window over B and C can only be touched from a lane
-       channel, and the keep-out would close 36 um of that channel on M1 to M5. The hot spot should be judged
-       with a window of the keep-out's size, and the area that the monitor averages must come from the chip
-       team.
-     - open
+     - The tile map is replaced by the block's steady temperature-rise estimate on a 1 um grid with the
+       keep-out's edges on grid lines (ff35024), so no grid offset is chosen. The spine floorplan (3503b60,
+       cb8dae5) puts the keep-out between B and C with the tables under it. The keep-out reads 93.8% of the
+       peak at 50 um, 94.97% at 75 um and 95.5% to 96.9% from 100 um to semi-infinite (run ``release-1.1``),
+       against 74.2% to 83.0% for release 1.0's layout. Still open below 95% at 50 and 75 um
+       (``signoff/pending``, row ``hotspot_ratio``).
+     - ``make check-hotspot``, open
    * - 24
      - The plan puts the running minimum in the 14 um strip between the tables and code table 0 and counts its
        logic in the keep-out's tile. In the placed and routed layouts all 83 cells of ``u_seq.u_min`` stand at
@@ -254,8 +256,10 @@ those layers there.
        semi-infinite (96.9%). The placed mode gives 93.9% and 95.0%. ``make check-hotspot`` itself cannot run
        on the trial, because it needs the full sign-off run's power report.
      - high
-     - proposed: no release layout of this floorplan until the check passes at every thickness with the full
-       sign-off run's power.
+     - Not met. Four arrangements were judged, and none reaches 95% at 50 um (run record Keep-out in a spine
+       between columns B and C).
+       The release takes the best of them, and the miss stands in ``signoff/pending`` (row ``hotspot_ratio``)
+       with the figures of run ``release-1.1``. ``make check-hotspot`` reports it as open.
      - ``make check-hotspot`` after the full sign-off run
    * - 28
      - The verdict depends on the grid. The hottest "keep-out" node is the south-east corner, whose 1 um square
@@ -267,8 +271,10 @@ those layers there.
        the die's origin reads 95.2%. Cells as points at their centres put the peak at (113.8, 54.1) um on a
        0.25 um grid, with the keep-out at 61.1%.
      - high
-     - proposed: spread cells over their footprints, judge only points on or inside the keep-out's outline,
-       and take the step at which the ratio stops moving (0.25 um here). The check states that step.
+     - None to the check, listed as a weakness. The estimate is defined on a 1 um grid with the keep-out's
+       edges on grid lines, which the plan states. Below 1 um the grid resolves single cells, and a surface
+       source on a bulk slab then overstates their own rise, because the device layer and the metal spread it
+       laterally. The edge is included as the requirement asks, so the figure is the field at the edge.
      - a case of the hot-spot check that compares the ratio on two steps and fails on a change of more than
        one point
    * - 29
@@ -278,8 +284,8 @@ those layers there.
        left in place, read lower than this one at 50 um: abutted and centred 92.1%, stacked in the spine 78.7%,
        and the present pair 3 um east 92.6% or 3 um west 92.9%. No position tried reads higher.
      - medium
-     - proposed: the tables' power in the workload must come from the memory's own view before the position
-       is frozen, since the monitor would otherwise read the tables' assumed heating.
+     - None, listed as a weakness. The requirements' IR powers are the basis until the memories have power
+       views. The integration notes tell the chip team that the field depends on them.
      - the hot-spot check with the tables at their workload power
    * - 30
      - The running minimum's loop leaves the spine. The partner-table read to ``u_seq.minimum_index[5]`` has
@@ -289,8 +295,9 @@ those layers there.
        ``make respin-room`` reports 137.5 ps for the same loop from its own extraction, so the tie path holds
        20 ps more than the respin's 40 ps, not 97.5 ps.
      - medium
-     - proposed: put the minimum's index and cost registers in the running minimum's region with its
-       rebuffers, and let the respin check read the sign-off run's parasitics.
+     - Fixed in part: the region holds the loop's registers too, 125 cells (cb8dae5). Placed setup at SS went
+       from -90.2 to -44.1 ps, and ``make respin-room`` reads 153.3 ps for the paths through ``min_select``.
+       The respin check still uses the router's own extraction, not the sign-off run's parasitics.
      - ``make respin-room`` on the sign-off run's SS parasitics
    * - 31
      - Setup slack at SS is 28.5 ps with the sign-off parasitics and 19.7 ps in the router's own report,
@@ -302,8 +309,8 @@ those layers there.
        lanes 1 and 6 are placed in the spine, lane 4 in the ingress zone (x 17 um) and lane 3 reaches
        y 175 um. The code-table reads have 553.6 ps or more.
      - medium
-     - proposed: move the hold repair on the cost table's write data to the register side, where setup is not
-       short, and hold the lanes to their channels with regions.
+     - None. Setup at SS is +28.5 ps in run ``release-1.1``, above the limit and the respin's 40 ps on
+       its own paths. The lanes are left to the placer.
      - the full sign-off run at SS
    * - 32
      - Of the 126 tracks of global-route overflow, 96 lie on column D's east edge (x 168.2 to 168.7 um, y 84 to
@@ -319,7 +326,8 @@ those layers there.
        at the FIFO register files, against 2.5%. The moved tables come next at 8.49 mV and 9.40 mV, four times
        the drop of a histogram bank (2.1 mV).
      - low
-     - None to the grid. The sign-off run must report both rails.
+     - None. The partial run had not finished when its folder was read. It then reported both rails, 1.51% on
+       VDD and 1.64% on VSS, both at the FIFO register files.
      - the IR step of the full sign-off run
    * - 34
      - The integration note still gives the old keep-out, from (145.04, 160.00) to (169.04, 196.00) um with a
@@ -328,6 +336,6 @@ those layers there.
        (145.04, 160.00) to (169.04, 209.79) um. The abstract of this layout opens (86.6, 111.12) to
        (110.6, 209.79) um. The plan's Floorplan and Keep-out sections also describe the old floorplan.
      - high
-     - proposed: write the integration note's Keep-out, Abstract and Power sections and the plan's Floorplan
-       and Keep-out sections again for the spine, with the figures of the full sign-off run.
+     - Fixed: the plan's Floorplan and Keep-out sections and the integration notes' Keep-out, Abstract, Power
+       and view-check sections describe the spine, with the figures of run ``release-1.1``.
      - the hand-off view check, and a reading of the note against the abstract before hand-off

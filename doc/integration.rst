@@ -17,21 +17,49 @@ Outline and pins
 Keep-out
 --------
 
-The chip's thermal and process monitor sits in a 24 x 36 um keep-out from (145.04, 160.00) to (169.04, 196.00) um
-in die coordinates, in the north half and 9 um east of the block's centre at its nearest. The block
-places no cell there and routes nothing below M6. Its own wires cross the keep-out on M6 and M7, and M8 and M9
-carry the supply mesh over it. The strip from the keep-out's north edge to the die's north edge (24 x 13.79 um)
-is kept free of cells and of block routing on M1 to M5 as well, so that the monitor's wires can leave the block
-there. The LEF abstract opens both on M1 to M5.
+The chip's thermal and process monitor sits in a 24 x 36 um keep-out from (86.60, 111.12) to (110.60, 147.12) um
+in die coordinates, in the north half and 25 um west of the block's centre at its nearest. It fills the spine
+between histogram columns B and C, whose banks flank it on the west and east, and the block's cost and partner
+tables stand against its south edge. The block places no cell there and routes nothing below M6. Its own wires
+cross the keep-out on M6 and M7, and M8 and M9 carry the supply mesh over it. The spine from the keep-out's north
+edge to the die's north edge (24 x 62.67 um) is kept free of cells and of block routing on M1 to M5 as well, so
+that the monitor's wires can leave the block there. The LEF abstract opens both on M1 to M5.
 
-The keep-out stands at the densest 20 um tile of the workload's power map, which holds the sequencer's cost and
-partner tables against histogram column D. The map takes each cell at the power of the sign-off run's workload
-and each macro at the power that the requirements give for the IR analysis (2 mW for the 256 x 64 and 2048 x 39
-macros, 0.5 mW for the others), spread evenly over the macro, because the PDK has no power view of the macros;
-``make check-hotspot`` writes it after the sign-off run. The peak holds on the map's grid from the die's origin
-only. A window of the keep-out's own size is densest over the back-to-back bank columns B and C, where a
-keep-out would close a lane channel, so the chip team should judge the monitor's reading with that in mind
-(design review, row 23).
+The keep-out stands at the hot spot of the block's steady temperature-rise estimate (plan, section Keep-out).
+The estimate takes each cell at the sign-off run's workload power and each macro at the power that the
+requirements give for the IR analysis (2 mW for the 256 x 64 and 2048 x 39 macros, 0.5 mW for the others)
+spread over its area, because the PDK has no power view of the macros. It adds no power from neighbouring
+blocks, puts the power on the top of a silicon slab with an isothermal back side 50 um to infinitely deep, and
+works on a 1 um grid. ``make check-hotspot`` gives the figures after the sign-off run:
+
+=============  ==========  ================  =======================  ====================
+Substrate      Peak rise   Peak at (um)      Keep-out, hottest point  Keep-out, centre
+=============  ==========  ================  =======================  ====================
+50 um          516 mK      (110.6, 108.1)    93.8%                    60.9%
+75 um          640 mK      (110.6, 108.1)    94.97%                   67.7%
+100 um         724 mK      (110.6, 108.1)    95.5%                    71.0%
+150 um         823 mK      (110.6, 108.1)    96.1%                    74.2%
+300 um         938 mK      (110.6, 108.1)    96.5%                    77.2%
+semi-infinite  1,062 mK    (110.6, 108.1)    96.9%                    79.9%
+=============  ==========  ================  =======================  ====================
+
+The figures are those of the base in run ``release-1.1`` (50.7 mW in all, of which 39.0 mW in the macros). The
+respin moves no cell and changes the logic of three spare cells only. The rise is for a conductivity of 148 W/(m K)
+and scales inversely with it, while the ratios do not depend on it. The keep-out's hottest point is its south-east
+corner at (110.6, 111.1) um at every thickness. The requirement of 95% at every thickness is missed at 50 and 75 um
+and stands as an open miss of the release.
+
+The block's peak lies in the cost table, 3 um south of the keep-out's south-east corner, and inside the keep-out
+the rise is highest along that corner and the south edge. The centre of the keep-out reads 61% to 80% of the peak.
+A monitor in the south-east part of the keep-out therefore reads closest to the peak. Note that the chip's own
+neighbouring blocks, the real power of the macros and the package change the field, so the chip team should
+take these figures with its own model of the neighbours.
+
+.. figure:: henc_rise_50um.png
+
+   Temperature rise of the base at a 50 um substrate, blue to red from the lowest to the highest rise, with the
+   keep-out's outline in white and the peak as a black cross (written by ``make check-hotspot`` in run
+   ``release-1.1``).
 
 Revisions
 ---------
@@ -53,13 +81,13 @@ sticky     status reply bit 32 is set once any tree      ``spare_01_aoi22x1_0`` 
 
 The interface note gives every difference at the ports. Each revision's netlist is proved equal to its own RTL
 (the respin's is the frozen RTL with ``eco/tie.patch`` and ``eco/sticky.patch``), and the XOR of every GDS layer
-below M1 against the base is empty (run ``release-1.0``).
+below M1 against the base is empty (run ``release-1.1``).
 
 Clocks and resets
 -----------------
 
 * ``clk_core`` (1.0 GHz) and ``clk_fabric`` (800 MHz) are asynchronous. The block's own trees give ``clk_core``
-  a mean insertion delay of 257 ps at SS and ``clk_fabric`` 123 ps (run ``release-1.0``). Port budgets count
+  a mean insertion delay of 258 ps at SS and ``clk_fabric`` 123 ps (run ``release-1.1``). Port budgets count
   from the mean arrival at the registers.
 * Both resets are asynchronous, active low, and each resets the whole engine. A pin must stay low for at least
   5 ns with both clocks running. In test mode each pin reaches its domains through the ``reset_bypass`` gates,
@@ -71,24 +99,25 @@ Clocks and resets
 Power
 -----
 
-* Workload power at SS is 122.4 mW, of which 111.0 mW is in the macros (run ``release-1.0``, both revisions).
+* Workload power at SS is 122.7 mW, of which 111.0 mW is in the macros (run ``release-1.1``, base).
   Macro power is an estimate, because the PDK's macro views are typical only.
 * Static drop inside the block, fed at its M9 pins with the macros at the requirements' powers, is 1.51% on VDD
-  (at the FIFO register file) and 1.74% on VSS (at the cost table under the keep-out), against 2.5% (run
-  ``release-1.0``). The chip's grid and bumps add their own drop, so of a chip budget of 2.5% per rail the block
-  uses 1.51% and 1.74%, and the chip keeps 0.99% and 0.76% for its own part. The requirements share the limit
+  (at the FIFO register file) and 1.64% on VSS (at the same register file), against 2.5% (run ``release-1.1``).
+  The cost and partner tables under the keep-out come next. The chip's grid and bumps add their own drop, so of
+  a chip budget of 2.5% per rail the block uses 1.51% and 1.64%, and the chip keeps 0.99% and 0.86% for its own
+  part. The requirements share the limit
   between the levels, so the chip must fit in what is left.
 
 Spare cells
 -----------
 
-Spare groups of 20 cells (logic gates, ties and two scan flops on ``clk_core``, on the chains) stand on a grid
-so that every cell is within 25 um of one, with one group at the running minimum and one at status bit 32. They
-are named ``spare_NN_*``. The base has 1,860 spare cells in 93 groups, 2.20% of the instances, with the farthest
-cell 19.9 um from a group. The respin uses three of them, and ``henc_spares.csv`` in each hand-off folder lists
-the cells still free by group, with the group's location and the free cells by type (1,764 after the respin,
-written by ``scripts/spare_map.py``). A spare's inputs are tied to its group's tie cell, so an edit moves pins
-from that net, and a spare flop is clocked by ``clk_core`` and sits on a scan chain.
+Spare groups of 20 cells (logic gates, ties and two scan flops on ``clk_core``, on the chains) stand on a grid so
+that every cell is within 25 um of one, with one group at the running minimum and one at status bit 32. They are
+named ``spare_NN_*``. The base has 1,880 spare cells in 94 groups, 2.16% of the instances, with the farthest cell
+20.1 um from a group (run ``release-1.1``). The respin uses three of them, and ``henc_spares.csv`` in each hand-off
+folder lists the cells still free by group, with the group's location and the free cells by type (1,783 after the
+respin, written by ``scripts/spare_map.py``). A spare's inputs are tied to its group's tie cell, so an edit moves
+pins from that net, and a spare flop is clocked by ``clk_core`` and sits on a scan chain.
 
 Hand-off views
 --------------
@@ -124,13 +153,14 @@ Abstract
 
 The LEF is a ``CLASS BLOCK`` macro of the die size with the signal pins at the die edge (M4 on the west and
 east edges, M5 on the south edge) and the VDD and VSS pins on the M9 straps. Every layer that the block uses is
-blocked over the whole die, with one exception. Over the keep-out, M1 to M5 and the threshold implant layers are
-left open, because the block has nothing there and the chip places its monitor in that area. M6 to M9 stay
-blocked over the keep-out, since the block's own signals and grid cross it on those layers. Every layer around
-the keep-out is blocked too, so the chip has to plan how the monitor's wires reach it.
+blocked over the whole die, with one exception. Over the keep-out and its corridor to the north edge, from
+(86.60, 111.12) to (110.60, 209.79) um, M1 to M5 and the threshold implant layers are left open, because the
+block has nothing there and the chip places its monitor and its wires in that area. M6 to M9 stay blocked over
+both, since the block's own signals and grid cross them on those layers.
 
-The script finds the keep-out as the one hard placement blockage of the layout and opens exactly the layers on
-which routing obstructions of the same outline stand.
+The script takes the hard placement blockages of the layout, which must form one column: the keep-out at the
+south and its corridor above it. It opens that column on exactly the layers on which routing obstructions of the
+keep-out's outline stand.
 
 Timing views
 ~~~~~~~~~~~~
@@ -184,14 +214,14 @@ Check               Rule                                                Base and
 LEF size            equals the die of the DEF                           271.458 x 209.790 um, equal
 Pins                the LEF's signal pins are the pins of every view     167 in each
 Keep-out            the LEF leaves the keep-out and its corridor open    open on M1 to M5 from
-                    on every layer that the DEF closes there            (145.04, 160.00) to
-                                                                        (169.04, 209.79) um
+                    on every layer that the DEF closes there            (86.60, 111.12) to
+                                                                        (110.60, 209.79) um
 FF below SS         every ``out_*`` port has a smaller clock-to-output   70 of 70, slowest ``out_valid``
-                    from ``clk_fabric``, late and early, at FF than at   at 394.5 ps (SS), 271.9 (TT),
-                    SS                                                   203.1 (FF)
+                    from ``clk_fabric``, late and early, at FF than at   at 371.6 ps (SS), 197.9 (FF)
+                    SS
 ==================  ==================================================  ================================
 
-The figures come from the hand-off of run ``release-1.0``, where both revisions gave the same figures. ``make
+The figures come from the hand-off of run ``release-1.1``, where both revisions gave the same figures. ``make
 test-check-handoff HANDOFF_REVISION=base`` runs the check on a copy with the SS and FF views swapped and a LEF
 with a wider size and an M3 obstruction over the keep-out, where it must fail on exactly those three checks.
 The same target shows the manifest refusing a GDS that the sign-off run did not judge, an empty file and a file
@@ -213,5 +243,6 @@ respin      ``build/respin``          ``henc_respin``          ``build/signoff/h
 A hand-off needs the final database, DEF, GDS and netlist under the stem, and from the sign-off run its
 ``report.json``, the parasitics of each corner, the setup and hold reports of each mode and corner and the IR
 reports. A missing or empty input stops that revision, and ``make handoff`` then fails. The spare map is written
-by ``scripts/spare_map.py``, and the manifest records it as not built where that script is missing. Each hand-off fills 676 MB, most of it the GDS and the three SPEF files.
+by ``scripts/spare_map.py``, and the manifest records it as not built where that script is missing. Each
+hand-off fills 673 MB, most of it the GDS and the three SPEF files.
 The respin hand-off is built the same way from the respin's layout and sign-off run.

@@ -18,3 +18,10 @@ release-1.0 respin,2026-12-23,e4c7565,signed off with the release bars (PASS),8,
 release-attempt,2026-12-23,44109d7,stopped: --release with --record refused,8,,,+0.0361,0,met,+0.0106,,0,,runs/release-1.0.rst
 record-base,2026-12-23,c2e1a69,figure checks with --record (9 passed),8,84699,56.7,+0.0433,0,met,+0.0082,,0,11783,runs/release-1.0.rst
 record-respin,2026-12-23,c2e1a69,figure checks with --record (9 passed),8,84699,56.7,+0.0433,0,met,+0.0082,,0,11783,runs/release-1.0.rst
+spine-trial-A,2026-12-23,3503b60,routed trial and full sign-off (FAIL: scan enable slew),8,86149,57.4,+0.0285,0,met,+0.0123,,0,11988,runs/floorplan-spine.rst
+spine-trial-B,2026-12-23,cb8dae5,routed trial with slack and power checks,8,,,+0.0226,0,met,+0.0094,,0,,runs/floorplan-spine.rst
+spine-trial-D,2026-12-23,28bd6ce,routed trial,8,,,+0.0217 (flow),0,met,+0.0134 (flow),,0,,runs/floorplan-spine.rst
+record-base-1.1,2026-12-23,fb996d5,figure checks with --record (9 passed),8,,,+0.0285,0,met,+0.0129,,0,11965,runs/release-1.1.rst
+record-respin-1.1,2026-12-23,fb996d5,figure checks with --record (9 passed),8,,,+0.0285,0,met,+0.0129,,0,11965,runs/release-1.1.rst
+release-1.1 base,2026-12-23,77ebf54,signed off with the release bars (PASS),8,87146,57.0,+0.0285,0,met,+0.0129,,0,11965,runs/release-1.1.rst
+release-1.1 respin,2026-12-23,77ebf54,signed off with the release bars (PASS),8,87146,57.0,+0.0285,0,met,+0.0129,,0,11965,runs/release-1.1.rst
