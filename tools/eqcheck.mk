@@ -1,6 +1,9 @@
 EQCHECK_WALL ?= 3600
+EQCHECK_RESET_CYCLES ?= 4
 
 # $(call eqcheck_run,NETLIST,FOLDER,STAGES): proves NETLIST equal to the RTL of design.json in FOLDER.
+# A target that sets EQCHECK_RESET to a map of pins and values has the proof start from that reset, held for
+# EQCHECK_RESET_CYCLES ticks. Without it every power-up state of the netlist is covered.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
 # its inputs one level down. Where the RTL leaves a value open (an x, or a read past the end of an array), an x
 # of the reference may take any value, as the synthesis reference notes ask.
@@ -20,6 +23,7 @@ define eqcheck_run
 		-e "s/@GOLDEN_X@/$$(cat $(2)/golden_x)/" \
 		-e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(SYNTH_DIR)/libraries.txt | paste -sd, | sed 's/,/, /g')|" \
 		tools/eqcheck-job.yaml.in > $(2)/job.yaml
+	$(if $(EQCHECK_RESET),printf 'reset: %s\nreset_cycles: %s\n' '$(EQCHECK_RESET)' $(EQCHECK_RESET_CYCLES) >> $(2)/job.yaml)
 	cd $$(realpath $(2)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 endef
 

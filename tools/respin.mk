@@ -17,7 +17,8 @@ ASAP7_LAYER_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layer
 RESPIN_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(ROUTE_LEFS)
 
 .PHONY: route-tie route-respin gds-respin eqcheck-tie eqcheck-respin eqcheck-respin-unpatched \
-	test-eqcheck-respin xor-below-m1 test-xor-below-m1 spare-use test-spare-use spare-map test-spare-map
+	test-eqcheck-respin test-eqcheck-difference xor-below-m1 test-xor-below-m1 spare-use test-spare-use spare-map \
+	test-spare-map
 
 route-tie: $(RESPIN_DIR)/henc_tie.odb
 route-respin: $(RESPIN_DIR)/henc_respin.odb
@@ -108,19 +109,23 @@ eqcheck-respin: $(RESPIN_DIR)/henc_respin.v $(RESPIN_DIR)/synth-respin/henc.v
 	$(call eqcheck_run,$<,$(RESPIN_DIR)/eqcheck-respin,$(RESPIN_DIR)/synth-respin/stages)
 
 # The respin netlist against the RTL without the patches must not prove
-# equal. A difference deep in the clustering state can end with no answer
-# (exit 2) instead of a trace (exit 1), so both are taken. Codes 3 to 5 mean
-# that the check did not run, and fail the test.
+# equal, and the test takes only a difference with a trace (exit 1). No answer
+# (exit 2), a pass or a check that did not run fails it. The proof starts from
+# both resets low, as the block is defined only after a reset. Four ticks let
+# each pin's two-flop crossing into the other domain assert as well.
 .IGNORE: eqcheck-respin-unpatched
 eqcheck-respin-unpatched: private SYNTH_DIR = $(RESPIN_DIR)/ref-plain
 eqcheck-respin-unpatched: private THREADS = $(RESPIN_THREADS)
+eqcheck-respin-unpatched: private EQCHECK_RESET = {rst_core_n: 0, rst_fabric_n: 0}
 eqcheck-respin-unpatched: $(RESPIN_DIR)/henc_respin.v $(RESPIN_DIR)/ref-plain/files.f $(RESPIN_DIR)/synth-respin/henc.v
 	$(call eqcheck_run,$<,$(RESPIN_DIR)/eqcheck-unpatched,$(RESPIN_DIR)/synth-respin/stages)
 
 test-eqcheck-respin: eqcheck-respin-unpatched
-	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-		print("unpatched RTL:", report["verdict"], "exit", report["exit_code"]); \
-		sys.exit(0 if report["exit_code"] in (1, 2) else 1)' $(RESPIN_DIR)/eqcheck-unpatched/report.json
+	python3 tools/eqcheck_difference.py $(RESPIN_DIR)/eqcheck-unpatched/report.json
+
+# The respin's own proof passed, so its report must fail the same judgement.
+test-eqcheck-difference: eqcheck-respin
+	! python3 tools/eqcheck_difference.py $(RESPIN_DIR)/eqcheck-respin/report.json
 
 # LAYERS BELOW M1
 xor-below-m1: $(RESPIN_DIR)/henc_respin.gds
