@@ -48,11 +48,51 @@ run. The check now compares them as well.
 
 The respin's full sign-off is part of the release run (``runs/release-1.0.rst``).
 
+Negative proof from a reset
+---------------------------
+
+The release run's negative proof, the respin netlist against the unpatched RTL, ended with no answer (exit 2),
+and the check said that it found no relation between the registers because no reset was named. We made the
+respin again on the routed base of db8a351 (the same tie and sticky lines as above) and ran that proof with
+both resets low for four ticks, ``scan_en`` and ``test_mode`` held at 0, 4 threads and the time limit of
+3,600 s:
+
+================================================  ==============  =======  ========
+Job                                               Verdict         Exit     Time
+================================================  ==============  =======  ========
+no reset, as in the release run                   no answer       2        148 s
+both resets low, candidate after the reset        no answer       2        2,588 s
+both resets low, both designs after the reset     no answer       2        2,538 s
+================================================  ==============  =======  ========
+
+With the reset the check spent its share of the limit, about 2,550 s, looking for a relation, found none and
+gave no trace, so there is no counterexample to outline. Without the reset it also tried runs, which made
+paired registers differ but showed nothing at a port. The check's own lines are kept in the tool notes
+(Equivalence) as a log excerpt. We see no short way from a reset to a port for either change. ``tok_ready``
+stays low for 256 core cycles while the banks clear, the tie matters only when a clustering compares equal merge
+costs, and status bit 32 appears only in a status reply of a coding pass after a length-limited header. We did
+not try a longer limit.
+
+The respin's own proof also passed with the reset named (exit 0 in 21 s). The positive proofs keep no reset,
+because without one they cover every power-up state. The tie proof (exit 0, 21 s), the respin proof (exit 0,
+23 s) and the base's placed netlist (exit 0, 21 s) passed again after the change.
+
+The test of the negative proof now passes only on exit 1 with a difference whose trace is complete. On this
+run's report (exit 2) it failed::
+
+    FAIL no difference with a trace was found
+
+The respin proof's report (exit 0) fails it too, which the respin's part of ``make signoff`` now checks.
+A report of a small pair of designs that differ (a counter compared with 5 and with 6) passed it with a
+16-frame trace. ``make signoff`` runs the negative proof's test last, so it now ends with that failure after
+everything else.
+
 Weaknesses
 ----------
 
-* The negative proof, the respin netlist against the unpatched RTL, ends with no answer (exit 2 after 361 s on
-  the c449035 base), not with a counterexample. ``test-eqcheck-respin`` accepts exit 1 or 2. The bench shows
-  the difference instead: without the respin define, the patched RTL fails the limits and status runs on bit 32.
+* The negative proof, the respin netlist against the unpatched RTL, ends with no answer (exit 2), with or
+  without the reset, not with a counterexample. Its test demands exit 1, so it fails and ``make signoff``
+  fails with it. The bench shows the difference instead: without the respin define, the patched RTL fails the
+  limits and status runs on bit 32.
 * The tie-low cell stays placed with nothing to drive, as no instance may be removed.
 * The stages' retry for a pin that the router cannot reach has never been needed, so that branch has not run.
