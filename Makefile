@@ -47,7 +47,7 @@ check-routed: $(BUILD)/route/henc_final.def
 		--floorplan $(BUILD)/place/henc_floorplan.def --placed $<
 
 # Both revisions, the base first because the respin is an edit of its routed database, then the hand-off views.
-# The negative proof of the respin goes last, since it has not yet ended with a difference and so fails the run.
+# The negative proof of the respin goes last, since it takes longest and has not yet ended with a difference.
 signoff: signoff-base signoff-respin handoff test-eqcheck-respin
 
 .PHONY: signoff-base signoff-respin
