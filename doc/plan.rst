@@ -421,14 +421,15 @@ peak rise at every thickness. ``make check-hotspot`` judges the routed layout on
 and ``make check-hotspot-placed`` a placed layout with an earlier run's cell powers, to judge a floorplan before
 routing.
 
-With columns B and C back to back, the block's peak lies on their shared edge at the third bank row, because the
-two columns form one 33.4 um strip of 2.85 uW/um2, the densest large area of the block. The keep-out cannot cover
-a bank, and a keep-out in a lane channel would close it. We therefore split B and C by a spine exactly as wide as
-the keep-out, so that the banks of B and C flank the keep-out on the west and east. A spine lowers the bank field
-at the peak, and the two 64 x 28 tables (5.7 uW/um2, twice a bank's density) then become the peak wherever the
-field around them is high. Their own rise falls off within a few microns, so they must touch the keep-out. We put
-them side by side under the keep-out, their tops on its south edge, in the gap under bank row 2. The peak then
-lies in a table 3 um below the keep-out's edge, half the table's height, which is as close as a table can come.
+With columns B and C back to back, the block's peak lies on their shared edge at the third bank row, because the two
+columns form one 33.4 um strip of 2.85 uW/um2, the densest large area of the block. The keep-out cannot cover a
+bank, and a keep-out in a lane channel would close it. We therefore split B and C by a spine exactly as wide as the
+keep-out, so that the banks of B and C flank the keep-out on the west and east. A spine lowers the bank field at the
+peak, and the two 64 x 28 tables (5.7 uW/um2, twice a bank's density) then become the peak wherever the field around
+them is high. Their own rise falls off within a few microns, so they must touch the keep-out. We put them side by
+side under the keep-out, their tops on its south edge, in the gap under bank row 2 (the third from the south, rows
+counted from 0). The peak then lies in a table 3 um below the keep-out's edge, half the table's height, which is as
+close as a table can come.
 
 The spine also suits the data flow. Each lane adds the counts of lane channel 1 and lane channel 2, and the spine
 is the one place at equal distance from both channels (one bank width, 16.72 um). The lane results are written
