@@ -25,3 +25,5 @@ record-base-1.1,2026-12-23,fb996d5,figure checks with --record (9 passed),8,,,+0
 record-respin-1.1,2026-12-23,fb996d5,figure checks with --record (9 passed),8,,,+0.0285,0,met,+0.0129,,0,11965,runs/release-1.1.rst
 release-1.1 base,2026-12-23,77ebf54,signed off with the release bars (PASS),8,87146,57.0,+0.0285,0,met,+0.0129,,0,11965,runs/release-1.1.rst
 release-1.1 respin,2026-12-23,77ebf54,signed off with the release bars (PASS),8,87146,57.0,+0.0285,0,met,+0.0129,,0,11965,runs/release-1.1.rst
+release-1.0-rebuild,2026-12-23,db8a351,layout of release 1.0 rebuilt with a power run; hot-spot estimate fails (74.2% to 83.0%),8,,,,,,,,0,,runs/floorplan-spine.rst
+ci-1.1,2026-12-23,9702f2f,make ci from a clean clone with an empty HOME (passed in 845 s),8,,,,,,,,,,README.md
