@@ -76,7 +76,7 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 the placed netlist against the RTL, the early sign-off check on the placed DEF, the floorplan and scan check, the
 four-state reset check, the scan shift simulation and the model's hand-worked cases. Each check of our own also
 runs once on a bad input, where it must fail. It took 11 minutes (657 s) on a clean clone of 77ebf54 with an
-empty HOME, beside the release run.
+empty HOME, beside the release run, and 14 minutes (845 s) on a clean clone of 9702f2f.
 
 `make signoff` rebuilds both revisions from a clean checkout and signs both off: the base to GDS with our own
 checks (floorplan and keep-out, Vt share, spares, room for the respin, scan shift, reset X check) and the full
