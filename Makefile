@@ -1,8 +1,27 @@
+# SPEED GRADE
+# GRADE selects the core clock and the sign-off level: 1000 (the default, 1.0 GHz, level henc, build/) or 1100
+# (1.1 GHz, 909 ps, level henc_1100, build/1100/). make exports the period to synthesis, layout and sign-off's
+# constraints, and the grade to the layout's settings (flow/henc.cfg).
+GRADE ?= 1000
+ifeq ($(GRADE),1000)
+LEVEL := henc
 BUILD ?= build
+export HENC_CORE_PERIOD := 1000
+else ifeq ($(GRADE),1100)
+LEVEL := henc_1100
+BUILD ?= build/1100
+export HENC_CORE_PERIOD := 909
+else
+$(error GRADE must be 1000 or 1100)
+endif
+export HENC_GRADE := $(GRADE)
+# The layout settings that the faster grade changes, read by flow/setup.tcl over flow/henc.cfg
+GRADE_SETTINGS := $(if $(filter-out 1000,$(GRADE)),flow/henc_$(GRADE).cfg)
+
 THREADS ?= 4
-SIGNOFF_CONFIG := signoff/henc.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_FLAGS ?=
-SIGNOFF_RESPIN_CONFIG := signoff/henc_respin.toml
+SIGNOFF_RESPIN_CONFIG := signoff/$(LEVEL)_respin.toml
 
 .PHONY: all ci lock bench mutants coverage early signoff check-routed check-hotspot test-check-hotspot clean
 

@@ -1,4 +1,5 @@
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] henc_grade.sdc]
 
 # SCAN PORT GROUPS
 # Chain 15 holds the fabric domain alone, the other chains are on clk_core.
@@ -31,7 +32,7 @@ foreach macro {fakeram_256x64 fakeram7_64x28 fakeram7_256x32 fakeram7_2048x39 fa
 set reset_inputs [get_ports {rst_core_n rst_fabric_n}]
 # Both resets are asynchronous. They clear the reset synchronizers at once and, through them, force tok_ready and
 # out_valid low, so they get a bound of one core period instead of a clocked budget.
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # A reset pin has no hold relation to either clock.
 set_false_path -hold -from $reset_inputs
 
@@ -40,9 +41,9 @@ set core_to_fabric [get_pins {u_fifo.g_write_sync*.u_sync.first_stage*/D}]
 set fabric_to_core [get_pins {u_fifo.g_read_sync*.u_sync.first_stage*/D}]
 # The write pointer crosses in Gray code into two-flop synchronizers. One core period on each wire keeps the
 # bits of a pointer within one sample of each other.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_fabric
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_fabric
 # The read pointer crosses back the same way, with the same bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fabric] -to $fabric_to_core
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to $fabric_to_core
 # The two clocks are asynchronous, so a synchronizer input has no hold relation to its launching clock.
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_fabric
 # Same as above for the read pointer.

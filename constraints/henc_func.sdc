@@ -1,5 +1,7 @@
+source [file join [file dirname [info script]] henc_grade.sdc]
+
 # CLOCKS
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_fabric -period 1250 [get_ports clk_fabric]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_fabric]

@@ -1,4 +1,4 @@
-include = "signoff/henc.limits.toml"
+include = ["signoff/henc.limits.toml", "signoff/henc_common.toml"]
 design = "design.json"
 
 [files]
@@ -7,72 +7,13 @@ def = "build/route/henc_final.def"
 gds = "build/route/henc_final.gds"
 
 # MODES
+# HENC_CORE_PERIOD is the speed grade's core period in ps, which constraints/henc_grade.sdc reads.
 [[mode]]
 name = "func"
 sdc = ["constraints/henc_func.sdc"]
+vars = { HENC_CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/henc_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["sim/macros/fakeram7_64x28.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["sim/macros/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["sim/macros/fakeram7_2048x39.v"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["sim/macros/fakeregfile_32x46.v"]
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fifo.read_gray", "u_fifo.write_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes a step, two-flop sync_cell into the other clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
-modes = ["func"]
-reason = "core reset pin, cleared asynchronously and released on clk_core"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_fabric_n"]
-to = ["u_fabric_reset_sync.first_stage", "u_fabric_reset_sync.second_stage"]
-modes = ["func"]
-reason = "fabric reset pin, cleared asynchronously and released on clk_fabric"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_fabric_n"]
-to = ["u_core_reset_cross.first_stage"]
-modes = ["func"]
-reason = "the fabric reset pin reaches the core domain through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_core_n"]
-to = ["u_fabric_reset_cross.first_stage"]
-modes = ["func"]
-reason = "the core reset pin reaches the fabric domain through a two-flop synchronizer"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added by the layout flow; the RTL ties scan_out low"
+vars = { HENC_CORE_PERIOD = "1000" }
