@@ -15,7 +15,7 @@ SIGNOFF_DIR_respin ?= $(BUILD)/signoff/henc_respin
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_SOURCES = flow/handoff.tcl flow/henc.cfg constraints/henc_handoff.sdc constraints/henc_func.sdc \
-	constraints/henc_shift.sdc constraints/henc_common.sdc
+	constraints/henc_shift.sdc constraints/henc_common.sdc constraints/henc_grade.sdc
 SPARE_MAP_SCRIPT = scripts/spare_map.py
 
 .PHONY: handoff handoff-revision test-check-handoff

@@ -43,7 +43,8 @@ $(RESPIN_DIR):
 	mkdir -p $@
 
 # TIE CHANGE ON THE FILLED BASE
-$(RESPIN_DIR)/tie.sum: flow/eco_tie.tcl flow/eco_spares.tcl flow/setup.tcl flow/henc.cfg route-always | $(RESPIN_DIR)
+$(RESPIN_DIR)/tie.sum: flow/eco_tie.tcl flow/eco_spares.tcl flow/setup.tcl flow/henc.cfg $(GRADE_SETTINGS) \
+		route-always | $(RESPIN_DIR)
 	$(call content_stamp,$(RESPIN_BASE))
 
 $(RESPIN_DIR)/henc_tie.odb: $(RESPIN_BASE)/henc_final.odb $(RESPIN_DIR)/tie.sum
@@ -54,7 +55,7 @@ $(RESPIN_DIR)/henc_tie.odb: $(RESPIN_BASE)/henc_final.odb $(RESPIN_DIR)/tie.sum
 $(RESPIN_DIR)/henc_tie.def $(RESPIN_DIR)/henc_tie.v: $(RESPIN_DIR)/henc_tie.odb ;
 
 # STICKY CHANGE ON TOP OF IT
-$(RESPIN_DIR)/sticky.sum: flow/eco_sticky.tcl flow/eco_spares.tcl flow/setup.tcl flow/henc.cfg route-always \
+$(RESPIN_DIR)/sticky.sum: flow/eco_sticky.tcl flow/eco_spares.tcl flow/setup.tcl flow/henc.cfg $(GRADE_SETTINGS) route-always \
 		| $(RESPIN_DIR)
 	$(call content_stamp,$(RESPIN_BASE))
 
@@ -87,7 +88,8 @@ $(RESPIN_DIR)/ref-plain/files.f: RTL = $(RESPIN_PLAIN_RTL)
 # The base's synthesis stages describe the old logic and lead the proof of a
 # changed netlist astray, so each revision is synthesized again with the base's
 # script. Its netlist is also what sign-off compares the respin with.
-$(RESPIN_DIR)/synth-%/henc.v: $(RESPIN_DIR)/ref-%/files.f $(RESPIN_SYNTH_SCRIPT) $(SYNTH_SDC) constraints/henc_common.sdc
+$(RESPIN_DIR)/synth-%/henc.v: $(RESPIN_DIR)/ref-%/files.f $(RESPIN_SYNTH_SCRIPT) $(SYNTH_SDC) constraints/henc_common.sdc \
+		constraints/henc_grade.sdc
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp $< $(@D)/files.f

@@ -6,7 +6,8 @@ PLACE_DIR ?= $(BUILD)/place
 ROUTE_DIR ?= $(BUILD)/route
 ROUTE_SDC ?= constraints/henc_func.sdc
 ROUTE_SHIFT_SDC ?= constraints/henc_shift.sdc
-ROUTE_COMMON = flow/setup.tcl flow/henc.cfg $(ROUTE_SDC) $(ROUTE_SHIFT_SDC) constraints/henc_common.sdc
+ROUTE_COMMON = flow/setup.tcl flow/henc.cfg $(GRADE_SETTINGS) $(ROUTE_SDC) $(ROUTE_SHIFT_SDC) \
+	constraints/henc_common.sdc constraints/henc_grade.sdc
 FINISH_FROM ?= route
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7

@@ -16,7 +16,8 @@ endef
 .PHONY: synth
 synth: $(SYNTH_DIR)/henc.v
 
-$(SYNTH_DIR)/henc.v: tools/synth.tcl design.json $(SYNTH_SOURCES) $(SYNTH_SDC) constraints/henc_common.sdc
+$(SYNTH_DIR)/henc.v: tools/synth.tcl design.json $(SYNTH_SOURCES) $(SYNTH_SDC) constraints/henc_common.sdc \
+		constraints/henc_grade.sdc
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(synth_file_list) > $(SYNTH_DIR)/files.f
