@@ -508,3 +508,109 @@ A copy is made again only when ``rtl/`` or a patch changes in content, and a pat
 (with fuzz or an offset) stops the build. The respin has its own sign-off configuration, which includes the same
 locked limits and runs the same bench runs on the patched RTL, with the testbench and the reference model
 switched to the respin (``make bench-respin``).
+
+Speed grade 1.1 GHz
+-------------------
+
+The block has a second speed grade with ``clk_core`` at 1.1 GHz (909 ps), the sign-off level ``henc_1100``, and
+its respin ``henc_1100_respin``. Everything but the implementation is the released grade's: the RTL, the
+testbench and the model, the outline, the pins, the macro positions, the spine and the keep-out, ``clk_fabric``
+at 1.25 ns, the shift clock, the uncertainties, the port budgets in picoseconds, the throughput in cycles and the
+frozen die. The specification's limits bound the reset pins and the Gray pointers by the faster period. ``make
+GRADE=1100`` builds the grade in ``build/1100``, with the same constraint files read at the period that make
+exports (``constraints/henc_grade.sdc``) and the layout settings of ``flow/henc_1100.cfg`` over the released
+grade's; without ``GRADE`` the released grade is built as before.
+
+Budget at SS
+~~~~~~~~~~~~
+
+A register-to-register path on ``clk_core`` has 909 - 30 = 879 ps after the setup uncertainty. Data cells and
+wires count 5% late and the capture clock 5% early, so a path has about 879 / 1.05 = 837 ps of nominal delay, of
+which a scan flop's clock to output (about 100 ps at SS with its load), its setup (about 36 ps) and the late
+derate on the clock paths below the common point (about 5 ps with 100 ps of divergent tree) take about 140 ps:
+about 700 ps of logic and wire. A path that starts at a macro has the macro's 218 ps clock to output with a 10%
+derate (240 ps) in place of a flop's, and about 590 ps of logic and wire. The token port's inputs have
+909 - 400 - 30 = 479 ps after their 400 ps budget, against 570 ps at 1.0 GHz.
+
+Each core-to-core path loses 91 ps against the released grade. The classes below are every endpoint class with
+less than about 100 ps of setup slack at 1.0 GHz on the sign-off parasitics of run ``release-1.1`` (func mode,
+SS), read by ``scripts/slack_classes.py`` from that run's endpoint table, with the slack moved by -91 ps. 235
+endpoints miss at 909 ps on that layout.
+
+=========================  ========================================  =========  ======  ========================
+Class                      Worst path at 1.0 GHz                     1.0 GHz    909 ps  Ends < 0 at 909 ps
+=========================  ========================================  =========  ======  ========================
+lane multiply              lane 1 ``multiply_log`` to                +28.5      -62.5   92
+                           ``partial_high``
+cost table inputs          ``minimum_cost`` through the merge sum    +33.1      -57.9   17
+                           to ``wd_in`` (row 31's ``cost_sum[0]``
+                           path, +30.1 ps on its trial)
+work tables                ``second_weight`` to ``wd_in`` of work    +37.6      -53.4   7
+                           table 1
+histogram channels         bank 11 ``read_word`` to channel 2 lane   +54.7      -36.3   94
+                           4 ``send_word``
+lane operands              ``send_word`` to ``symbol_count``         +57.6      -33.4   7
+                           (the lane sums, +53.3 and +57.8 ps on
+                           the spine trial)
+sequencer                  ``live`` to ``gen_row_pointer``           +69.7      -21.3   4
+lane accumulate            ``partial_high`` to ``cost_difference``   +70.7      -20.3   10
+partner table inputs       ``queue_pending`` to ``ce_in`` (+42.5 ps  +71.5      -19.5   1
+                           on the spine trial)
+histogram banks            ``bus_word`` to ``write_word``            +76.6      -14.4   4
+running minimum            partner table ``rd_out`` to               +92.1      +1.1    0, and 16 under 40 ps
+                           ``minimum_cost``
+tree build                 ``bus_word`` to ``bucket_count``          +96.3      +5.3    0
+token port                 ``tok_data`` to the ingress skid          +159.3     +68.3   0
+=========================  ========================================  =========  ======  ========================
+
+The code tables' read loop (a header word read, its length and the next address) has more than 170 ps at
+1.0 GHz and stays above 80 ps at 909 ps; it is judged with the rest. The Gray pointers (+818 ps) and the reset
+pins keep hundreds of picoseconds under their 909 ps bounds.
+
+Hold at FF was +12.9 ps, and the worst hold ends are flop-to-flop scan and feedback paths in the histogram banks,
+channels and lanes. Faster cells on those paths, from SLVT or larger drives, shorten their early delays, so hold
+at FF is read again by class after every change of the Vt mix or of the hold buffers.
+
+Means by class
+~~~~~~~~~~~~~~
+
+* Synthesis at 909 ps, for every class. It mixes the three Vt flavours and maps the lanes' multiply and the
+  merge sum for the faster period.
+* Lanes (lane multiply, lane accumulate, lane operands): the timing repair's Vt swap, up to the specification's
+  28% SLVT share (7.4% at 1.0 GHz), and sizing; and a placement region for each lane, because row 31 found lanes
+  1 and 6 in the spine, lane 4 in the ingress zone at x 17 um and lane 3 reaching y 175 um, so a lane's
+  multiply stage spread over up to 150 um. Each lane's region follows from its operands, which come from both
+  lane channels at the rows of the banks that the lane reads, and from its sums, which go into the sequencer's
+  job sums and the cost table in the spine.
+* Histogram channels and banks: sizing and Vt swap; the channel logic already stands beside its banks.
+* Tables (cost table inputs, partner table inputs, running minimum): one clock-arrival target per table. Each
+  table's clock pin hangs on a copy of the nearest leaf driver of the register tree, so the table's clock arrives
+  with the registers' plus its own wire. A later clock at a table gives its write paths (address, enable and data
+  into the macro) more time and takes the same time from the paths that start at its read data. For the cost
+  table those are only the capture registers (more than 100 ps at 1.0 GHz), so its target is later than the
+  registers. For the partner table the read data starts the running-minimum loop, so its target serves both its
+  enable and the loop: the table's clock is set where the loop keeps 40 ps and the enable keeps at least 0 ps,
+  and the logic of both is sped up until that point exists. The partner table's clock came 83 ps after its
+  capture flops' on row 30's trial, so the target is read from the routed layout on each trial.
+* Running minimum: it must update once per cycle, so it cannot be pipelined, and it is the hardest class.
+  ``make respin-room`` read 153.3 ps on it at 1.0 GHz with the router's extraction, against 92.1 ps on the
+  sign-off parasitics of the same layout (``release-1.1``); row 30 found 137.5 against 60.1 ps on a trial.
+  Carried to 909 ps it is +1.1 ps, below the 40 ps that the plan holds for the tie gate. It is therefore
+  budgeted on sign-off parasitics, and 40 ps at 909 ps is a closure target of the base, timed on a copy of the
+  base with the tie stage applied: ``make respin-room`` times the tie stage's database with the sign-off run's
+  SS parasitics of the base at the grade's period. Its means are the partner table's clock target, the Vt swap
+  and sizing on ``min_select`` and the enables of the ``minimum_*`` registers, and the region that holds them
+  between the tables' pins.
+* Work tables and tree build: the work macros' clock target, as for the cost table, and sizing.
+* Sequencer: sizing and Vt swap.
+* Token port: nothing beyond the input buffer, with 68 ps left.
+
+What stays is the RTL, the outline, the pins, the macro positions, the spine and the keep-out, because the chip
+places its monitor from the integration notes. The running minimum still updates once per cycle, and the merge
+cost stays within 12 cycles. The floorplan stage stops at 53% utilization, which leaves about 529 um2 (5.6%) of
+growth over the frozen 9,470 um2 of cells for the faster period.
+
+Closure targets of the grade: setup and hold met at SS, TT and FF in both modes on the sign-off parasitics, the
+running minimum at least 40 ps with the tie stage applied, the status bit's paths at least 40 ps, SLVT at most
+28% of the cells, and the checks of the released grade (spares, chains and their shift, the reset X check, the
+floorplan and keep-out check, the hot-spot estimate on the grade's own power, and the hand-off views).
