@@ -71,9 +71,9 @@ signoff: signoff-base signoff-respin handoff test-eqcheck-respin
 
 .PHONY: signoff-base signoff-respin
 signoff-base: gds picture-route check-routed check-vt check-spares test-check-vt test-check-spares \
-		scan-shift-final reset-xcheck-rtl reset-xcheck-synth respin-room
+		scan-shift-final reset-xcheck-rtl reset-xcheck-synth
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/henc
-	$(MAKE) check-hotspot test-check-hotspot
+	$(MAKE) check-hotspot test-check-hotspot respin-room
 
 signoff-respin: eco-respin route-respin gds-respin eqcheck-tie eqcheck-respin test-eqcheck-difference \
 		xor-below-m1 test-xor-below-m1 spare-use test-spare-use spare-map test-spare-map
