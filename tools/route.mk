@@ -94,12 +94,18 @@ $(ROUTE_DIR)/henc_route.png: $(ROUTE_DIR)/henc_final.def flow/picture.tcl flow/h
 		openroad -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 || (tail -20 $(ROUTE_DIR)/picture.log; exit 1)
 
 # ROOM FOR THE RESPIN
-# The worst paths through the logic that the respin changes, and the nearest
-# spare group with the cells of each change.
+# The paths that the respin changes, timed on the tie stage's database with the sign-off run's SS parasitics of
+# the base at the grade's period, and the nearest spare group with the cells of each change on the base.
+ROOM_SPEF ?= $(BUILD)/signoff/henc/parasitics/SS.spef
+
 .PHONY: respin-room
-respin-room: $(ROUTE_DIR)/henc_final.def flow/respin_room.tcl
+respin-room: export ROOM_DB := $(BUILD)/respin/henc_tie.odb
+respin-room: export ROOM_SPEF := $(ROOM_SPEF)
+respin-room: $(BUILD)/respin/henc_tie.odb $(ROOM_SPEF) $(ROUTE_DIR)/henc_final.def flow/respin_room.tcl \
+		flow/respin_reach.tcl
 	$(call route_stage,flow/respin_room.tcl,respin_room)
-	@grep '^ROOM' $(ROUTE_DIR)/respin_room.log
+	$(call route_stage,flow/respin_reach.tcl,respin_reach)
+	@grep -h '^ROOM' $(ROUTE_DIR)/respin_room.log $(ROUTE_DIR)/respin_reach.log
 
 # CHECKS
 VT_LIMIT = 28
