@@ -19,7 +19,7 @@ floorplan: $(PLACE_DIR)/henc_floorplan.odb
 
 place: $(PLACE_DIR)/henc_placed.def
 
-picture: $(PLACE_DIR)/henc_place.png
+picture: $(PLACE_DIR)/henc_place.png $(PLACE_DIR)/henc_place_density.png
 
 $(PLACE_DIR)/henc_floorplan.odb: $(PLACE_NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
 	mkdir -p $(PLACE_DIR)
@@ -39,10 +39,15 @@ $(PLACE_DIR)/henc_placed.def: $(PLACE_DIR)/henc_place.odb flow/stitch.tcl flow/s
 	$(call laypnr_stage,flow/stitch.tcl,stitched)
 	grep -E '^(SPARES|PLACED)' $(PLACE_DIR)/stitched.log
 
-# The picture is drawn by OpenROAD, which reads the DEF.
+# The pictures are drawn by OpenROAD, which reads the DEF.
 $(PLACE_DIR)/henc_place.png: $(PLACE_DIR)/henc_placed.def flow/picture.tcl flow/henc.cfg
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_VIEW=layout \
 		openroad -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || (tail -20 $(PLACE_DIR)/picture.log; exit 1)
+
+$(PLACE_DIR)/henc_place_density.png: $(PLACE_DIR)/henc_placed.def flow/picture.tcl flow/henc.cfg
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_VIEW=density \
+		openroad -exit flow/picture.tcl > $(PLACE_DIR)/picture_density.log 2>&1 \
+		|| (tail -20 $(PLACE_DIR)/picture_density.log; exit 1)
 
 check-floorplan: $(PLACE_DIR)/henc_placed.def
 	python3 scripts/check_floorplan.py --settings flow/henc.cfg \

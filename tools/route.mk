@@ -41,7 +41,7 @@ cts: $(ROUTE_DIR)/henc_cts.odb
 route: $(ROUTE_DIR)/henc_route.odb
 finish: $(ROUTE_DIR)/henc_final.def
 gds: $(ROUTE_DIR)/henc_final.gds
-picture-route: $(ROUTE_DIR)/henc_route.png
+picture-route: $(ROUTE_DIR)/henc_route.png $(ROUTE_DIR)/henc_route_density.png
 
 # CLOCK TREES
 $(ROUTE_DIR)/cts.sum: flow/cts.tcl flow/scan.tcl $(ROUTE_COMMON) route-always
@@ -88,10 +88,15 @@ $(ROUTE_DIR)/henc_final.gds: $(ROUTE_DIR)/henc_final.def flow/gds.py
 		--allow-empty 'fake.*' > $(ROUTE_DIR)/gds.log 2>&1 || (tail -20 $(ROUTE_DIR)/gds.log; rm -f $@; exit 1)
 	@grep '^GDS' $(ROUTE_DIR)/gds.log
 
-# The picture is drawn by OpenROAD, which reads the DEF.
+# The pictures are drawn by OpenROAD, which reads the DEF.
 $(ROUTE_DIR)/henc_route.png: $(ROUTE_DIR)/henc_final.def flow/picture.tcl flow/henc.cfg
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=480 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_VIEW=layout \
 		openroad -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 || (tail -20 $(ROUTE_DIR)/picture.log; exit 1)
+
+$(ROUTE_DIR)/henc_route_density.png: $(ROUTE_DIR)/henc_final.def flow/picture.tcl flow/henc.cfg
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_VIEW=density \
+		openroad -exit flow/picture.tcl > $(ROUTE_DIR)/picture_density.log 2>&1 \
+		|| (tail -20 $(ROUTE_DIR)/picture_density.log; exit 1)
 
 # ROOM FOR THE RESPIN
 # The paths that the respin changes, timed on the tie stage's database with the sign-off run's SS parasitics of
