@@ -339,3 +339,180 @@ those layers there.
      - Fixed: the plan's Floorplan and Keep-out sections and the integration notes' Keep-out, Abstract, Power
        and view-check sections describe the spine, with the figures of run ``release-1.1``.
      - the hand-off view check, and a reading of the note against the abstract before hand-off
+
+Speed grade 1.1 GHz
+-------------------
+
+The plan's section Speed grade 1.1 GHz (commit 048f260) was read before the grade's first layout trial, against run
+``release-1.1``. Four commits landed while the review ran (260f8e3, ebda962, 3300b6a and a3d91c4). None of them
+changes the plan, and row 36 takes the two that change ``make respin-room`` into account. The timing figures come
+from OpenROAD's sta, which we ran in a scratch folder on three databases of run ``release-1.1``. The signed-off
+base (``build/signoff/henc/layout/final.odb``) and the respin with the tie and sticky changes
+(``build/signoff/henc_respin/layout/final.odb``) were read with the sign-off parasitics of each, and the tie stage
+(``build/respin/henc_tie.def``) with the base's SS parasitics. Each was read with the sign-off run's Liberty files
+and the committed constraints at ``HENC_CORE_PERIOD=909``. These are the 909 ps timing runs below. They give the
+worst setup path of each endpoint in func mode at SS on the base and the respin, the paths through the changed
+logic on the tie stage, the shift mode at SS on the base, and hold at FF on the base. Nothing was synthesized,
+placed or repaired at 909 ps, and the grade's sign-off was not run. Where a row estimates from the libraries and
+does not time a changed netlist, it says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 35
+     - The running-minimum loop has 1.1 ps at 909 ps on the sign-off parasitics with the tie stage applied, and the
+       plan's means do not add up to the 40 ps that it targets. On the respin database of run ``release-1.1``
+       (``u_seq.u_min/_141_`` pin B on ``spare_00_tiehix1_0``, logic 1 in the timer) with the respin's SS
+       parasitics, the 909 ps timing run gives +1.1 ps from the partner table's ``rd_out[1]`` to
+       ``u_seq.minimum_cost[5]``, as on the base. 14 of the class's 16 ends are under 40 ps, not 16 as the plan
+       says (the other two have 45.4 and 55.0 ps). The tie term is now timed, but it is not the limit. The worst
+       path through ``_141_`` (``rd_out[0]`` to ``minimum_partner[0]``) has +163.2 ps. 14 of the 17 cells after the
+       macro are SLVT already. A swap of the other three (``_126_`` AO32x1 L, ``remap12933`` NAND2x1 L, and
+       ``_123568_`` AO221x1 R at 72.7 ps with its wire) gains at most about 36 ps by the SS tables, to about +37
+       ps. The partner table's clock cannot give the rest. It arrives 78.8 ps after the capture flop's (306.9
+       against 228.1 ps) and also captures the table's enable, which has -19.5 ps (``queue_pending[1]`` to
+       ``ce_in``). The loop at 40 ps and the enable at 0 ps therefore need 58.4 ps from the logic of the two paths,
+       wherever the clock goes. The tie stage's database with the base's SS parasitics gives the same +1.1 and
+       +163.2 ps. The swap's gain is an estimate, not a timed swap.
+     - high
+     - Open: the plan should budget the loop and the partner table's enable together (58.4 ps of logic at 909 ps on
+       this layout), name means beyond the Vt swap that reach it with the RTL frozen (sizing of the OA332 chain,
+       the enable's logic, the last stage ``_123568_`` and its wire), and say what the grade does if the loop stays
+       under 40 ps.
+     - the grade's sign-off at SS (func), and ``make respin-room`` (tie stage's database, sign-off SS parasitics,
+       row 36)
+   * - 36
+     - The plan's 153.3 ps for the loop from the router's extraction is a different path. In run ``release-1.1``
+       (``build/route/respin_room.log``), the 153.3 ps of ``make respin-room`` is ``u_seq.minimum_cost[5]`` to the
+       cost table's ``wd_in[2]`` through ``u_seq.u_min/_119_``, which is a cost-table write. At 048f260 the check
+       took the worst path through any pin of ``u_seq.u_min``, on the base with its tie-low cell and the router's
+       extraction. The same start and end have -35.8 ps at 909 ps on the sign-off parasitics (+55.2 ps at 1.0 GHz).
+       So the router's extraction read that path about 98 ps higher, and the plan's comparison (153.3 against 92.1
+       ps) sets two paths side by side. Commits 260f8e3 and ebda962 now time the tie stage's database with the
+       base's sign-off SS parasitics and end the loop at the ``u_seq.minimum_*`` registers, as the plan says.
+       260f8e3 reports +0.7 ps at 909 ps (91.7 ps at 1.0 GHz), and its message repeats the 153.3 ps. That check was
+       not run here. The 909 ps timing run of the same database and parasitics with the sign-off run's Liberty
+       files gives +1.1 ps. The 0.4 ps may come from the SEQ libraries, because ``flow/setup.tcl`` reads the
+       platform's and the sign-off run reads its copies. This was not checked.
+     - low
+     - Open: the plan should drop the 153.3 ps as the loop's figure, or give it as the cost-table write's, and keep
+       the reason to budget on sign-off parasitics, which this makes stronger.
+     - ``make respin-room`` with ``GRADE=1100`` at 260f8e3 or later, compared with the 909 ps timing run (+1.1 ps
+       for the loop, -35.8 ps for the write)
+   * - 37
+     - At 909 ps, 127 of the failing ends lie outside the lanes. The 909 ps timing run of the base (func, SS) gives
+       236 ends under 0. In the lanes there are 92 in lane multiply, 10 in lane accumulate and 7 in lane operands.
+       Outside them there are 94 in the histogram channels (worst -36.3 ps), 17 in the cost table inputs (-57.9
+       ps), 7 in the work tables (-53.4 ps), 4 in the histogram banks (-14.4 ps), 4 in the sequencer (-21.3 ps) and
+       1 in the partner table inputs (-19.5 ps). The plan's text says 235 and its table adds up to 236. The timed
+       run agrees with the table, because the fourth sequencer end (``gen_row_pointer[0]`` from
+       ``minimum_cost[3]``) has about -0.04 ps. Hold at FF for those classes in the sign-off run (func) is +13.2 ps
+       for the channels, +13.1 ps for the banks, +14.0 ps for the sequencer, +24.6 ps for the cost table inputs,
+       +23.6 ps for the work tables and +25.5 ps for the partner table inputs. The plan gives these classes means
+       (sizing, Vt swap and table clocks) but no figure of what each means gains, and the table clocks are bounded
+       by hold (row 38).
+     - high
+     - Open: the plan should give each of the six classes outside the lanes the gain that it expects from its means
+       at 909 ps and the hold at FF that bounds it, and correct 235 to 236.
+     - the grade's sign-off at SS, and hold at FF by class (``scripts/slack_classes.py ... --side hold``)
+   * - 38
+     - A later clock at the cost and work tables, which the plan uses for their write data, runs into the hold of
+       their inputs at FF. To bring the writes to 0 ps at 909 ps, the cost table's clock must come 57.9 ps later at
+       SS, work table 1's 53.4 ps and work table 0's 39.7 ps (909 ps timing run, base). Their reads leave room,
+       with +519.1 ps from the cost table to ``cost_first`` and +119.1 ps from the work tables to
+       ``u_tree.leaf_slot`` (909 ps timing run, respin database). The hold of the write pins at FF is +24.6 ps on
+       the cost table (``cost_sum[25]`` to ``wd_in[25]``), +23.6 ps on work table 0 and +28.5 ps on work table 1. A
+       clock delay counts about half as much at FF as at SS. The cost table's clock arrives at 165.5 ps at FF
+       (early) and at 307.2 ps at SS (late), a ratio of 0.54, and a BUFx4 R has 22.6 against 47.9 ps in the FF and
+       SS tables. A clock 57.9 ps later at SS is thus about 27 to 31 ps later at FF, which leaves the cost table's
+       write hold at about -3 to -7 ps. Hold buffers would then go on the write pins whose setup the delay was
+       meant to relieve (row 31's ``cost_sum[0]`` path already carries 119 ps of them). With 40 ps on the writes,
+       the clock would move 98 ps and hold would fail by about 21 to 28 ps. This is estimated from the latencies
+       and the tables, not timed with a moved clock.
+     - medium
+     - Open: the plan should bound each table's clock offset by the FF hold of its inputs (about 45 ps at SS for
+       the cost table on this layout) and get the rest of the write data's time from logic (the merge sum,
+       ``second_weight``).
+     - hold at FF of the cost and work table inputs in the grade's sign-off, beside their setup at SS
+   * - 39
+     - More SLVT in the lanes and channels brings the worst hold ends there close to 0 at FF, by estimate. The SEQ
+       libraries of the sign-off run at FF give an SDFHx1 a clock-to-QN of 41.9 ps in RVT, 33.7 ps in LVT and 28.7
+       ps in SLVT (20 ps clock slew, 1.5 fF), and SI hold times within 2 ps of each other. These deltas, with the
+       0.95 early derate, were applied to each func hold end at FF in run ``release-1.1`` whose launching flop lies
+       in a lane or a channel. The worst ends go from +13.2 to +3.0 ps (channels), +14.8 to +4.1 ps (lane
+       operands), +15.3 to +4.2 ps (lane accumulate), +13.4 to +5.4 ps (lane multiply) and +13.1 to +6.1 ps
+       (banks). No end goes under 0, and 12 go under 5 ps. The worst D-pin paths (909 ps timing run at FF) are
+       +24.9 ps in a lane (flop, INVx1 L, D) and +26.4 ps in a channel (flop, AOI22x1 R, D), which are about +16
+       and +12 ps with both cells SLVT. The lane regions will change the scan chains' order and wires, which this
+       estimate keeps. The plan also says the worst hold ends are scan and feedback paths in the banks, channels
+       and lanes, but the worst (+12.9 ps) is ``scan_in[15]`` to ``u_fifo.g_skid[1].entry[4]``, a port path on the
+       fabric chain. No netlist with swapped cells was timed.
+     - low
+     - Open: the plan should expect hold repair on the scan paths of the lanes and channels and count its buffers
+       in the area and the spare share (row 43), and correct which end is worst.
+     - hold at FF by class in the grade's sign-off, func and shift
+   * - 40
+     - The budget's method holds at 909 ps, with three wrong figures. Against the sign-off table of run
+       ``release-1.1``, the 909 ps timing run moves each setup end captured by ``clk_core`` by -91.0 ps (+/- 0.1),
+       the port and reset bounds included. The token port has +68.3 ps, ``tok_ready`` +103.2 ps and the reset
+       recovery +836.6 ps. The only timed paths between ``clk_core`` and ``clk_fabric`` are the 12 Gray
+       synchronizer ends, with +727.0 ps (read pointer) and +747.2 ps (write pointer) under their 909 ps bound. The
+       plan's +818 ps is their 1.0 GHz figure. The shift mode at 909 ps (base, SS) has its worst setup at +727.0 ps
+       on the same bound, because nothing else in shift depends on the period. The 483 ``clk_fabric`` register ends
+       and 71 fabric output ends do not move (worst +295.5 and +405.3 ps), but ``scripts/slack_classes.py --shift``
+       moves all setup rows, against its description. Its FIFO and fabric class is therefore 91 ps pessimistic on
+       those ends, which changes no verdict here. The running minimum has 14 ends under 40 ps, not 16. The budget
+       gives the paths that start at a macro but not those that end at one, which meet a table's 50 ps setup (three
+       of the failing classes). TT and FF setup at 909 ps were not timed.
+     - low
+     - Open: the plan should correct +818 to +727 ps and 16 to 14, and give the budget of a path into a table. The
+       script should move only the rows captured by ``clk_core``, or say that it moves all of them.
+     - the grade's sign-off at SS in func and shift, read by the script without ``--shift``
+   * - 41
+     - IR drop stays under 2.5% with the grade's higher power. Run ``release-1.1``'s VSS script
+       (``build/signoff/henc/ir/VSS.tcl``) was run again with each instance's power times 1.1, leakage included,
+       which is an upper bound for the frequency. It gives 1.80% (11.4 mV) against 1.64% (10.33 mV), at 135 mW. VDD
+       was not run again. The drop is linear in the powers, which gives 1.51% times 1.1, or 1.66%. More SLVT adds
+       little. In the run's power at SS, an SLVT cell leaks 76.1 nW against 1.85 nW for RVT, so the 28% limit
+       (about 18,000 more SLVT cells than now) adds about 1.3 mW to 123 mW. The drop would need 39% more current to
+       reach 2.5%. Repair buffers and sizing at 909 ps were not estimated.
+     - low
+     - Open: none needed beyond the IR step of the grade's sign-off. The plan may state the expected drop (about
+       1.8%).
+     - the IR step of the grade's sign-off (VDD and VSS)
+   * - 42
+     - The hot-spot estimate, a closure target of the grade, fails on the released layout whatever the grade's
+       power. ``scripts/thermal_map.py`` on run ``release-1.1``'s routed DEF, with the cells' dynamic power times
+       1.1 (cells 12.77 mW) and times 1.25 (14.41 mW) and the macros at the requirements' IR powers, reads the
+       keep-out at 93.8% at 50 um and under 95% at 75 um in both cases. It fails as the released grade's listed
+       miss does (``hotspot_ratio``). With the positions frozen, power alone does not change the verdict. ``make
+       check-hotspot`` reads the same ``signoff/pending`` for both grades, and the grade's run would report the
+       miss as open and go on. The plan lists the check among the grade's targets without saying so. The macros' IR
+       powers in ``scripts/thermal_map.py`` and ``signoff/henc_1100.limits.toml`` are the 1.0 GHz figures. Scaling
+       all sources alike would not move the ratios.
+     - medium
+     - Open: the plan should say whether the grade inherits the listed miss or has to pass, and whether the macros'
+       IR powers scale with the clock.
+     - ``make check-hotspot`` with ``GRADE=1100`` after the grade's sign-off
+   * - 43
+     - The 53% stop of the floorplan stage bounds only synthesis, while at 1.0 GHz the layout added 26% of cell
+       area after it. In run ``release-1.1``'s routed DEF (with the LEF sizes, matching the sign-off's 11,964.8
+       um2), cells with synthesis names hold 10,311.8 um2 against 9,467.8 um2 after synthesis. Hold buffers hold
+       632.1 um2 (7,780 cells), repair buffers 644.9 um2 (8,975), spares 223.4 um2 (1,880) and the clock tree 152.6
+       um2 (1,377). The layout added 2,497 um2, and the core ended at 57.0%. The grade's synthesis figure given for
+       this review (9,570.7 um2, not rerun) puts the floorplan at 52.2%, 428.5 um2 under the stop, and nothing
+       bounds the growth after it. The spare check (run again on the routed DEF) finds 1,880 spares in 87,170
+       instances (2.16%). It fails past 94,000 instances, 6,830 more (7.8%). At 1.0 GHz the hold and repair buffers
+       alone were 16,755 instances.
+     - medium
+     - Open: the plan should budget the layout's growth at 909 ps in area and instances (hold buffers from row 39,
+       repair buffers for the lanes and channels) against the placement density and the 2% spare share, and say
+       what happens (more spares at placement, or a bound on repair) if it runs out.
+     - the grade's placement and routing records (cell area by kind), ``make check-spares`` and ``make check-vt``
+       on the grade's routed DEF
