@@ -56,8 +56,21 @@ early: $(BUILD)/place/henc_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: lock bench bench-respin mutants coverage synth place eqcheck-place early check-floorplan test-check-floorplan \
-	reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck scan-shift test-scan-shift model-cases
+# The released grade's checks and the 1.1 GHz grade's synthesis and placement run side by side, each in its own
+# make and build folder, and each make's output is shown when it ends.
+CI_RELEASED := lock bench bench-respin mutants coverage synth place eqcheck-place early check-floorplan \
+	test-check-floorplan reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck scan-shift test-scan-shift model-cases
+CI_FAST := synth place eqcheck-place early check-floorplan
+
+.PHONY: ci-released ci-fast
+ci:
+	$(MAKE) -j2 --output-sync=recurse ci-released ci-fast
+
+ci-released:
+	$(MAKE) -j1 GRADE=1000 $(CI_RELEASED)
+
+ci-fast:
+	$(MAKE) -j1 GRADE=1100 $(CI_FAST)
 
 # FULL SIGN-OFF FROM A CLEAN CHECKOUT
 # The floorplan check reads the routed DEF too, for the keep-out, pins, macros and layers after routing.
@@ -73,7 +86,7 @@ signoff: signoff-base signoff-respin handoff test-eqcheck-respin
 signoff-base: gds picture-route check-routed check-vt check-spares test-check-vt test-check-spares \
 		scan-shift-final reset-xcheck-rtl reset-xcheck-synth
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/henc
-	$(MAKE) check-hotspot test-check-hotspot respin-room
+	$(MAKE) check-hotspot $(HOTSPOT_TEST) respin-room
 
 signoff-respin: eco-respin route-respin gds-respin eqcheck-tie eqcheck-respin test-eqcheck-difference \
 		xor-below-m1 test-xor-below-m1 spare-use test-spare-use spare-map test-spare-map
@@ -88,6 +101,8 @@ THERMAL_MAP = python3 scripts/thermal_map.py $(addprefix --lef ,$(ROUTE_LEFS))
 HOTSPOT_DIR = $(BUILD)/check-hotspot
 HOTSPOT_POWER ?= $(BUILD)/signoff/henc/power/instances.tsv
 RELEASE_1_0 = e4c7565
+# The bad input is the same for both grades, so only the released grade's build makes it.
+HOTSPOT_TEST := $(if $(filter 1000,$(GRADE)),test-check-hotspot)
 RELEASE_1_0_DIR = $(BUILD)/release-1.0
 
 # A miss of the ratio that signoff/pending lists as hotspot_ratio is reported as open and lets the build go
