@@ -196,6 +196,15 @@ foreach entry $macro_pins {
   }
 
   set leaf_driver [[$best getFirstOutput] getInst]
+  set macro_name [[$iterm getInst] getName]
+  set levels [expr {[dict exists $macro_clock_levels $macro_name] ? [dict get $macro_clock_levels $macro_name] : 0}]
+  for {set level 0} {$level < $levels} {incr level} {
+    set upper [[[$leaf_driver findITerm A] getNet] getFirstOutput]
+    if {$upper eq "NULL"} {
+      error "the clock tree of $macro_name has fewer than $levels levels above its leaf"
+    }
+    set leaf_driver [$upper getInst]
+  }
   set driver_master [$leaf_driver getMaster]
   set feed [[$leaf_driver findITerm A] getNet]
   set buffer [odb::dbInst_create $block $driver_master macro_clock_buffer_$copies]
@@ -203,6 +212,16 @@ foreach entry $macro_pins {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
+  set delays {}
+  for {set level 0} {$level < -$levels} {incr level} {
+    set delay [odb::dbInst_create $block $driver_master macro_clock_delay_${copies}_$level]
+    set delayed [odb::dbNet_create $block macro_clock_delay_net_${copies}_$level]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delayed
+    lappend delays $delay
+    set net $delayed
+  }
   $iterm connect $net
 
   set macro_box [[$iterm getInst] getBBox]
@@ -215,8 +234,13 @@ foreach entry $macro_pins {
   set buffer_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$driver_master getHeight])}]
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  puts [format "CTS %s/%s on %s, a copy of %s (%s) from %s" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$net getName] [$leaf_driver getName] [$driver_master getName] [$feed getName]]
+  foreach delay $delays {
+    $delay setLocation $buffer_x $buffer_y
+    $delay setPlacementStatus PLACED
+  }
+  puts [format "CTS %s/%s on %s, a copy of %s (%s) from %s, %d levels" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$net getName] [$leaf_driver getName] [$driver_master getName] [$feed getName] \
+    $levels]
   incr copies
 }
 detailed_placement
@@ -245,6 +269,17 @@ check_placement
 # REPORT
 estimate_parasitics -placement
 report_clock_skew
+if {$macro_clock_levels ne {}} {
+  set register_arrivals [lmap pin [all_registers -clock $core_clock -edge_triggered -clock_pins] {
+    get_property $pin arrival_max_rise
+  }]
+  set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+  foreach {macro levels} $macro_clock_levels {
+    set arrival [get_property [get_pins $macro/clk] arrival_max_rise]
+    puts [format "CTS %s clock at %.1f ps, %+.1f ps from the registers' mean, %d levels" $macro $arrival \
+      [expr {$arrival - $register_mean}] $levels]
+  }
+}
 foreach scene {func_slow func_fast shift_slow shift_fast} {
   foreach side {max min} {
     puts [format "CTS %s %s worst slack %.1f ps" $scene [expr {$side eq "max" ? "setup" : "hold"}] \
