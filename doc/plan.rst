@@ -534,7 +534,7 @@ derate (240 ps) in place of a flop's, and about 590 ps of logic and wire. The to
 
 Each core-to-core path loses 91 ps against the released grade. The classes below are every endpoint class with
 less than about 100 ps of setup slack at 1.0 GHz on the sign-off parasitics of run ``release-1.1`` (func mode,
-SS), read by ``scripts/slack_classes.py`` from that run's endpoint table, with the slack moved by -91 ps. 235
+SS), read by ``scripts/slack_classes.py`` from that run's endpoint table, with the slack moved by -91 ps. 236
 endpoints miss at 909 ps on that layout.
 
 =========================  ========================================  =========  ======  ========================
@@ -564,11 +564,12 @@ token port                 ``tok_data`` to the ingress skid          +159.3     
 =========================  ========================================  =========  ======  ========================
 
 The code tables' read loop (a header word read, its length and the next address) has more than 170 ps at
-1.0 GHz and stays above 80 ps at 909 ps; it is judged with the rest. The Gray pointers (+818 ps) and the reset
-pins keep hundreds of picoseconds under their 909 ps bounds.
+1.0 GHz and stays above 80 ps at 909 ps; it is judged with the rest. The Gray pointers (+727 ps at 909 ps) and the
+reset pins keep hundreds of picoseconds under their 909 ps bounds, and they are the only paths between the two
+clocks.
 
-Hold at FF was +12.9 ps, and the worst hold ends are flop-to-flop scan and feedback paths in the histogram banks,
-channels and lanes. Faster cells on those paths, from SLVT or larger drives, shorten their early delays, so hold
+Hold at FF was +12.9 ps, at ``scan_in[15]`` into the FIFO's skid register, and the next ends are flop-to-flop scan
+and feedback paths in the histogram banks, channels and lanes. Faster cells on those paths, from SLVT or larger drives, shorten their early delays, so hold
 at FF is read again by class after every change of the Vt mix or of the hold buffers.
 
 Means by class

@@ -43,6 +43,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+set tie_gates [lsort -unique $tie_gates]
 if {[llength $tie_gates] != 1} {
   error "expected one gate of u_seq.u_min on a spare tie-high cell, found [llength $tie_gates]"
 }

@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """Worst setup or hold slack of each endpoint class, from the per-endpoint slack table of a sign-off run.
 
-The plan's section Speed grade 1.1 GHz closes the block class by class. This script reads the endpoint table that
-a timing run of the sign-off command writes (OUT/timing/MODE/CORNER/sta.tsv, one 'slack' row for each endpoint
-with its worst startpoint), sorts every endpoint into the first class whose pattern matches, and prints for each
-class the endpoint count, the count under a threshold and the worst path. With --shift the slacks are moved by a
-period change, to read a run at one period as if at another (setup rows between clk_core registers only; port and
-crossing rows are moved by the same amount, which is exact for the port budgets and the Gray bounds as the
-locked limits set them). Exit 1 when a row cannot be read or no slack row is found.
+The plan's section Speed grade 1.1 GHz closes the block class by class. This script reads the endpoint table that a
+timing run of the sign-off command writes (OUT/timing/MODE/CORNER/sta.tsv, one 'slack' row for each endpoint with
+its worst startpoint), sorts every endpoint into the first class whose pattern matches, and prints for each class
+the endpoint count, the count under a threshold and the worst path. With --shift every setup row is moved by the
+same amount, to read a run at one period as if at another. That is exact for clk_core paths, the port budgets and
+the Gray bounds, and it understates the clk_fabric rows, which keep their period. Exit 1 when a row cannot be read
+or no slack row is found.
 """
 import argparse
 import re
