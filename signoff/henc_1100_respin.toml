@@ -36,3 +36,8 @@ vars = { HENC_CORE_PERIOD = "909" }
 name = "shift"
 sdc = ["constraints/henc_shift.sdc"]
 vars = { HENC_CORE_PERIOD = "909" }
+
+# WORKLOAD POWER
+# The bench runs clk_core at 1.0 ns unless told, so the workload run gets the grade's period.
+[power]
+workload = "+test=workload +period_ns=0.909"
