@@ -381,10 +381,11 @@ does not time a changed netlist, it says so.
        wherever the clock goes. The tie stage's database with the base's SS parasitics gives the same +1.1 and
        +163.2 ps. The swap's gain is an estimate, not a timed swap.
      - high
-     - Open: the plan should budget the loop and the partner table's enable together (58.4 ps of logic at 909 ps on
-       this layout), name means beyond the Vt swap that reach it with the RTL frozen (sizing of the OA332 chain,
-       the enable's logic, the last stage ``_123568_`` and its wire), and say what the grade does if the loop stays
-       under 40 ps.
+     - Met on trial 1 (run ``grade-1100-trial1``, runs/grade-1100.rst): synthesis at 909 ps and the partner
+       table's clock one tree level up (-9.7 ps from the registers' mean at SS, against +78.8 ps on
+       ``release-1.1``), with the layout's own repair, give the loop +71.6 ps at SS on the sign-off parasitics
+       and +70.7 ps in ``make respin-room`` on the tie stage's database. The partner table's enable has +41.1
+       ps. The plan keeps both paths on one table clock target, as it says.
      - the grade's sign-off at SS (func), and ``make respin-room`` (tie stage's database, sign-off SS parasitics,
        row 36)
    * - 36
@@ -401,8 +402,9 @@ does not time a changed netlist, it says so.
        files gives +1.1 ps. The 0.4 ps may come from the SEQ libraries, because ``flow/setup.tcl`` reads the
        platform's and the sign-off run reads its copies. This was not checked.
      - low
-     - Open: the plan should drop the 153.3 ps as the loop's figure, or give it as the cost-table write's, and keep
-       the reason to budget on sign-off parasitics, which this makes stronger.
+     - Fixed: the plan's Means by class gives 153.3 ps as the cost-table write that it was, and ``make
+       respin-room`` now ends the loop at the ``u_seq.minimum_*`` registers and times the tie gate's paths on
+       their own (260f8e3, 7964151).
      - ``make respin-room`` with ``GRADE=1100`` at 260f8e3 or later, compared with the 909 ps timing run (+1.1 ps
        for the loop, -35.8 ps for the write)
    * - 37
@@ -418,8 +420,9 @@ does not time a changed netlist, it says so.
        (sizing, Vt swap and table clocks) but no figure of what each means gains, and the table clocks are bounded
        by hold (row 38).
      - high
-     - Open: the plan should give each of the six classes outside the lanes the gain that it expects from its means
-       at 909 ps and the hold at FF that bounds it, and correct 235 to 236.
+     - Met on trial 1: every class outside the lanes has at least +36.7 ps at SS on the sign-off parasitics
+       (work tables +36.7, cost table inputs +37.6, channels +40.4, partner table inputs +41.1, sequencer +51.9,
+       banks +53.3 ps), and hold at FF in those classes is at least +12.9 ps. The plan's count reads 236.
      - the grade's sign-off at SS, and hold at FF by class (``scripts/slack_classes.py ... --side hold``)
    * - 38
      - A later clock at the cost and work tables, which the plan uses for their write data, runs into the hold of
@@ -436,9 +439,10 @@ does not time a changed netlist, it says so.
        the clock would move 98 ps and hold would fail by about 21 to 28 ps. This is estimated from the latencies
        and the tables, not timed with a moved clock.
      - medium
-     - Open: the plan should bound each table's clock offset by the FF hold of its inputs (about 45 ps at SS for
-       the cost table on this layout) and get the rest of the write data's time from logic (the merge sum,
-       ``second_weight``).
+     - Met on trial 1 with one buffer more on each of the cost and work tables (+30.9, +31.5 and +60.4 ps
+       from the registers' mean at SS on the placement's parasitics): their write data keep +36.7 to +37.6 ps at
+       SS and their inputs' hold at FF +22.6 to +24.0 ps. Whether hold buffers sit on those writes was not
+       read.
      - hold at FF of the cost and work table inputs in the grade's sign-off, beside their setup at SS
    * - 39
      - More SLVT in the lanes and channels brings the worst hold ends there close to 0 at FF, by estimate. The SEQ
@@ -454,8 +458,9 @@ does not time a changed netlist, it says so.
        and lanes, but the worst (+12.9 ps) is ``scan_in[15]`` to ``u_fifo.g_skid[1].entry[4]``, a port path on the
        fabric chain. No netlist with swapped cells was timed.
      - low
-     - Open: the plan should expect hold repair on the scan paths of the lanes and channels and count its buffers
-       in the area and the spare share (row 43), and correct which end is worst.
+     - Met on trial 1: SLVT rose to 6.7% of the cells and hold at FF stays at +12.9 ps (a histogram bank's
+       scan path), with the channels and lane multiply stage at +13.6 ps. The plan names ``scan_in[15]`` as
+       release-1.1's worst hold end.
      - hold at FF by class in the grade's sign-off, func and shift
    * - 40
      - The budget's method holds at 909 ps, with three wrong figures. Against the sign-off table of run
@@ -471,8 +476,8 @@ does not time a changed netlist, it says so.
        gives the paths that start at a macro but not those that end at one, which meet a table's 50 ps setup (three
        of the failing classes). TT and FF setup at 909 ps were not timed.
      - low
-     - Open: the plan should correct +818 to +727 ps and 16 to 14, and give the budget of a path into a table. The
-       script should move only the rows captured by ``clk_core``, or say that it moves all of them.
+     - Fixed in the plan (+727 ps, 236 ends) and in the class script's description, which now says that
+       ``--shift`` moves every setup row. The running minimum's count of ends under 40 ps is the table's.
      - the grade's sign-off at SS in func and shift, read by the script without ``--shift``
    * - 41
      - IR drop stays under 2.5% with the grade's higher power. Run ``release-1.1``'s VSS script
@@ -511,8 +516,8 @@ does not time a changed netlist, it says so.
        instances (2.16%). It fails past 94,000 instances, 6,830 more (7.8%). At 1.0 GHz the hold and repair buffers
        alone were 16,755 instances.
      - medium
-     - Open: the plan should budget the layout's growth at 909 ps in area and instances (hold buffers from row 39,
-       repair buffers for the lanes and channels) against the placement density and the 2% spare share, and say
-       what happens (more spares at placement, or a bound on repair) if it runs out.
+     - Answered on trial 1: the grade's layout holds 87,832 instances and 12,084 um2 of cells (2,513 um2 more
+       than synthesis), 55.7% placed, and the spare check passes at 2.09% (1,840 spares) with no cell farther
+       than 19.0 um from a group. No bound on repair was needed.
      - the grade's placement and routing records (cell area by kind), ``make check-spares`` and ``make check-vt``
        on the grade's routed DEF

@@ -479,8 +479,9 @@ bit 32. The interface note gives the bit and every difference that the two revis
 Both changes are prepared in the base, so each is a metal-only edit on spare cells:
 
 * The running minimum is ``min_select``, kept as its own hierarchy, in which the tie rule is one AND gate in the
-  RTL. Its ``later_wins`` input is tied low in the base, and synthesis keeps it as one input of one gate, driven
-  by a tie-low cell (the gate that mapping chooses, an OAI21 in the current netlist). Tied high, an entry of
+  RTL. Its ``later_wins`` input is tied low in the base, and synthesis keeps it on one gate, driven by tie-low
+  cells (the gate that mapping chooses: one input of an OAI21 at 1.0 GHz, two inputs of an AO33 at 909 ps, each
+  on its own tie cell). The tie stage moves every such input to one spare tie-high cell. Tied high, an entry of
   equal cost replaces the running minimum, and because the scan reads the partner table in increasing index, the
   highest tied index wins.
 * The packer collects bit 38 of the header words in the register ``limited``. Nothing reads it in the base, so it

@@ -27,3 +27,6 @@ release-1.1 base,2026-12-23,77ebf54,signed off with the release bars (PASS),8,87
 release-1.1 respin,2026-12-23,77ebf54,signed off with the release bars (PASS),8,87146,57.0,+0.0285,0,met,+0.0129,,0,11965,runs/release-1.1.rst
 release-1.0-rebuild,2026-12-23,db8a351,layout of release 1.0 rebuilt with a power run; hot-spot estimate fails (74.2% to 83.0%),8,,,,,,,,0,,runs/floorplan-spine.rst
 ci-1.1,2026-12-23,9702f2f,make ci from a clean clone with an empty HOME (passed in 845 s),8,,,,,,,,,,README.md
+grade-1100-trial1,2026-12-23,7964151,1.1 GHz grade routed; sign-off slack and electrical checks (PASS) and make respin-room (running minimum +70.7 ps),8,87808,57.3,+0.0355,0,met,+0.0129,,0,12084,runs/grade-1100.rst
+grade-1100-full1,2026-12-23,7964151,1.1 GHz grade full sign-off with the release bars (FAIL: workload power at 1.0 ns and so no IR; 26 passed),8,87808,57.3,+0.0355,0,met,+0.0129,,0,12084,runs/grade-1100.rst
+ci-13,2026-12-23,7964151,make ci with both grades from a clean clone with an empty HOME (passed in 1074 s beside three sign-off runs),8,,,,,,,,,,README.md

@@ -1,0 +1,85 @@
+Speed grade 1.1 GHz
+===================
+
+The 1.1 GHz grade (``make GRADE=1100``) is the same RTL, outline, pins, macros, spine and keep-out as the
+released grade, with ``clk_core`` at 909 ps. Carried to 909 ps, the sign-off parasitics of run ``release-1.1``
+give 236 failing setup ends, the worst in the lanes' multiply stage at -62.5 ps, and the running minimum at
++1.1 ps with the tie stage applied (plan, section Speed grade 1.1 GHz; design review rows 35 to 43).
+
+Trial 1
+-------
+
+Trial 1 (commits 486fde5 and 7964151, run ``grade-1100-trial1``) took two of the plan's means and no other
+change:
+
+* synthesis at 909 ps, which gave 9,570.7 um2 of cells against 9,467.8 um2 at 1.0 GHz (52.22% at the floorplan,
+  under the 53% stop), 5.3% SLVT, and the tie term on two inputs of an AO33 in ``min_select``;
+* a clock-arrival target for each table, set by ``macro_clock_levels`` in ``flow/henc_1100.cfg``: the partner
+  table's clock buffer is fed one level up the register tree, and the cost table and both work tables get one
+  buffer more.
+
+The layout's own repair did the rest, with its Vt swap and sizing at the faster clock. The tree stage reports the
+tables' clocks against the registers' mean at SS on the placement's parasitics:
+
+::
+
+    CTS u_seq.u_partner_ram.u_macro clock at 285.7 ps, -9.7 ps from the registers' mean, 1 levels
+    CTS u_seq.u_cost_ram.u_macro clock at 326.3 ps, +30.9 ps from the registers' mean, -1 levels
+    CTS u_tree.u_work0.u_macro clock at 327.0 ps, +31.5 ps from the registers' mean, -1 levels
+    CTS u_tree.u_work1.u_macro clock at 355.9 ps, +60.4 ps from the registers' mean, -1 levels
+
+On run ``release-1.1`` the partner table's clock came 78.8 ps after its capture flops' (review row 35).
+
+=================================  ==================  ============================
+Stage                              Setup WNS at SS     Hold WNS at FF
+=================================  ==================  ============================
+placed (before repair)             -123.9 ps           
+after the clock tree and repair    +10.8 ps            +10.0 ps
+routed, router's extraction        +24.0 ps            +13.1 ps
+sign-off parasitics (slack run)    +35.5 ps            +12.9 ps
+=================================  ==================  ============================
+
+The sign-off figures come from ``signoff run signoff/henc_1100.toml --only slack,electrical`` on the routed
+layout (both passed). By class, read by ``scripts/slack_classes.py`` from that run's func SS table:
+
+=====================  ================================================================  ==========
+Class                  Worst path                                                        Setup
+=====================  ================================================================  ==========
+lane multiply          lane 1 ``multiply_log[3]`` to ``partial_low[16]``                 +35.5 ps
+work tables            ``first_weight[0]`` to work table 1 ``wd_in[13]``                 +36.7 ps
+cost table inputs      ``cost_sum[0]`` to ``wd_in[27]``                                  +37.6 ps
+lane accumulate        lane 0 ``partial_low[1]`` to ``cost_difference[25]``              +39.4 ps
+histogram channels     channel 1 lane 0 ``early_select[3]`` to ``send_word[61]``         +40.4 ps
+partner table inputs   ``queue_pending[6]`` to ``ce_in``                                 +41.1 ps
+tree build             ``length_code[13][6]`` to ``length_left[7]``                      +50.8 ps
+sequencer              ``gen_row_pointer[0]`` to ``gen_row_pointer[5]``                  +51.9 ps
+histogram banks        bank 10 ``base_from_write`` to ``write_word[31]``                 +53.3 ps
+lane operands          channel 1 lane 7 ``send_word[0]`` to lane 7 ``symbol_count[15]``  +56.1 ps
+running minimum        partner table ``rd_out[5]`` to ``minimum_index[3]``               +71.6 ps
+=====================  ================================================================  ==========
+
+Hold at FF by class has the histogram banks at +12.9 ps (a scan path), the channels and the lane multiply
+stage at +13.6 ps, the cost table inputs at +24.0 ps, the work tables at +22.6 ps and the partner table inputs at
++27.9 ps.
+
+``make respin-room GRADE=1100``, with the slack run's SS parasitics, times the tie stage's database:
+
+::
+
+    ROOM running minimum setup slack 70.7 ps, from u_seq.u_partner_ram.u_macro/rd_out[5] to u_seq.minimum_index[3]$_DFFE_PP_/D
+    ROOM tie gate u_seq.u_min/_161_ setup slack 255.5 ps, from u_seq.u_partner_ram.u_macro/rd_out[0] to u_seq.minimum_partner[4]$_DFFE_PP_/D
+    ROOM status bit 32, into setup slack 396.0 ps, from u_pack.merge_end$_DFF_P_/QN to u_pack.fifo_data[32]$_DFF_P_/D
+    ROOM status bit 32, out of setup slack 551.7 ps, from u_pack.fifo_data[32]$_DFF_P_/QN to u_fifo.u_rf_lo.u_macro/wdata_in[32]
+    ROOM limited, out of setup slack 674.8 ps, from u_pack.limited$_SDFF_PP0_/QN to u_pack.merge_errors[3]$_DFF_P_/SI
+    ROOM PASS timing
+    ROOM tie rule, from u_seq.u_min/_161__9276: spare group 00 at 1.5 um
+    ROOM status bit 32, from u_pack.fifo_data\[32\]$_DFF_P_: spare group 01 at 0.4 um
+    ROOM PASS spares
+
+The same check on run ``release-1.1``'s tie stage at 909 ps reads +0.7 ps on the running minimum and fails, which
+is its bad input. The first tie stage on this base stopped, because it expected one tie-low load in
+``min_select`` and found two. The stage now moves every tie-low input of the one tie gate to one spare tie-high
+cell (7964151).
+
+Trial 1 met every closure target of the plan at its first sign-off timing run, so no second trial was laid out,
+and the lane regions and the other means of the plan were not needed. The layout then went to the full sign-off.
