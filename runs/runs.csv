@@ -30,3 +30,5 @@ ci-1.1,2026-12-23,9702f2f,make ci from a clean clone with an empty HOME (passed 
 grade-1100-trial1,2026-12-23,7964151,1.1 GHz grade routed; sign-off slack and electrical checks (PASS) and make respin-room (running minimum +70.7 ps),8,87808,57.3,+0.0355,0,met,+0.0129,,0,12084,runs/grade-1100.rst
 grade-1100-full1,2026-12-23,7964151,1.1 GHz grade full sign-off with the release bars (FAIL: workload power at 1.0 ns and so no IR; 26 passed),8,87808,57.3,+0.0355,0,met,+0.0129,,0,12084,runs/grade-1100.rst
 ci-13,2026-12-23,7964151,make ci with both grades from a clean clone with an empty HOME (passed in 1074 s beside three sign-off runs),8,,,,,,,,,,README.md
+record-base-1100,2026-12-23,c2be6f9,figure checks with --record (9 passed),8,,,+0.0355,0,met,+0.0129,,0,12084,runs/grade-1100.rst
+record-respin-1100,2026-12-23,c2be6f9,figure checks with --record (9 passed),8,,,+0.0355,0,met,+0.0129,,0,12084,runs/grade-1100.rst

@@ -13,6 +13,34 @@ henc,setup_slack_ns,0.028541
 henc,synth_cells,67866
 henc,timed_endpoints,53396
 henc,wire_length_um,772295
+henc_1100,bench_metablock_cycles,23258
+henc_1100,cell_area_um2,12083.8
+henc_1100,core_area_um2,54888.8
+henc_1100,die_area_um2,56949.2
+henc_1100,excepted_endpoints,68
+henc_1100,exceptions,11
+henc_1100,hold_slack_ns,0.012933
+henc_1100,max_delays_ns,0.909
+henc_1100,period_ns,0.909
+henc_1100,power_mw,130.182
+henc_1100,setup_slack_ns,0.035508
+henc_1100,synth_cells,68746
+henc_1100,timed_endpoints,53388
+henc_1100,wire_length_um,788870
+henc_1100_respin,bench_metablock_cycles,23258
+henc_1100_respin,cell_area_um2,12083.8
+henc_1100_respin,core_area_um2,54888.8
+henc_1100_respin,die_area_um2,56949.2
+henc_1100_respin,excepted_endpoints,68
+henc_1100_respin,exceptions,11
+henc_1100_respin,hold_slack_ns,0.012933
+henc_1100_respin,max_delays_ns,0.909
+henc_1100_respin,period_ns,0.909
+henc_1100_respin,power_mw,130.185
+henc_1100_respin,setup_slack_ns,0.035508
+henc_1100_respin,synth_cells,68935
+henc_1100_respin,timed_endpoints,53388
+henc_1100_respin,wire_length_um,788929
 henc_respin,bench_metablock_cycles,23258
 henc_respin,cell_area_um2,11964.8
 henc_respin,core_area_um2,54888.8
