@@ -488,8 +488,7 @@ does not time a changed netlist, it says so.
        (about 18,000 more SLVT cells than now) adds about 1.3 mW to 123 mW. The drop would need 39% more current to
        reach 2.5%. Repair buffers and sizing at 909 ps were not estimated.
      - low
-     - Open: none needed beyond the IR step of the grade's sign-off. The plan may state the expected drop (about
-       1.8%).
+     - Met in run ``release-1.2``: the grade's IR drop is 1.58% on VDD and 1.72% on VSS at 130.2 mW, against 2.5%.
      - the IR step of the grade's sign-off (VDD and VSS)
    * - 42
      - The hot-spot estimate, a closure target of the grade, fails on the released layout whatever the grade's
@@ -502,8 +501,9 @@ does not time a changed netlist, it says so.
        powers in ``scripts/thermal_map.py`` and ``signoff/henc_1100.limits.toml`` are the 1.0 GHz figures. Scaling
        all sources alike would not move the ratios.
      - medium
-     - Open: the plan should say whether the grade inherits the listed miss or has to pass, and whether the macros'
-       IR powers scale with the clock.
+     - Answered in run ``release-1.2``: the grade keeps the listed miss (``hotspot_ratio``), with its own figures, 93.9% at
+       50 um and 95.0% to 97.0% from 75 um to semi-infinite; the macros keep the requirements' IR powers in both
+       grades.
      - ``make check-hotspot`` with ``GRADE=1100`` after the grade's sign-off
    * - 43
      - The 53% stop of the floorplan stage bounds only synthesis, while at 1.0 GHz the layout added 26% of cell

@@ -83,11 +83,39 @@ The interface note gives every difference at the ports. Each revision's netlist 
 (the respin's is the frozen RTL with ``eco/tie.patch`` and ``eco/sticky.patch``), and the XOR of every GDS layer
 below M1 against the base is empty (run ``release-1.1``).
 
+Speed grades
+------------
+
+The block comes in two speed grades, each with both revisions. They share the RTL, the outline, the pins, the
+macro positions, the keep-out and its corridor, the supply pins and the LEF footprint, and the abstract opens the
+same column. ``make signoff`` builds the 1.0 GHz grade in ``build/`` and ``make signoff GRADE=1100`` the 1.1 GHz
+grade in ``build/1100/``, each with its own hand-off folders (``build/handoff`` and ``build/1100/handoff``).
+
+====================  =======================================  =======================================
+What                  1.0 GHz (``henc``)                       1.1 GHz (``henc_1100``)
+====================  =======================================  =======================================
+``clk_core`` period   1,000 ps in ``henc_func.sdc``            909 ps in ``henc_func.sdc``, and 909 ps
+                                                               bounds on the reset pins and the Gray
+                                                               pointers
+Netlist               synthesized and laid out at 1,000 ps     synthesized and laid out at 909 ps, so
+                                                               every cell, wire, spare group and the
+                                                               clock tree differ
+Timing views          from the 1.0 GHz layout                  from the 1.1 GHz layout; port arcs and
+                                                               the clock tree's insertion differ
+Power, workload, SS   122.7 mW (run ``release-1.2``)                                  130.2 mW (run ``release-1.2``)
+====================  =======================================  =======================================
+
+``clk_fabric`` stays at 800 MHz, and the port budgets in picoseconds are the same in both grades, so the token
+port's inputs have 479 ps after their 400 ps budget at 1.1 GHz against 570 ps at 1.0 GHz. A chip that bins the
+engine takes the views and netlist of the grade that it sells, since the two netlists are not the same design
+below the pins.
+
 Clocks and resets
 -----------------
 
 * ``clk_core`` (1.0 GHz) and ``clk_fabric`` (800 MHz) are asynchronous. The block's own trees give ``clk_core``
-  a mean insertion delay of 258 ps at SS and ``clk_fabric`` 123 ps (run ``release-1.1``). Port budgets count
+  a mean insertion delay of 258 ps at SS and ``clk_fabric`` 123 ps (run ``release-1.1``); in the 1.1 GHz grade
+  ``clk_core`` has 266 ps (run ``release-1.2``). Port budgets count
   from the mean arrival at the registers.
 * Both resets are asynchronous, active low, and each resets the whole engine. A pin must stay low for at least
   5 ns with both clocks running. In test mode each pin reaches its domains through the ``reset_bypass`` gates,
@@ -102,7 +130,7 @@ Power
 * Workload power at SS is 122.7 mW, of which 111.0 mW is in the macros (run ``release-1.1``, base).
   Macro power is an estimate, because the PDK's macro views are typical only.
 * Static drop inside the block, fed at its M9 pins with the macros at the requirements' powers, is 1.51% on VDD
-  (at the FIFO register file) and 1.64% on VSS (at the same register file), against 2.5% (run ``release-1.1``).
+  (at the FIFO register file) and 1.64% on VSS (at the same register file), against 2.5% (run ``release-1.1``). The 1.1 GHz grade drops 1.58% on VDD and 1.72% on VSS (run ``release-1.2``).
   The cost and partner tables under the keep-out come next. The chip's grid and bumps add their own drop, so of
   a chip budget of 2.5% per rail the block uses 1.51% and 1.64%, and the chip keeps 0.99% and 0.86% for its own
   part. The requirements share the limit

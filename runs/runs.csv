@@ -32,3 +32,7 @@ grade-1100-full1,2026-12-23,7964151,1.1 GHz grade full sign-off with the release
 ci-13,2026-12-23,7964151,make ci with both grades from a clean clone with an empty HOME (passed in 1074 s beside three sign-off runs),8,,,,,,,,,,README.md
 record-base-1100,2026-12-23,c2be6f9,figure checks with --record (9 passed),8,,,+0.0355,0,met,+0.0129,,0,12084,runs/grade-1100.rst
 record-respin-1100,2026-12-23,c2be6f9,figure checks with --record (9 passed),8,,,+0.0355,0,met,+0.0129,,0,12084,runs/grade-1100.rst
+release-1.2 henc,2026-12-24,6ac797a,signed off with the release bars (PASS),8,87146,57.0,+0.0285,0,met,+0.0129,,0,11965,runs/release-1.2.rst
+release-1.2 henc_respin,2026-12-24,6ac797a,signed off with the release bars (PASS),8,87146,57.0,+0.0285,0,met,+0.0129,,0,11965,runs/release-1.2.rst
+release-1.2 henc_1100,2026-12-24,6ac797a,signed off with the release bars (PASS),8,87808,57.3,+0.0355,0,met,+0.0129,,0,12084,runs/release-1.2.rst
+release-1.2 henc_1100_respin,2026-12-24,6ac797a,signed off with the release bars (PASS),8,87808,57.3,+0.0355,0,met,+0.0129,,0,12084,runs/release-1.2.rst

@@ -8,56 +8,50 @@ clock domain. It is one flat block in ASAP7 with 24 SRAM macros, clocked at 1.0 
 (`clk_fabric`). It comes in two revisions: the base, and a metal-only respin that takes equal minimum merge
 costs to the later table entry and adds a sticky length-limit bit to the status reply.
 
-![Routed layout of henc](doc/henc_layout.png)
+It comes in two speed grades with `clk_core` at 1.0 GHz (`henc`) and 1.1 GHz (`henc_1100`, 909 ps), from the same
+RTL, outline, pins, macros and keep-out; `make GRADE=1100` builds the faster grade in `build/1100/`.
 
-The picture is the routed base of run `release-1.1`, drawn by `make picture-route` without the supply mesh and
-without M6 and M7: the histogram field on the left with the keep-out and its corridor as the empty column in the
-north half between the second and third bank columns, the two code tables on the right and the FIFO in the
-south-east corner.
+![Routed layout of henc, 1.0 GHz grade](doc/henc_layout.png)
 
-## Release 1.1
+Routed base of the 1.0 GHz grade, run `release-1.2`, drawn by `make picture-route`: standard cells and M1 to M5 in
+the router's layer colours, the supply mesh, M6, M7, fill and blockages hidden; histogram banks green, the
+partner and cost tables olive, the work tables blue-grey, the code tables magenta, the FIFO register files red;
+the keep-out and its corridor are the two empty boxes outlined in yellow. `doc/henc_layout_1100.png` is the
+1.1 GHz grade drawn the same way, and `doc/henc_density.png` and `doc/henc_density_1100.png` give each grade's
+placement density on 2 um bins (blue low to red full, macros full).
 
-Release 1.1 is commit 77ebf54. It moves the monitor's keep-out to the block's temperature peak: a spine of the
-keep-out's width now splits histogram columns B and C, the keep-out stands in it at the third bank row, and the
-cost and partner tables stand against its south edge (plan, section Keep-out). Both revisions were rebuilt from
-one clean checkout by `make signoff THREADS=8 SIGNOFF_FLAGS=--release` (run `release-1.1`, run record Release
-1.1). Both gave SIGNOFF PASS, and every check of our own passed but the hot-spot check, whose miss at thin
-substrates stands in `signoff/pending`. Commits after 77ebf54 change documents, run records and the pending
-list, and the respin's negative proof and its test (see Status), which the release run did not use.
+## Release 1.2
 
-| Target | Limit | Base | Respin | Run |
-| --- | --- | --- | --- | --- |
-| Sign-off verdict (`signoff run --release`) | SIGNOFF PASS | PASS (29 passed) | PASS (30 passed, frozen included) | `release-1.1` |
-| Count-to-build cycles, sustained workload | at most 50,000 | 23,258 | 23,258 | `release-1.1` |
-| Setup, func, SS / TT / FF | >= 0 | +28.5 / +267.4 / +342.1 ps | +28.5 / +267.4 / +342.1 ps | `release-1.1` |
-| Setup, shift, SS / TT / FF | >= 0 | +818.0 / +881.4 / +914.3 ps | +818.0 / +881.4 / +914.3 ps | `release-1.1` |
-| Hold, both modes, SS / TT / FF | >= 0 | +32.3 / +18.9 / +12.9 ps | +32.3 / +18.9 / +12.9 ps | `release-1.1` |
-| Clock-pin slew at TT | at most 60 ps | 27.5 ps | 27.5 ps | `release-1.1` |
-| Static IR drop, VDD / VSS | at most 2.5% | 1.51% / 1.64% | 1.51% / 1.64% | `release-1.1` |
-| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | `release-1.1` |
-| Bench runs, gate-level runs | all pass | 7 of 7, 14 of 14 | 8 of 8, 16 of 16 | `release-1.1` |
-| Coverage, lines / branches | at least 90% | 99.9% / 98.8% | 99.9% / 98.8% | `release-1.1` |
-| Mutants caught, all / control | at least 85% / 70% | 93% / 100% | 93% / 100% | `release-1.1` |
-| Power, workload at SS | (estimate) | 122.7 mW | 122.7 mW | `release-1.1` |
-| Die area | 56,400 to 56,950 um2 | 56,949.2 um2 | 56,949.2 um2 | `release-1.1` |
-| Utilization at the floorplan, aspect | 52% +/- 1, 1.3 | 52.03%, 1.300 | unchanged | `release-1.1` |
-| Synthesized cells | at most 1.5 x the planned 100,000 | 67,866 | 67,678 (patched RTL) | `release-1.1` |
-| SLVT share | at most 28% of cells | 7.4% | unchanged | `release-1.1` |
-| Spare cells | 2%, every cell within 25 um | 1,880 (2.16%), worst 20.1 um | 3 used, 1,783 free | `release-1.1` |
-| Scan chains | 16, chain 15 fabric only | 15 x 817-818 core, 239 fabric | unchanged | `release-1.1` |
-| Keep-out at the hot spot, 50 / 75 / 100 / 150 / 300 um / semi-infinite | at least 95% of the peak at every thickness | 93.8% / 94.97% / 95.5% / 96.1% / 96.5% / 96.9%, missed at 50 and 75 um | unchanged | `release-1.1` |
-| Respin spare cells per change | at most 30 | | tie 1, sticky 2 | `release-1.1` |
-| XOR below M1 against the base | empty | | 0 differences on 35 layers | `release-1.1` |
-| Equivalence of each step to its patched RTL | proved | | tie and respin proved (exit 0) | `release-1.1` |
+Release 1.2 is commit 6ac797a (run `release-1.2`, run record Release 1.2). Both grades were rebuilt from one clean
+checkout by `make signoff THREADS=7 SIGNOFF_FLAGS=--release` and the same with `GRADE=1100`, side by side. All four
+levels gave SIGNOFF PASS with the release bars, each record check passed 16 of 16, and every check of our own
+passed but the two listed misses (hot-spot ratio, negative proof), which are reported as open.
 
-Every timing and power figure that involves a macro is an estimate, because the kit's macro views are typical
-only. The block is one flat level, so flat timing across a hierarchy does not apply. The respin's cells are the
-base's, so its cell, Vt and scan figures are the base's. The keep-out's figure at 75 um is 94.97%, which the check
-prints as 95.0% and fails.
+| Target | Limit | 1.0 GHz base | 1.0 GHz respin | 1.1 GHz base | 1.1 GHz respin |
+| --- | --- | --- | --- | --- | --- |
+| Sign-off verdict (`--release`) | SIGNOFF PASS | PASS (29) | PASS (30) | PASS (29) | PASS (30) |
+| Setup, func, SS / TT / FF | >= 0 | +28.5 / +267.4 / +342.1 ps | same | +35.5 / +195.7 / +251.0 ps | same |
+| Setup, shift, SS / TT / FF | >= 0 | +818.0 / +881.4 / +914.3 ps | same | +727.8 / +791.1 / +823.9 ps | same |
+| Hold, both modes, SS / TT / FF | >= 0 | +32.3 / +18.9 / +12.9 ps | same | +31.8 / +20.0 / +12.9 ps | same |
+| Running minimum with the tie stage (`make respin-room`) | >= 40 ps | +91.7 ps (1.0 ns) | | +70.7 ps (909 ps) | |
+| Clock-pin slew at TT, port skew | at most 60 ps | 27.5 ps, 13.9 ps | same | 31.6 ps, 30.5 ps | same |
+| Static IR drop, VDD / VSS | at most 2.5% | 1.51% / 1.64% | same | 1.58% / 1.72% | same |
+| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| Power, workload at SS (estimate) | | 122.7 mW | 122.7 mW | 130.2 mW | 130.2 mW |
+| Die, utilization at the floorplan / placed | 56,400 to 56,950 um2 | 56,949.2 um2, 52.03% / 57.0% | same | 56,949.2 um2, 52.22% / 57.3% | same |
+| Synthesized cells, SLVT share | 150,000, 28% | 67,866, 7.4% | 67,678 | 68,746, 6.7% | 68,935 |
+| Spare cells | 2%, within 25 um | 1,880 (2.16%), 20.1 um | 3 used, 1,783 free | 1,840 (2.09%), 19.0 um | 3 used, 1,745 free |
+| Keep-out at the hot spot, 50 / 75 / 100 / 150 / 300 um / semi-infinite | 95% at every thickness | 93.8 / 94.97 / 95.5 / 96.1 / 96.5 / 96.9%, missed at 50 and 75 um | unchanged | 93.9 / 95.0 / 95.6 / 96.1 / 96.6 / 97.0%, missed at 50 um | unchanged |
+| Respin spare cells, XOR below M1, proofs | 30 a change, empty, exit 0 | | tie 1, sticky 2; 0 of 35; exit 0 | | tie 1, sticky 2; 0 of 35; exit 0 |
+| Bench, gate-level runs, coverage, mutants | | 7 of 7, 14 of 14, 99.9 / 98.8%, 93% / 100% | 8 of 8, 16 of 16 | same RTL | same RTL |
 
-The keep-out stands from (86.60, 111.12) to (110.60, 147.12) um. The block's peak rise lies in the cost table at
-(110.6, 108.1) um, 3 um south of the keep-out's south-east corner, at every thickness, and that corner is the
-keep-out's hottest point. The integration notes give the model and the figures for placing the monitor.
+Every figure that involves a macro is an estimate, because the kit's macro views are typical only. The 1.1 GHz
+grade closed on its first trial: synthesis at 909 ps and one clock-arrival target per table (run record Speed
+grade 1.1 GHz). The keep-out stands from (86.60, 111.12) to (110.60, 147.12) um in both grades, and the peak rise
+lies in the cost table at (110.6, 108.1) um, 3 um south of the keep-out's south-east corner.
+
+Release 1.1 (commit 77ebf54, run `release-1.1`) moved the keep-out into the spine between columns B and C; its
+1.0 GHz figures are those above.
 
 Release 1.0 (commit e4c7565, run `release-1.0`) had the keep-out from (145.04, 160.00) to (169.04, 196.00) um and
 signed off both revisions with setup +43.3 ps and hold +8.2 ps at SS and FF, 1.51% / 1.74% of IR drop, 122.4 mW,
@@ -75,18 +69,19 @@ the sign-off command, synthesis, the layout flow through global placement with i
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of
 the placed netlist against the RTL, the early sign-off check on the placed DEF, the floorplan and scan check, the
 four-state reset check, the scan shift simulation and the model's hand-worked cases. Each check of our own also
-runs once on a bad input, where it must fail. It took 11 minutes (657 s) on a clean clone of 77ebf54 with an
-empty HOME, beside the release run, and 14 minutes (845 s) on a clean clone of 9702f2f.
+runs once on a bad input, where it must fail. Beside these, a second make takes the 1.1 GHz grade through
+synthesis, placement, the placed netlist's equivalence proof, the early sign-off check and the floorplan check.
+It took 18 minutes (1,074 s) on a clean clone of 7964151 with an empty HOME, beside three sign-off runs.
 
-`make signoff` rebuilds both revisions from a clean checkout and signs both off: the base to GDS with our own
+`make signoff` (with `GRADE=1100` for the faster grade) rebuilds both revisions from a clean checkout and signs both off: the base to GDS with our own
 checks (floorplan and keep-out, Vt share, spares, room for the respin, scan shift, reset X check) and the full
 sign-off, then the hot-spot check on the run's power and its bad input, release 1.0 built again from its commit;
 then the respin's two stages on the base's routed database, their equivalence proofs, the XOR below M1, the spare
 cells used and left, and the respin's full sign-off; then the hand-off views of both revisions (`make handoff`,
 see the integration notes); and last the test of the negative proof, the respin netlist against the unpatched
 RTL. A check of our own whose miss `signoff/pending` lists (the hot-spot ratio and the negative proof) prints its
-failure and reports it as open. The release run took 86 minutes on 8 cores, and the negative proof from a reset
-adds about 43 minutes on 4 threads. It is not part of CI. `SIGNOFF_FLAGS=--release` applies the release bars.
+failure and reports it as open. Run side by side on 7 threads each, the two grades took 144 and 122 minutes, the negative proof
+included. The hot-spot check's bad input is built by the 1.0 GHz grade only. It is not part of CI. `SIGNOFF_FLAGS=--release` applies the release bars.
 `make check-hotspot-placed` judges a placed layout's keep-out with an earlier run's cell powers.
 
 The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and equivalence
@@ -144,8 +139,8 @@ Open (the misses stand in `signoff/pending`):
   open. The release run used the earlier test, which accepted no answer. The respin record (Negative proof from
   a reset) gives the runs and why neither change reaches a port soon after a reset. The bench tells the
   revisions apart.
-- `make respin-room` times the respin's paths with the router's own extraction, which read 137.5 ps on a trial
-  where the sign-off parasitics gave 60.1 ps (design review row 30).
+- The 1.1 GHz grade's keep-out reads 93.9% of the peak rise at 50 um (95.0% at 75 um and above), the same
+  miss as the 1.0 GHz grade's.
 - Two mutants survive and one is set aside by the check's rule. None can be seen at the ports, as
   `tb/README.rst` shows for each.
 - Every macro timing, power and IR figure is an estimate, because the kit's macro views are typical only.
