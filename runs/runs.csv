@@ -36,3 +36,4 @@ release-1.2 henc,2026-12-24,6ac797a,signed off with the release bars (PASS),8,87
 release-1.2 henc_respin,2026-12-24,6ac797a,signed off with the release bars (PASS),8,87146,57.0,+0.0285,0,met,+0.0129,,0,11965,runs/release-1.2.rst
 release-1.2 henc_1100,2026-12-24,6ac797a,signed off with the release bars (PASS),8,87808,57.3,+0.0355,0,met,+0.0129,,0,12084,runs/release-1.2.rst
 release-1.2 henc_1100_respin,2026-12-24,6ac797a,signed off with the release bars (PASS),8,87808,57.3,+0.0355,0,met,+0.0129,,0,12084,runs/release-1.2.rst
+ci-14,2026-12-24,70fdd20,make ci with both grades from a clean clone with an empty HOME (passed in 729 s),8,,,,,,,,,,README.md

@@ -71,7 +71,8 @@ the placed netlist against the RTL, the early sign-off check on the placed DEF, 
 four-state reset check, the scan shift simulation and the model's hand-worked cases. Each check of our own also
 runs once on a bad input, where it must fail. Beside these, a second make takes the 1.1 GHz grade through
 synthesis, placement, the placed netlist's equivalence proof, the early sign-off check and the floorplan check.
-It took 18 minutes (1,074 s) on a clean clone of 7964151 with an empty HOME, beside three sign-off runs.
+It took 12 minutes (729 s) on a clean clone of 70fdd20 with an empty HOME, and 18 minutes (1,074 s) on one of
+7964151 beside three sign-off runs.
 
 `make signoff` (with `GRADE=1100` for the faster grade) rebuilds both revisions from a clean checkout and signs both off: the base to GDS with our own
 checks (floorplan and keep-out, Vt share, spares, room for the respin, scan shift, reset X check) and the full
