@@ -83,3 +83,23 @@ cell (7964151).
 
 Trial 1 met every closure target of the plan at its first sign-off timing run, so no second trial was laid out,
 and the lane regions and the other means of the plan were not needed. The layout then went to the full sign-off.
+
+Full sign-off of trial 1
+------------------------
+
+The first full sign-off of trial 1 (run ``grade-1100-full1``, ``make GRADE=1100 SIGNOFF_FLAGS=--release signoff``
+at 7964151) failed the base: 26 checks passed, and power failed because the workload run clocked ``clk_core`` at
+1 ns against the 909 ps signed off, so IR had no power to use (ERROR) and the record had no rows yet.
+
+::
+
+    FAIL  power        3 of 4 items passed
+          fail period/clk_core: the workload test=workload runs clk_core at 1 ns, and the mode func signs it off at 0.909 ns
+    ERROR ir           0 of 1 items passed
+    SIGNOFF FAIL henc_1100 (not signed off): 26 passed; failed: power, ir, record
+
+The grade's configurations now give the workload ``+period_ns=0.909`` (7e43e17). With it, ``--only power,ir``
+on the same layout passed, at 130.18 mW and 1.72% of drop. The respin's full sign-off on that base, started
+before the record rows existed, passed 29 checks and failed only the record. A hand-off of that working build
+stopped on the base's missing IR log, while the respin's view checks passed. All of it passed in run
+``release-1.2`` (run record Release 1.2).

@@ -3,7 +3,7 @@ Release 1.2
 
 Release 1.2 is commit 6ac797a. It adds the 1.1 GHz speed grade (``henc_1100`` and ``henc_1100_respin``, run
 record Speed grade 1.1 GHz) beside the released 1.0 GHz grade. Both grades were built from one clean clone of
-6ac797a in ``/var/cache/ci/rel12`` by two makes side by side on 7 threads each (run ``release-1.2``):
+6ac797a by two makes side by side on 7 threads each (run ``release-1.2``):
 
 ::
 
