@@ -14,7 +14,7 @@ SIGNOFF_DIR_respin ?= $(BUILD)/signoff/henc_respin
 
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
-HANDOFF_SOURCES = flow/handoff.tcl flow/henc.cfg constraints/henc_handoff.sdc constraints/henc_func.sdc \
+HANDOFF_SOURCES = flow/handoff.tcl flow/settings.tcl $(LAYOUT_SETTINGS) constraints/henc_handoff.sdc constraints/henc_func.sdc \
 	constraints/henc_shift.sdc constraints/henc_common.sdc constraints/henc_grade.sdc
 SPARE_MAP_SCRIPT = scripts/spare_map.py
 
@@ -90,7 +90,7 @@ $(HANDOFF_OUT)/henc.gds: $(HANDOFF_STEM).gds
 $(HANDOFF_OUT)/henc.v: $(HANDOFF_STEM).v
 	$(handoff_copy)
 
-$(HANDOFF_OUT)/henc.lef: $(HANDOFF_DB) flow/handoff.tcl flow/henc.cfg
+$(HANDOFF_OUT)/henc.lef: $(HANDOFF_DB) flow/handoff.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
 	$(call handoff_session,abstract,,,)
 
 # TIMING VIEWS, ONE SESSION A CORNER

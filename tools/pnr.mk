@@ -5,7 +5,7 @@ PLACE_DIR = $(BUILD)/place
 PLACE_NETLIST ?= $(BUILD)/synth/henc.v
 PLACE_SDC ?= constraints/henc_func.sdc
 PLACE_SDC_FILES = $(PLACE_SDC) constraints/henc_common.sdc constraints/henc_grade.sdc
-FLOW_COMMON = flow/setup.tcl flow/henc.cfg $(GRADE_SETTINGS)
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
 
 # $(call laypnr_stage,SCRIPT,LOG): runs one stage of the layout flow and shows the end of its log on failure.
 define laypnr_stage
@@ -40,17 +40,17 @@ $(PLACE_DIR)/henc_placed.def: $(PLACE_DIR)/henc_place.odb flow/stitch.tcl flow/s
 	grep -E '^(SPARES|PLACED)' $(PLACE_DIR)/stitched.log
 
 # The pictures are drawn by OpenROAD, which reads the DEF.
-$(PLACE_DIR)/henc_place.png: $(PLACE_DIR)/henc_placed.def flow/picture.tcl flow/henc.cfg
+$(PLACE_DIR)/henc_place.png: $(PLACE_DIR)/henc_placed.def flow/picture.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_VIEW=layout \
 		openroad -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || (tail -20 $(PLACE_DIR)/picture.log; exit 1)
 
-$(PLACE_DIR)/henc_place_density.png: $(PLACE_DIR)/henc_placed.def flow/picture.tcl flow/henc.cfg
+$(PLACE_DIR)/henc_place_density.png: $(PLACE_DIR)/henc_placed.def flow/picture.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_VIEW=density \
 		openroad -exit flow/picture.tcl > $(PLACE_DIR)/picture_density.log 2>&1 \
 		|| (tail -20 $(PLACE_DIR)/picture_density.log; exit 1)
 
 check-floorplan: $(PLACE_DIR)/henc_placed.def
-	python3 scripts/check_floorplan.py --settings flow/henc.cfg \
+	python3 scripts/check_floorplan.py $(addprefix --settings ,$(LAYOUT_SETTINGS)) \
 		--floorplan $(PLACE_DIR)/henc_floorplan.def --placed $(PLACE_DIR)/henc_placed.def
 
 # The bad layout turns the first histogram bank, drops the keep-out's M3 blockage and moves clk_core to the
@@ -61,7 +61,7 @@ test-check-floorplan: $(PLACE_DIR)/henc_placed.def
 		-e '/- LAYER M3 \+ EXCEPTPGNET/d' \
 		-e '/- clk_core \+ NET/,/PLACED/s/PLACED \( [0-9]+ [0-9]+ \)/PLACED ( 50000 42 )/' \
 		$< > $(BUILD)/check-floorplan/bad.def
-	! python3 scripts/check_floorplan.py --settings flow/henc.cfg --floorplan $(PLACE_DIR)/henc_floorplan.def \
+	! python3 scripts/check_floorplan.py $(addprefix --settings ,$(LAYOUT_SETTINGS)) --floorplan $(PLACE_DIR)/henc_floorplan.def \
 		--placed $(BUILD)/check-floorplan/bad.def > $(BUILD)/check-floorplan/bad.txt
 	cat $(BUILD)/check-floorplan/bad.txt
 	test "$$(grep -c '^FAIL' $(BUILD)/check-floorplan/bad.txt)" -eq 3

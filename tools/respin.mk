@@ -43,7 +43,7 @@ $(RESPIN_DIR):
 	mkdir -p $@
 
 # TIE CHANGE ON THE FILLED BASE
-$(RESPIN_DIR)/tie.sum: flow/eco_tie.tcl flow/eco_spares.tcl flow/setup.tcl flow/henc.cfg $(GRADE_SETTINGS) \
+$(RESPIN_DIR)/tie.sum: flow/eco_tie.tcl flow/eco_spares.tcl flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS) \
 		route-always | $(RESPIN_DIR)
 	$(call content_stamp,$(RESPIN_BASE))
 
@@ -55,7 +55,7 @@ $(RESPIN_DIR)/henc_tie.odb: $(RESPIN_BASE)/henc_final.odb $(RESPIN_DIR)/tie.sum
 $(RESPIN_DIR)/henc_tie.def $(RESPIN_DIR)/henc_tie.v: $(RESPIN_DIR)/henc_tie.odb ;
 
 # STICKY CHANGE ON TOP OF IT
-$(RESPIN_DIR)/sticky.sum: flow/eco_sticky.tcl flow/eco_spares.tcl flow/setup.tcl flow/henc.cfg $(GRADE_SETTINGS) route-always \
+$(RESPIN_DIR)/sticky.sum: flow/eco_sticky.tcl flow/eco_spares.tcl flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS) route-always \
 		| $(RESPIN_DIR)
 	$(call content_stamp,$(RESPIN_BASE))
 

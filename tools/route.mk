@@ -6,7 +6,7 @@ PLACE_DIR ?= $(BUILD)/place
 ROUTE_DIR ?= $(BUILD)/route
 ROUTE_SDC ?= constraints/henc_func.sdc
 ROUTE_SHIFT_SDC ?= constraints/henc_shift.sdc
-ROUTE_COMMON = flow/setup.tcl flow/henc.cfg $(GRADE_SETTINGS) $(ROUTE_SDC) $(ROUTE_SHIFT_SDC) \
+ROUTE_COMMON = flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS) $(ROUTE_SDC) $(ROUTE_SHIFT_SDC) \
 	constraints/henc_common.sdc constraints/henc_grade.sdc
 FINISH_FROM ?= route
 
@@ -72,6 +72,16 @@ $(ROUTE_DIR)/henc_eco.odb: $(ROUTE_DIR)/henc_route.odb $(ROUTE_DIR)/eco.sum
 eco: $(ROUTE_DIR)/henc_eco.odb
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) finish gds FINISH_FROM=eco
 
+# GLOBAL ROUTE REPORT
+# Use and overflow by layer of the clock tree stage's database routed globally, and the congestion report, to
+# judge a trial before detailed routing.
+.PHONY: grt-report
+grt-report: $(ROUTE_DIR)/henc_cts.odb flow/grt_report.tcl
+	THREADS=$(THREADS) PLACE_DIR=$(PLACE_DIR) ROUTE_DIR=$(ROUTE_DIR) SDC_FILE=$(ROUTE_SDC) \
+		GRT_REPORT=$(ROUTE_DIR)/grt_congestion.rpt laypnr -exit flow/grt_report.tcl > $(ROUTE_DIR)/grt.log 2>&1 \
+		|| (tail -30 $(ROUTE_DIR)/grt.log; exit 1)
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(ROUTE_DIR)/grt.log
+
 # FILL AND FINAL OUTPUTS
 $(ROUTE_DIR)/finish.sum: flow/finish.tcl $(ROUTE_COMMON) route-always
 	$(call content_stamp,$(FINISH_FROM))
@@ -89,11 +99,11 @@ $(ROUTE_DIR)/henc_final.gds: $(ROUTE_DIR)/henc_final.def flow/gds.py
 	@grep '^GDS' $(ROUTE_DIR)/gds.log
 
 # The pictures are drawn by OpenROAD, which reads the DEF.
-$(ROUTE_DIR)/henc_route.png: $(ROUTE_DIR)/henc_final.def flow/picture.tcl flow/henc.cfg
+$(ROUTE_DIR)/henc_route.png: $(ROUTE_DIR)/henc_final.def flow/picture.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_VIEW=layout \
 		openroad -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 || (tail -20 $(ROUTE_DIR)/picture.log; exit 1)
 
-$(ROUTE_DIR)/henc_route_density.png: $(ROUTE_DIR)/henc_final.def flow/picture.tcl flow/henc.cfg
+$(ROUTE_DIR)/henc_route_density.png: $(ROUTE_DIR)/henc_final.def flow/picture.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_VIEW=density \
 		openroad -exit flow/picture.tcl > $(ROUTE_DIR)/picture_density.log 2>&1 \
 		|| (tail -20 $(ROUTE_DIR)/picture_density.log; exit 1)
