@@ -1,22 +1,38 @@
-# SPEED GRADE
+# SPEED GRADE AND OUTLINE
 # GRADE selects the core clock and the sign-off level: 1000 (the default, 1.0 GHz, level henc, build/) or 1100
 # (1.1 GHz, 909 ps, level henc_1100, build/1100/). make exports the period to synthesis, layout and sign-off's
 # constraints, and the grade to the layout's settings (flow/henc.cfg).
+# OUTLINE selects the outline: released (the default) or compact, the 62% outline of the chip's array of engines
+# (level henc_compact, build/compact/), which is built at the released grade only.
 GRADE ?= 1000
+OUTLINE ?= released
 ifeq ($(GRADE),1000)
 LEVEL := henc
-BUILD ?= build
+DEFAULT_BUILD := build
 export HENC_CORE_PERIOD := 1000
 else ifeq ($(GRADE),1100)
 LEVEL := henc_1100
-BUILD ?= build/1100
+DEFAULT_BUILD := build/1100
 export HENC_CORE_PERIOD := 909
 else
 $(error GRADE must be 1000 or 1100)
 endif
+ifeq ($(OUTLINE),compact)
+ifneq ($(GRADE),1000)
+$(error the compact outline is built at GRADE=1000 only)
+endif
+LEVEL := henc_compact
+DEFAULT_BUILD := build/compact
+else ifneq ($(OUTLINE),released)
+$(error OUTLINE must be released or compact)
+endif
+BUILD ?= $(DEFAULT_BUILD)
 export HENC_GRADE := $(GRADE)
-# The layout settings that the faster grade changes, read by flow/setup.tcl over flow/henc.cfg
+export HENC_OUTLINE := $(OUTLINE)
+# The layout settings that a grade or an outline changes, read by flow/settings.tcl over flow/henc.cfg
 GRADE_SETTINGS := $(if $(filter-out 1000,$(GRADE)),flow/henc_$(GRADE).cfg)
+OUTLINE_SETTINGS := $(if $(filter-out released,$(OUTLINE)),flow/henc_$(OUTLINE).cfg)
+LAYOUT_SETTINGS := flow/henc.cfg $(GRADE_SETTINGS) $(OUTLINE_SETTINGS)
 
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
@@ -56,15 +72,18 @@ early: $(BUILD)/place/henc_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-# The released grade's checks and the 1.1 GHz grade's synthesis and placement run side by side, each in its own
-# make and build folder, and each make's output is shown when it ends.
-CI_RELEASED := lock bench bench-respin mutants coverage synth place eqcheck-place early check-floorplan \
-	test-check-floorplan reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck scan-shift test-scan-shift model-cases
-CI_FAST := synth place eqcheck-place early check-floorplan
+# The released grade's checks, the 1.1 GHz grade's synthesis and placement and the compact outline's run side by
+# side, each in its own make and build folder, and each make's output is shown when it ends. Both released grades
+# must still place byte for byte as in release 1.2, whose sign-off verdicts then stand.
+CI_RELEASED := lock bench bench-respin mutants coverage synth place check-release-place eqcheck-place early \
+	check-floorplan test-check-floorplan reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck scan-shift \
+	test-scan-shift model-cases
+CI_FAST := synth place check-release-place eqcheck-place early check-floorplan
+CI_COMPACT := synth place eqcheck-place early check-floorplan
 
-.PHONY: ci-released ci-fast
+.PHONY: ci-released ci-fast ci-compact
 ci:
-	$(MAKE) -j2 --output-sync=recurse ci-released ci-fast
+	$(MAKE) -j3 --output-sync=recurse ci-released ci-fast ci-compact
 
 ci-released:
 	$(MAKE) -j1 GRADE=1000 $(CI_RELEASED)
@@ -72,11 +91,37 @@ ci-released:
 ci-fast:
 	$(MAKE) -j1 GRADE=1100 $(CI_FAST)
 
+ci-compact:
+	$(MAKE) -j1 OUTLINE=compact $(CI_COMPACT)
+
+# RELEASED PLACEMENT
+.PHONY: check-release-place
+check-release-place: $(BUILD)/place/henc_placed.def
+	@sum=$$(sha256sum $< | cut -d ' ' -f 1); \
+	if grep -q "^$$sum $(LEVEL)$$" runs/release-1.2-placed.sha256; then \
+		echo "PASS $(LEVEL): the placed DEF is release 1.2's ($$sum)"; \
+	else echo "FAIL $(LEVEL): the placed DEF ($$sum) is not release 1.2's"; exit 1; fi
+
+# LAYOUT FIGURES
+# East-west wires across each histogram column's edges against the tracks there (GAPS=a,b,c gives another
+# outline's gaps), and the cell area that the layout added after synthesis, by kind.
+.PHONY: field-crossings area-by-kind
+field-crossings: $(BUILD)/route/henc_final.def
+	python3 scripts/field_crossings.py $(addprefix --lef ,$(ROUTE_LEFS)) --routed $< $(if $(GAPS),--gaps $(GAPS)) \
+		> $(BUILD)/route/field_crossings.txt; status=$$?; cat $(BUILD)/route/field_crossings.txt; exit $$status
+
+area-by-kind: $(BUILD)/route/henc_final.def $(BUILD)/synth/henc.v
+	for stage in place/henc_placed route/henc_final; do \
+		python3 scripts/area_by_kind.py $(addprefix --lef ,$(ROUTE_LEFS)) --netlist $(BUILD)/synth/henc.v \
+			--def $(BUILD)/$$stage.def > $(BUILD)/$$stage.area.txt || { cat $(BUILD)/$$stage.area.txt; exit 1; }; \
+		sed "s|^AREA|AREA $$stage|" $(BUILD)/$$stage.area.txt; \
+	done
+
 # FULL SIGN-OFF FROM A CLEAN CHECKOUT
 # The floorplan check reads the routed DEF too, for the keep-out, pins, macros and layers after routing.
 check-routed: $(BUILD)/route/henc_final.def
-	python3 scripts/check_floorplan.py --settings flow/henc.cfg \
-		--floorplan $(BUILD)/place/henc_floorplan.def --placed $<
+	python3 scripts/check_floorplan.py $(addprefix --settings ,$(LAYOUT_SETTINGS)) \
+		--floorplan $(BUILD)/place/henc_floorplan.def --placed $< --routed
 
 # Both revisions, the base first because the respin is an edit of its routed database, then the hand-off views.
 # The negative proof of the respin goes last, since it takes longest and has not yet ended with a difference.
@@ -102,20 +147,34 @@ HOTSPOT_DIR = $(BUILD)/check-hotspot
 HOTSPOT_POWER ?= $(BUILD)/signoff/henc/power/instances.tsv
 RELEASE_1_0 = e4c7565
 # The bad input is the same for both grades, so only the released grade's build makes it.
-HOTSPOT_TEST := $(if $(filter 1000,$(GRADE)),test-check-hotspot)
+HOTSPOT_TEST := $(if $(filter 1000-released,$(GRADE)-$(OUTLINE)),test-check-hotspot) test-check-hotspot-listed
 RELEASE_1_0_DIR = $(BUILD)/release-1.0
 
 # A miss of the ratio that signoff/pending lists as hotspot_ratio is reported as open and lets the build go
-# on. Anything else that fails, such as an input that cannot be read, stops it.
+# on, as long as every reading is at or above the figure listed for its thickness (hotspot_listed in the layout
+# settings). A reading below it, or anything else that fails, such as an input that cannot be read, stops it.
+HOTSPOT_LISTED = $(shell sed -n 's/^set hotspot_listed *{\(.*\)}.*/\1/p' $(LAYOUT_SETTINGS) | tail -1)
+
 check-hotspot: $(BUILD)/signoff/henc/power/instances.tsv $(BUILD)/route/henc_final.def
 	mkdir -p $(HOTSPOT_DIR)
 	$(THERMAL_MAP) --def $(BUILD)/route/henc_final.def --power $< --png $(HOTSPOT_DIR)/rise_50um.png \
-		--png-inf $(HOTSPOT_DIR)/rise_semi_infinite.png > $(HOTSPOT_DIR)/routed.txt; \
-		status=$$?; cat $(HOTSPOT_DIR)/routed.txt; \
-		if [ $$status -ne 0 ] && grep -q "^THERMAL FAIL the keep-out's hottest point" $(HOTSPOT_DIR)/routed.txt \
-			&& grep -q '^hotspot_ratio ' signoff/pending; then \
-			echo "OPEN check-hotspot: the miss is listed in signoff/pending (hotspot_ratio)"; status=0; fi; \
+		--png-inf $(HOTSPOT_DIR)/rise_semi_infinite.png $(addprefix --listed ,$(HOTSPOT_LISTED)) \
+		> $(HOTSPOT_DIR)/routed.txt; status=$$?; cat $(HOTSPOT_DIR)/routed.txt; \
+		if [ $$status -eq 3 ] && grep -q '^hotspot_ratio ' signoff/pending; then \
+			echo "OPEN check-hotspot: the miss is listed in signoff/pending (hotspot_ratio) at $(HOTSPOT_LISTED)"; \
+			status=0; fi; \
 		exit $$status
+
+# The bad input of the listed figure is the same routed layout with the cost table's power moved 60 um east
+# of the keep-out, which must read below the listed figure and fail.
+.PHONY: test-check-hotspot-listed
+test-check-hotspot-listed: $(BUILD)/signoff/henc/power/instances.tsv $(BUILD)/route/henc_final.def
+	mkdir -p $(HOTSPOT_DIR)
+	$(THERMAL_MAP) --quick --def $(BUILD)/route/henc_final.def --power $< $(addprefix --listed ,$(HOTSPOT_LISTED)) \
+		--move u_seq.u_cost_ram.u_macro $$(sed -n "s/^FLOORPLAN keep-out (\([0-9.]*\), \([0-9.]*\)).*/\1 \2/p" \
+		$(BUILD)/place/floorplan.log | awk '{print $$1 + 60, $$2 - 6}') > $(HOTSPOT_DIR)/listed-bad.txt; \
+		status=$$?; cat $(HOTSPOT_DIR)/listed-bad.txt; test $$status -eq 1
+	grep -q "FAIL, below the listed" $(HOTSPOT_DIR)/listed-bad.txt
 
 .PHONY: check-hotspot-placed
 check-hotspot-placed: $(BUILD)/place/henc_placed.def

@@ -82,8 +82,40 @@ set top_margin [um [[[ord::get_db_tech] findLayer M4] getPitch]]
 # HISTOGRAM FIELD
 # The height left over by the banks goes into the three gaps between them,
 # which carry east-west wires across the columns on M2 and M4 as well as M6.
+# An outline may give the three gaps, south to north, in bank_gaps, where a '*'
+# takes an equal share of what the others leave.
 lassign [size_of fakeram_256x64] bank_width bank_height
 set bank_gap [expr {($core_height - 2 * $field_edge_gap - $top_margin - 4 * $bank_height) / 3.0}]
+set row_y [list [expr {$core_y0 + $field_edge_gap}]]
+if {[info exists bank_gaps]} {
+  if {[llength $bank_gaps] != 3} {
+    error "bank_gaps needs three gaps, not $bank_gaps"
+  }
+  set field_gaps [expr {$core_height - 2 * $field_edge_gap - $top_margin - 4 * $bank_height}]
+  set given 0.0
+  set shares 0
+  foreach gap $bank_gaps {
+    if {$gap eq "*"} {
+      incr shares
+    } else {
+      set given [expr {$given + $gap}]
+    }
+  }
+  set gaps [lmap gap $bank_gaps {expr {$gap eq "*" ? ($field_gaps - $given) / $shares : $gap}}]
+  if {[tcl::mathfunc::min {*}$gaps] <= 0.0 || abs([tcl::mathop::+ {*}$gaps] - $field_gaps) > 1e-6} {
+    error [format "bank_gaps %s do not fit the %.2f um that the banks leave" $bank_gaps $field_gaps]
+  }
+  foreach gap [lrange $gaps 0 2] {
+    lappend row_y [expr {[lindex $row_y end] + $bank_height + $gap}]
+  }
+} else {
+  set gaps [lrepeat 3 $bank_gap]
+  for {set row 1} {$row < 4} {incr row} {
+    lappend row_y [expr {$core_y0 + $field_edge_gap + $row * ($bank_height + $bank_gap)}]
+  }
+}
+puts [format "FLOORPLAN bank rows at y %s um, gaps %s um" [join [lmap y $row_y {format %.2f $y}] ", "] \
+  [join [lmap gap $gaps {format %.2f $gap}] ", "]]
 
 set column_x [expr {$core_x0 + $ingress_width}]
 set previous_orient {}
@@ -106,8 +138,7 @@ set column_names [dict keys $column_left]
 foreach inst [macros_of fakeram_256x64] {
   regexp {g_bank\\?\[(\d+)} [$inst getName] -> bank
   set column [lindex $column_names [expr {$bank / 4}]]
-  set row [expr {$bank % 4}]
-  set y [expr {$core_y0 + $field_edge_gap + $row * ($bank_height + $bank_gap)}]
+  set y [lindex $row_y [expr {$bank % 4}]]
   place_macro -macro_name [$inst getName] -location [list [dict get $column_left $column] $y] \
     -orientation [dict get $column_orient $column]
 }
@@ -157,8 +188,10 @@ lassign [size_of fakeram7_64x28] table_width table_height
 set table_row [expr {2 * $table_width + $table_pin_gap}]
 set table_x0 [expr {$spine_x0 + ($spine_width - $table_row) / 2.0}]
 set table_y [expr {$keepout_y0 - $table_height}]
-if {$table_y < $keepout_y0 - $bank_gap} {
-  error "the tables do not fit in the gap under bank row $keepout_row"
+set table_gap_height [lindex $gaps [expr {$keepout_row - 1}]]
+if {$table_y - $macro_halo < $keepout_y0 - $table_gap_height} {
+  error [format "the tables and their halo (%.2f um) do not fit in the %.2f um gap under bank row %d" \
+    [expr {$table_height + $macro_halo}] $table_gap_height $keepout_row]
 }
 foreach inst [macros_of fakeram7_64x28] {
   if {[string match *u_partner_ram* [$inst getName]]} {
@@ -219,7 +252,7 @@ foreach layer $keepout_layers {
 # its loop stay between the tables' pins, under the keep-out, so the partner
 # table's read loop stays short.
 set minimum_box [list [expr {$table_x0 + $table_width + $macro_halo / 4.0}] \
-  [expr {$keepout_y0 - $bank_gap + $macro_halo / 4.0}] \
+  [expr {$keepout_y0 - $table_gap_height + $macro_halo / 4.0}] \
   [expr {$table_x0 + $table_width + $table_pin_gap - $macro_halo / 4.0}] $keepout_y0]
 set region [odb::dbRegion_create $block running_minimum]
 $region setRegionType INCLUSIVE

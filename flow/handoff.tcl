@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] henc.cfg]
+source [file join [file dirname [info script]] settings.tcl]
 
 set_thread_count $::env(THREADS)
 set view $::env(HANDOFF_VIEW)

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] henc.cfg]
+source [file join [file dirname [info script]] settings.tcl]
 
 read_lef $platform_dir/lef/$tech_lef
 foreach vt $vt_flavors {

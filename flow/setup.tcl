@@ -1,8 +1,4 @@
-source [file join [file dirname [info script]] henc.cfg]
-# A faster speed grade's own settings go over the released grade's (make exports HENC_GRADE).
-if {[info exists ::env(HENC_GRADE)] && $::env(HENC_GRADE) ne "1000"} {
-  source [file join [file dirname [info script]] henc_$::env(HENC_GRADE).cfg]
-}
+source [file join [file dirname [info script]] settings.tcl]
 
 set_thread_count $::env(THREADS)
 set place_dir $::env(PLACE_DIR)

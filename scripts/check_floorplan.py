@@ -14,8 +14,15 @@ class Unreadable(Exception):
 
 # SETTINGS
 
-def read_settings(path):
+def read_settings(paths):
+    """Plain 'set' lines of each file in turn, a later file's over an earlier one's."""
     settings = {}
+    for path in paths:
+        read_settings_file(path, settings)
+    return settings
+
+
+def read_settings_file(path, settings):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -37,7 +44,6 @@ def read_settings(path):
                 raise Unreadable(f"settings line {number} has an open list: {line}")
             value = value[1:-1].split()
         settings[name] = value
-    return settings
 
 
 def setting(settings, name, kind=str):
@@ -363,6 +369,22 @@ def check_outline(report, sections, components, masters, settings):
     report.check("utilization", faults, f"{utilization:.2f}% of the core at the floorplan (target {target:.0f}% +/- 1)")
 
 
+def check_placed_utilization(report, sections, components, masters, settings, stage):
+    """Standard cells with taps and spares, and macros, over the core, after legalization or routing; fill is left
+    out."""
+    core = core_of(sections, settings)
+    area = 0.0
+    for component in components.values():
+        if not is_filler(masters, component["master"]):
+            box = component["box"]
+            area += (box[2] - box[0]) * (box[3] - box[1])
+    utilization = 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
+    bound = 100.0 * setting(settings, f"{stage}_utilization_max", float)
+    faults = [f"{utilization:.2f}% over the bound of {bound:.0f}%"] if utilization > bound else []
+    report.check(f"{stage} utilization", faults, f"{utilization:.2f}% of the core with taps, spares and macros, "
+                 f"fill left out (at most {bound:.0f}%)")
+
+
 def check_keepout(report, sections, components, settings):
     keepout = keepout_of(sections, settings)
     core = core_of(sections, settings)
@@ -604,9 +626,12 @@ def check_spares(report, sections, components, masters, settings):
 
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of the placed layout.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="layout settings; a later file's settings go over an earlier one's")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed, stitched design")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF given as --placed is the routed one: bound its utilization as routed")
     arguments = parser.parse_args()
     report = Report()
     try:
@@ -625,6 +650,8 @@ def main():
         placed = def_sections(arguments.placed)
         components = read_components(placed, masters)
         nets = read_nets(placed)
+        check_placed_utilization(report, placed, components, masters, settings,
+                                 "routed" if arguments.routed else "placed")
         check_keepout(report, placed, components, settings)
         check_pins(report, placed, read_pins(placed), settings)
         check_macros(report, components, masters, settings)

@@ -12,7 +12,9 @@ the surface is the sum over the sources of P / (2 pi k) times the kernel
 and 1 / r for a semi-infinite slab. The conductivity scales the field and not its shape or the ratios that the
 check judges. The keep-out is the M1 routing blockage of the keep-out's size in the DEF, and its hottest point is
 the highest grid value over the grid squares that it covers or touches, so its edge is included to half a grid
-step. It passes at a thickness when that value is at least --ratio of the block's peak.
+step. It passes at a thickness when that value is at least --ratio of the block's peak. A miss that signoff/pending
+lists carries its figure (--listed): a reading at or above it ends with exit status 3, and one below it fails
+like any other miss.
 
 --quick judges a placed DEF with the cell powers of an earlier run: placed cells that the report lacks get the
 report's mean cell power, and the report's power of cells that are not placed yet (the clock tree, repair
@@ -347,12 +349,21 @@ def main():
     parser.add_argument("--ratio", type=float, default=0.95)
     parser.add_argument("--box-layer", default="M1")
     parser.add_argument("--box-size", type=float, nargs=2, default=(24.0, 36.0))
+    parser.add_argument("--listed", action="append", default=[], metavar="T=PCT",
+                        help="a listed miss at thickness T (um, or inf): a reading of at least PCT per cent is "
+                        "reported as the listed miss, and exit status 3 tells it from a failure")
     parser.add_argument("--png", help="heat map at the thinnest slab")
     parser.add_argument("--png-inf", help="heat map of the semi-infinite slab")
     args = parser.parse_args()
 
     try:
         thicknesses = [float(value) for value in args.thickness.split(",")]
+        listed = {}
+        for item in args.listed:
+            thickness, _, figure = item.partition("=")
+            listed[float(thickness)] = float(figure)
+        if set(listed) - set(thicknesses):
+            raise Unreadable(f"a listed figure is given for a thickness that is not judged: {args.listed}")
         sizes = read_sizes(args.lef)
         cells = read_power(args.power)
         die, placed, box = read_def(args.def_file, sizes, args.box_layer, args.box_size)
@@ -374,6 +385,7 @@ def main():
         print(f"THERMAL note: {name} moved to ({float(x):.2f}, {float(y):.2f}) um")
     print(f"THERMAL keep-out ({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}) um")
     failed = []
+    misses = []
     for thickness in thicknesses:
         rise = field(grid, args.grid, thickness)
         if not np.all(np.isfinite(rise)) or rise.max() <= 0:
@@ -382,13 +394,22 @@ def main():
         result = judge(rise, box, origin, args.grid)
         ratio = result["box"] / result["peak"]
         label = "semi-infinite" if not math.isfinite(thickness) else f"{thickness:g} um"
-        verdict = "pass" if ratio >= args.ratio else "FAIL"
+        if ratio >= args.ratio:
+            verdict = "pass"
+        elif thickness in listed and 100 * ratio >= listed[thickness]:
+            verdict = f"listed miss (at least {listed[thickness]:g}%)"
+        elif thickness in listed:
+            verdict = f"FAIL, below the listed {listed[thickness]:g}%"
+        else:
+            verdict = "FAIL"
         print(f"THERMAL t {label}: peak {result['peak'] * 1e3:.2f} mK at ({result['peak_at'][0]:.1f}, "
-              f"{result['peak_at'][1]:.1f}) um; keep-out hottest {100 * ratio:.1f}% at "
+              f"{result['peak_at'][1]:.1f}) um; keep-out hottest {100 * ratio:.2f}% at "
               f"({result['box_at'][0]:.1f}, {result['box_at'][1]:.1f}), centre "
               f"{100 * result['centre'] / result['peak']:.1f}%, block mean "
               f"{100 * result['mean'] / result['peak']:.1f}%: {verdict}")
-        if ratio < args.ratio:
+        if verdict.startswith("listed"):
+            misses.append(label)
+        elif ratio < args.ratio:
             failed.append(label)
         if args.png and thickness == min(thicknesses):
             write_png(args.png, rise, box, origin, result["peak_at"], args.grid)
@@ -398,6 +419,10 @@ def main():
         print(f"THERMAL FAIL the keep-out's hottest point is below {100 * args.ratio:.0f}% of the block's peak "
               f"at t = {', '.join(failed)}")
         sys.exit(1)
+    if misses:
+        print(f"THERMAL LISTED the keep-out's hottest point is below {100 * args.ratio:.0f}% of the block's peak "
+              f"at t = {', '.join(misses)}, and at or above the listed figures there")
+        sys.exit(3)
     print(f"THERMAL PASS the keep-out's hottest point reads at least {100 * args.ratio:.0f}% of the block's "
           f"peak at every thickness given")
 
