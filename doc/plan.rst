@@ -616,3 +616,138 @@ Closure targets of the grade: setup and hold met at SS, TT and FF in both modes 
 running minimum at least 40 ps with the tie stage applied, the status bit's paths at least 40 ps, SLVT at most
 28% of the cells, and the checks of the released grade (spares, chains and their shift, the reset X check, the
 floorplan and keep-out check, the hot-spot estimate on the grade's own power, and the hand-off views).
+
+Compact outline
+---------------
+
+The chip places sixteen engines, so it takes a derivative of the 1.0 GHz block in a smaller outline: the sign-off
+level ``henc_compact`` and its respin ``henc_compact_respin``, built by ``make OUTLINE=compact`` in
+``build/compact`` with the layout settings of ``flow/henc_compact.cfg`` over the released ones. The RTL, the
+testbench, the model, the clocks, the port budgets, the pin edges, the keep-out's size and rules, the power limits
+and the respin's two changes are the released grade's. The released block keeps the requirements' 52%
+utilization; the 62% of this outline is the derivative's own, set by the chip's array of engines, and the
+specification's limits give it a die of 47,400 to 48,000 um2.
+
+Figures in this section that describe the released layout come from run ``compact-estimate``: the released grade
+rebuilt on this machine from the inputs of release 1.2 (its placed DEF byte for byte release 1.2's) and read with
+``scripts/field_crossings.py`` and ``scripts/area_by_kind.py``.
+
+Outline
+~~~~~~~
+
+Utilization keeps the block's definition: the frozen 9,470.1 um2 of cells and 19,091.9 um2 of macros over the
+core. At 62% and aspect 1.3 that is a core of 697 rows of 4,533 sites, 244.78 x 188.19 um (46,066 um2), and with
+2.16 um for the pins on each side a die of 249.10 x 192.51 um (47,955 um2), 8,994 um2 (15.8%) under the released
+die. 698 rows would give 48,022 um2, above the limit. The floorplan stage stops when the netlist is more than one
+point off 62%.
+
+The floorplan keeps the released order of zones, west to east, and takes the 22.36 um of width from the zones
+whose rows the released layout leaves emptiest. Each zone's share is its routed cell area in the released layout
+over its rows at the compact height (188.19 um), macros left out:
+
+=================  ========  ========  ================  =================  ==============================
+Zone               Released  Compact   Routed cells,     Share of rows,     Reason
+                   (um)      (um)      released (um2)    released/compact
+=================  ========  ========  ================  =================  ==============================
+ingress            26.0      18.0      1,550             29% / 46%          cells only in the middle 120 um
+lane channel 1     25.0      24.0      2,337             46% / 52%          one bank's operand logic a row
+spine              24.0      24.0      1,025             as released        the keep-out's width
+lane channel 2     25.0      24.0      2,729             53% / 60%          as channel 1, the densest zone
+sequencer          20.0      19.0      1,360             40% / 47%          the work macros take 10.5 um
+packer channel     39.6      28.24     2,099             26% / 41%          cells only near the tables'
+                                                                            pins, south of y 140 um
+=================  ========  ========  ================  =================  ==============================
+
+The four columns (16.72 um each), both code tables (20.33 um each) and the fabric strip (8 um) keep their widths.
+The columns stand at x 20.16, 60.88, 101.60 and 142.32 um, the spine from 77.60 to 101.60 um, code table 0
+(mirrored, pins east) from 178.04 to 198.37 um and code table 1 (pins west) from 226.61 to 246.94 um, both from
+one M4 pitch below the core's north edge down to y 23.70 um.
+
+Bank rows and gaps
+~~~~~~~~~~~~~~~~~~
+
+Four rows of 42 um banks leave 20.14 um of the core's height (one M4 pitch stays free at the north edge), against
+37.44 um in the released layout. The outer rows stay flush with the core's south and north edges. The gap under
+bank row 2 holds the two 64 x 28 tables (6 um tall, with a 2.16 um halo) and the running minimum, so it gets
+9.0 um, and the other two share the rest, 5.57 um each (``bank_gaps`` in the outline's settings). The bank rows
+start at y 2.16, 49.73, 100.73 and 148.30 um, which the placement snaps to 2.16, 49.78, 100.75 and 148.32 um. The
+floorplan script's fit test now counts the tables' halo: it stops if a table and its halo do not fit in the gap.
+
+Tables, running minimum and tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partner and cost tables stand side by side against the keep-out's south edge, pins 6 um apart, centred on the
+spine: the partner table (mirrored, pins east) from x 71.97 to 86.60 um and the cost table (pins west) from 92.60
+to 107.23 um, at y 94.75 to 100.75 um. The running minimum's region is the 4.92 x 8.46 um between their pins
+(41.6 um2, against 58.7 um2 released); its 125 cells took 23.3 um2 in the released routed layout, 56% of the
+compact region. The work macros stand stacked at the sequencer's east side (x 167.52 to 175.88 um), centred on
+the core's height. The FIFO's register files stand at the south edge (x 218.78 and 232.86 um), 4.7 um below code
+table 1, whose halo and theirs fit in that gap with 0.4 um to spare. The packer reads the code tables across the
+28.24 um channel between their pin edges, 11.4 um narrower than released.
+
+Pins and keep-out
+~~~~~~~~~~~~~~~~~
+
+The token pins and ``clk_core`` keep the middle 48 um of the west edge (y 72.26 to 120.26 um). The output stream
+and ``clk_fabric`` stand on the east edge between y 4.0 um and code table 1's halo at 21.59 um (17.6 um for 70
+pins on M4, against 34.9 um released). Reset, test and scan pins stay on the south edge, one scan pair for each
+strip of the chains.
+
+The keep-out keeps the released arrangement, because the tables make the peak in both outlines: it fills the
+spine from the south edge of bank row 2, (77.60, 100.75) to (101.60, 136.75) um, with its corridor to the north
+edge. Its south edge lies 4.49 um north of the core's middle, and its centre (89.60, 118.75) um is 41.6 um from
+the block's centre. The hot spot moves with the denser cells, so the keep-out is judged on each trial's placement
+with ``make check-hotspot-placed OUTLINE=compact`` and on the routed layout with ``make check-hotspot``.
+
+East-west routing across the histogram field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over a bank M1 to M4 are blocked and M5 and M7 run north and south, so M6 is the only layer that crosses a
+column there, and the gaps add M2 and M4. Each layer gives a gap its height over the pitch (M2 0.036 um less the
+rail track, six of seven; M4 0.048 um; M6 0.064 um less the straps, 12% of the tracks), so a 5.57 um gap has
+133, 116 and 75 tracks on M2, M4 and M6, the 9.0 um gap 214, 188 and 121, and a bank row 567 on M6.
+``scripts/field_crossings.py`` counted the routed wire segments that cross each column edge on the released
+layout (run ``compact-estimate``); the M4 wires that end on a bank's pins at its pin edge (556 at each pin edge)
+are not crossings and are left out. The most used edge for each band and layer:
+
+=============  =====  ===============================  ===================  ===========
+Band           Layer  Released crossings (edge)        Compact tracks       Share
+=============  =====  ===============================  ===================  ===========
+gap 0          M2     72 (D west)                      133                  54%
+gap 0          M4     97 (D east)                      116                  84%
+gap 0          M6     73 (D east)                      75                   97%
+gap 1          M2     124 (A west)                     214                  58%
+gap 1          M4     140 (C east)                     188                  75%
+gap 1          M6     99 (B east)                      121                  82%
+gap 2          M2     140 (D east)                     133                  106%
+gap 2          M4     150 (D west)                     116                  129%
+gap 2          M6     100 (D west)                     75                   133%
+bank rows 0-3  M6     270, 319, 381, 397 (D, A, D, D)  567 each             48% to 70%
+=============  =====  ===============================  ===================  ===========
+
+At every column edge the crossings of all bands take at most 64.3% of the compact outline's tracks (2,212 at D's
+west edge, against 3,440), under the 90% that the plan sets as the condition to go on. Gap 2 at column D cannot
+hold its released wires, which then move onto M6 over bank rows 2 and 3 (about 70 more over D's banks, which
+would then reach about 80%). Column D's edges are where the released global route had its overflow (review row
+32), and they are judged at global route by layer and on the congestion map on each trial.
+
+Area, spares and growth
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 62% bounds only synthesis. The released layout added 2,751 um2 (29.1%) of cells after synthesis (run
+``compact-estimate``: hold buffers 632 um2, repair buffers and gates 688 um2, resizing 921 um2 less 101 um2
+removed, clock tree 155 um2, spares 223 um2, taps 232 um2), so the budget is the placed cell area: about
+12,200 um2 routed, 68.0% of the compact core with the macros. The floorplan check bounds the utilization with
+taps, spares and macros at 68% after legalization and 72% after routing (60% and 62% for the released outline).
+The placer's free area is 18,886 um2 against 26,294 um2 released, so its minimum density is 0.578 against 0.414,
+close to the placement density of 0.62.
+
+Spares are 2% of the instances after layout. The spare stage counts the instances after global placement and
+multiplies them by the growth to the routed layout; the released layout grew 1.135 times from that count
+(75,161 to 85,290 other instances) where the setting allowed 1.10, and reached 2.16% only through the groups
+added for reach. The compact outline allows 1.20.
+
+Closure targets are the released grade's: setup and hold met at SS, TT and FF in both modes on the sign-off
+parasitics, the running minimum and the status bit at least 40 ps with the tie stage, SLVT at most 28%, IR at
+most 2.5% per rail, spares, chains and their shift, the reset X check, the floorplan and keep-out check, the
+hot-spot estimate on the outline's own power and the hand-off views.
