@@ -441,8 +441,12 @@ does not time a changed netlist, it says so.
      - medium
      - Met on trial 1 with one buffer more on each of the cost and work tables (+30.9, +31.5 and +60.4 ps
        from the registers' mean at SS on the placement's parasitics): their write data keep +36.7 to +37.6 ps at
-       SS and their inputs' hold at FF +22.6 to +24.0 ps. Whether hold buffers sit on those writes was not
-       read.
+       SS and their inputs' hold at FF +22.6 to +24.0 ps. Hold buffers do sit on those writes. On the grade's
+       routed layout rebuilt from release 1.2's inputs (run ``compact-estimate``, placed DEF byte for byte release
+       1.2's), 16 of the cost table's 28 ``wd_in`` nets carry a hold buffer, 2 ``wd_in`` and 2 ``addr_in`` nets of
+       each work table do, and none of the partner table's inputs (14, 8 and 3 on the cost and work tables at
+       1.0 GHz). The later clock costs hold buffers on the cost table's write data, and the writes still meet
+       setup by +36.7 ps.
      - hold at FF of the cost and work table inputs in the grade's sign-off, beside their setup at SS
    * - 39
      - More SLVT in the lanes and channels brings the worst hold ends there close to 0 at FF, by estimate. The SEQ
@@ -517,7 +521,9 @@ does not time a changed netlist, it says so.
        alone were 16,755 instances.
      - medium
      - Answered on trial 1: the grade's layout holds 87,832 instances and 12,084 um2 of cells (2,513 um2 more
-       than synthesis), 55.7% placed, and the spare check passes at 2.09% (1,840 spares) with no cell farther
+       than synthesis). Its utilization, cells with taps, spares and macros over the core with fill left out, is
+       55.7% after legalization and 57.3% routed (the floorplan check in run ``compact-estimate``), and the spare
+       check passes at 2.09% (1,840 spares) with no cell farther
        than 19.0 um from a group. No bound on repair was needed.
      - the grade's placement and routing records (cell area by kind), ``make check-spares`` and ``make check-vt``
        on the grade's routed DEF

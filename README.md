@@ -38,14 +38,18 @@ passed but the two listed misses (hot-spot ratio, negative proof), which are rep
 | Static IR drop, VDD / VSS | at most 2.5% | 1.51% / 1.64% | same | 1.58% / 1.72% | same |
 | Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
 | Power, workload at SS (estimate) | | 122.7 mW | 122.7 mW | 130.2 mW | 130.2 mW |
-| Die, utilization at the floorplan / placed | 56,400 to 56,950 um2 | 56,949.2 um2, 52.03% / 57.0% | same | 56,949.2 um2, 52.22% / 57.3% | same |
+| Die, utilization at the floorplan / placed / routed | 56,400 to 56,950 um2 | 56,949.2 um2, 52.03% / 55.5% / 57.0% | same | 56,949.2 um2, 52.22% / 55.7% / 57.3% | same |
 | Synthesized cells, SLVT share | 150,000, 28% | 67,866, 7.4% | 67,678 | 68,746, 6.7% | 68,935 |
 | Spare cells | 2%, within 25 um | 1,880 (2.16%), 20.1 um | 3 used, 1,783 free | 1,840 (2.09%), 19.0 um | 3 used, 1,745 free |
 | Keep-out at the hot spot, 50 / 75 / 100 / 150 / 300 um / semi-infinite | 95% at every thickness | 93.8 / 94.97 / 95.5 / 96.1 / 96.5 / 96.9%, missed at 50 and 75 um | unchanged | 93.9 / 95.0 / 95.6 / 96.1 / 96.6 / 97.0%, missed at 50 um | unchanged |
 | Respin spare cells, XOR below M1, proofs | 30 a change, empty, exit 0 | | tie 1, sticky 2; 0 of 35; exit 0 | | tie 1, sticky 2; 0 of 35; exit 0 |
 | Bench, gate-level runs, coverage, mutants | | 7 of 7, 14 of 14, 99.9 / 98.8%, 93% / 100% | 8 of 8, 16 of 16 | same RTL | same RTL |
 
-Every figure that involves a macro is an estimate, because the kit's macro views are typical only. The 1.1 GHz
+Utilization at the floorplan is the synthesized cells and the macros over the core; placed (after legalization)
+and routed it is every cell with taps and spares, and the macros, over the core, with fill left out (the floorplan
+check's figures; the placed and routed figures of both grades were read again in run `compact-estimate`, on
+layouts whose placed DEFs are byte for byte release 1.2's). Every figure that involves a macro is an estimate,
+because the kit's macro views are typical only. The 1.1 GHz
 grade closed on its first trial: synthesis at 909 ps and one clock-arrival target per table (run record Speed
 grade 1.1 GHz). The keep-out stands from (86.60, 111.12) to (110.60, 147.12) um in both grades, and the peak rise
 lies in the cost table at (110.6, 108.1) um, 3 um south of the keep-out's south-east corner.
