@@ -148,12 +148,12 @@ test-check-vt: $(ROUTE_DIR)/henc_final.def
 	cat $(BUILD)/check-vt/unknown.txt
 	grep -q '^FAIL vt: 1 cells are in no LEF' $(BUILD)/check-vt/unknown.txt
 
-# The copy loses the spare groups 10 to 19 under another name, the first
+# The copy loses the spare groups 10 to 49 under another name, the first
 # spare flop loses its clock and the second its scan input. Share, reach,
 # clock and chain must all fail.
 test-check-spares: $(ROUTE_DIR)/henc_final.def
 	mkdir -p $(BUILD)/check-spares
-	sed -E -e 's/spare_(1[0-9]_)/moved_\1/g' -e 's/ \( spare_00_sdfhx1_0 CLK \)//' \
+	sed -E -e 's/spare_([1-4][0-9]_)/moved_\1/g' -e 's/ \( spare_00_sdfhx1_0 CLK \)//' \
 		-e 's/ \( spare_00_sdfhx1_1 SI \)//' $< > $(BUILD)/check-spares/bad.def
 	! python3 scripts/check_spares.py --def $(BUILD)/check-spares/bad.def $(addprefix --lef ,$(ROUTE_LEFS)) \
 		$(SPARE_ARGS) > $(BUILD)/check-spares/bad.txt
