@@ -658,6 +658,13 @@ packer channel     39.6      28.24     2,099             26% / 41%          cell
                                                                             pins, south of y 140 um
 =================  ========  ========  ================  =================  ==============================
 
+The shares leave the macros' 2.16 um halos in the zone, where the placer puts almost no cells. Between the halos
+the lane channels are 19.68 um wide, and channel 2's released cells would fill 73.7% of it. On trial 1 the placer
+filled both channels to about 66% between the halos and spread the rest into the ingress zone (60.8% of its width
+between halos) and the packer channel, which now holds about 290 um2 of cells in every 20 um of height from
+y 20 to 180 um (run ``compact-trial1``, review row 51). The packer's reads keep their slack, because the code
+tables' pins run over their whole height.
+
 The four columns (16.72 um each), both code tables (20.33 um each) and the fabric strip (8 um) keep their widths.
 The columns stand at x 20.16, 60.88, 101.60 and 142.32 um, the spine from 77.60 to 101.60 um, code table 0
 (mirrored, pins east) from 178.04 to 198.37 um and code table 1 (pins west) from 226.61 to 246.94 um, both from
@@ -671,41 +678,54 @@ Four rows of 42 um banks leave 20.14 um of the core's height (one M4 pitch stays
 bank row 2 holds the two 64 x 28 tables (6 um tall, with a 2.16 um halo) and the running minimum, so it gets
 9.0 um, and the other two share the rest, 5.57 um each (``bank_gaps`` in the outline's settings). The bank rows
 start at y 2.16, 49.73, 100.73 and 148.30 um, which the placement snaps to 2.16, 49.78, 100.75 and 148.32 um. The
-floorplan script's fit test now counts the tables' halo: it stops if a table and its halo do not fit in the gap.
+floorplan script's fit test now counts the tables' halo against the placed bank row below: it stops if a table
+and its halo reach below that row's top (92.59 against 91.78 um here). The tables' halo may overlap the bank's,
+since neither faces the other with its pins, and the 2.98 um between them carry wires only.
 
 Tables, running minimum and tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partner and cost tables stand side by side against the keep-out's south edge, pins 6 um apart, centred on the
 spine: the partner table (mirrored, pins east) from x 71.97 to 86.60 um and the cost table (pins west) from 92.60
-to 107.23 um, at y 94.75 to 100.75 um. The running minimum's region is the 4.92 x 8.46 um between their pins
-(41.6 um2, against 58.7 um2 released); its 125 cells took 23.3 um2 in the released routed layout, 56% of the
-compact region. The work macros stand stacked at the sequencer's east side (x 167.52 to 175.88 um), centred on
-the core's height. The FIFO's register files stand at the south edge (x 218.78 and 232.86 um), 4.7 um below code
-table 1, whose halo and theirs fit in that gap with 0.4 um to spare. The packer reads the code tables across the
-28.24 um channel between their pin edges, 11.4 um narrower than released.
+to 107.23 um, at y 94.75 to 100.75 um. The running minimum's region is the 4.92 x 8.46 um between their pins,
+of which the tables' and the bank's halos leave 12.0 um2 free (1.68 um wide), against 29.5 um2 released. In both
+layouts about 80 of the 125 cells stand in it and the ``minimum_*`` and ``scan_entry_*`` registers stand outside
+(review row 48), so what the loop keeps is judged by its slack with the tie stage (``make respin-room``), not by
+the region. The work macros stand stacked at the sequencer's east side (x 167.52 to 175.88 um), centred on the
+core's height. The FIFO's register files stand at the south edge, the hi file (x 232.86 to 238.94 um) 4.7 um
+below code table 1 with 0.4 um between the halos, and the lo file (x 218.78 to 224.86 um) in the packer channel.
+The packer reads the code tables across the 28.24 um channel between their pin edges, 11.4 um narrower than
+released.
 
 Pins and keep-out
 ~~~~~~~~~~~~~~~~~
 
 The token pins and ``clk_core`` keep the middle 48 um of the west edge (y 72.26 to 120.26 um). The output stream
-and ``clk_fabric`` stand on the east edge between y 4.0 um and code table 1's halo at 21.59 um (17.6 um for 70
-pins on M4, against 34.9 um released). Reset, test and scan pins stay on the south edge, one scan pair for each
+and ``clk_fabric`` stand on the east edge between y 4.0 um and 21.59 um, code table 1's halo without the M4
+pitch that the table stands below the core's edge (17.6 um for 72 pins on M4, against 34.9 um released). Trial 1
+places them from y 14.70 to 21.52 um on every second M4 track. Reset, test and scan pins stay on the south edge, one scan pair for each
 strip of the chains.
 
 The keep-out keeps the released arrangement, because the tables make the peak in both outlines: it fills the
 spine from the south edge of bank row 2, (77.60, 100.75) to (101.60, 136.75) um, with its corridor to the north
 edge. Its south edge lies 4.49 um north of the core's middle, and its centre (89.60, 118.75) um is 41.6 um from
 the block's centre. The hot spot moves with the denser cells, so the keep-out is judged on each trial's placement
-with ``make check-hotspot-placed OUTLINE=compact`` and on the routed layout with ``make check-hotspot``.
+with ``make check-hotspot-placed OUTLINE=compact`` and on the routed layout with ``make check-hotspot``. Trial 1
+reads 93.62% of the peak at 50 um and 94.81% at 75 um (95.37% to 96.79% from 100 um to semi-infinite), with the
+peak in the cost table 3 um south of the keep-out's south-east corner as released, so the outline keeps the listed
+miss with its own figures, 93.6% and 94.8%. The estimate takes the macros at the requirements' IR powers (39 mW);
+with the 72 mW that the sign-off power run gives them the peak moves into the FIFO's lo register file and the
+keep-out reads 65.9% at 50 um (review row 53), so the hot spot stands only as far as the macros' powers do.
 
 East-west routing across the histogram field
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Over a bank M1 to M4 are blocked and M5 and M7 run north and south, so M6 is the only layer that crosses a
 column there, and the gaps add M2 and M4. Each layer gives a gap its height over the pitch (M2 0.036 um less the
-rail track, six of seven; M4 0.048 um; M6 0.064 um less the straps, 12% of the tracks), so a 5.57 um gap has
-133, 116 and 75 tracks on M2, M4 and M6, the 9.0 um gap 214, 188 and 121, and a bank row 567 on M6.
+rail track, six of seven; M4 0.048 um; M6 0.064 um less the straps and their spacing, 13.6% of the tracks), so a
+5.57 um gap has 133, 116 and 75 tracks on M2, M4 and M6, the 9.0 um gap 214, 188 and 121, and a bank row 567 on
+M6. Where the tables stand in gap 1 (the edges of B and C at the spine) only 2.98 um of it is open on M2 and M4
+(71 and 62 tracks), and in gap 2 there the corridor closes M1 to M5.
 ``scripts/field_crossings.py`` counted the routed wire segments that cross each column edge on the released
 layout (run ``compact-estimate``); the M4 wires that end on a bank's pins at its pin edge (556 at each pin edge)
 are not crossings and are left out. The most used edge for each band and layer:
@@ -726,7 +746,11 @@ bank rows 0-3  M6     270, 319, 381, 397 (D, A, D, D)  567 each             48% 
 =============  =====  ===============================  ===================  ===========
 
 At every column edge the crossings of all bands take at most 64.3% of the compact outline's tracks (2,212 at D's
-west edge, against 3,440), under the 90% that the plan sets as the condition to go on. Gap 2 at column D cannot
+west edge, against 3,440). The router's global routing holds back a quarter of every layer, so they take 85.7% of
+the 2,580 tracks that it uses there, under the 90% that the plan sets as the condition to go on. The condition
+bounds an edge as a whole, and trial 1 showed that it does not bound one band: global routing ended with no edge
+short of tracks, but 215 of its 361 gcell edges over the adjusted capacity lie over column D's top bank (review
+row 50), so each trial is also judged by its global route by layer and at column D. Gap 2 at column D cannot
 hold its released wires, which then move onto M6 over bank rows 2 and 3 (about 70 more over D's banks, which
 would then reach about 80%). Column D's edges are where the released global route had its overflow (review row
 32), and they are judged at global route by layer and on the congestion map on each trial.

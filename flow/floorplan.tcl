@@ -189,9 +189,18 @@ set table_row [expr {2 * $table_width + $table_pin_gap}]
 set table_x0 [expr {$spine_x0 + ($spine_width - $table_row) / 2.0}]
 set table_y [expr {$keepout_y0 - $table_height}]
 set table_gap_height [lindex $gaps [expr {$keepout_row - 1}]]
-if {$table_y - $macro_halo < $keepout_y0 - $table_gap_height} {
-  error [format "the tables and their halo (%.2f um) do not fit in the %.2f um gap under bank row %d" \
-    [expr {$table_height + $macro_halo}] $table_gap_height $keepout_row]
+
+# The tables' own halo must clear the bank row below as placed. It may
+# overlap the banks' halo, since neither faces the other with its pins.
+foreach inst [macros_of fakeram_256x64] {
+  regexp {g_bank\\?\[(\d+)} [$inst getName] -> bank
+  if {$bank % 4 == $keepout_row - 1} {
+    set below_top [um [[$inst getBBox] yMax]]
+  }
+}
+if {$table_y - $macro_halo < $below_top} {
+  error [format "the tables and their halo (%.2f um) do not fit above bank row %d, whose top is at %.3f um" \
+    [expr {$table_height + $macro_halo}] [expr {$keepout_row - 1}] $below_top]
 }
 foreach inst [macros_of fakeram7_64x28] {
   if {[string match *u_partner_ram* [$inst getName]]} {

@@ -8,11 +8,15 @@ gives on each layer in this layout and in another outline whose band heights are
 only M6 runs east and west, because M1 to M4 are blocked and M5 and M7 run north and south.
 
 With --placed it also gives the placed standard-cell area of each zone between the macros, without taps, fill and
-spare cells, and the free row area there.
+spare cells.
 
 A crossing is a wire segment whose two ends lie on either side of the edge. Tracks are the band's height over the
 layer's pitch, less what the supply rails (M2) and straps (M6) take from it, so they are an upper bound on what
-the router can use. An input that cannot be read fails the run.
+the router can use. Other macros (M1 to M4 closed) and routing blockages across an edge take their height out of
+a band. The bound applies to the tracks that global routing uses after its adjustment (0.25 of every layer in this
+flow). M4 wires over a bank row at a column's pin edge end on the bank's pins; they are shown and not counted.
+With --gaps, a gap's blocked height is taken as this layout's only where the gap keeps its height. An input that
+cannot be read fails the run.
 """
 import argparse
 import re
@@ -58,7 +62,7 @@ def rotated(size, orient):
 
 def read_def(path, sizes, want_nets):
     """Components with their boxes, the core's rows, and (if asked) horizontal wire segments by layer."""
-    components, segments, rows = {}, defaultdict(list), []
+    components, segments, rows, blockages = {}, defaultdict(list), [], []
     dbu = None
     section = None
     component = re.compile(r"^-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -71,6 +75,18 @@ def read_def(path, sizes, want_nets):
             if line.startswith("ROW "):
                 words = line.split()
                 rows.append(float(words[4]))
+                continue
+            if line.startswith("BLOCKAGES"):
+                section = "blockages"
+                continue
+            if line.startswith("END BLOCKAGES"):
+                section = None
+                continue
+            if section == "blockages":
+                match = re.match(r"\s*-\s+LAYER\s+(\w+).*RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)", line)
+                if match:
+                    layer, *box = match.groups()
+                    blockages.append((layer, tuple(float(value) / dbu for value in box)))
                 continue
             if line.startswith("COMPONENTS"):
                 section = "components"
@@ -111,7 +127,7 @@ def read_def(path, sizes, want_nets):
                         previous = (x, y)
     if dbu is None:
         raise Unreadable(f"{path} has no UNITS line")
-    return components, segments, [y / dbu for y in rows]
+    return components, segments, [y / dbu for y in rows], blockages
 
 
 def main():
@@ -121,14 +137,17 @@ def main():
     parser.add_argument("--placed", help="placed DEF, for the cell area of each zone")
     parser.add_argument("--gaps", help="another outline's three gaps between bank rows, south to north, in um, "
                         "as a,b,c; bands south of row 0 and north of row 3 are taken as this layout's")
-    parser.add_argument("--bound", type=float, default=90.0, help="per cent of the other outline's tracks")
+    parser.add_argument("--bound", type=float, default=90.0,
+                        help="per cent of the other outline's tracks that global routing uses")
+    parser.add_argument("--adjustment", type=float, default=0.25,
+                        help="share of each layer's tracks that the layout's global routing holds back")
     arguments = parser.parse_args()
     try:
         sizes, classes = read_lef_sizes(arguments.lef)
         source = arguments.routed or arguments.placed
         if not source:
             raise Unreadable("give --routed or --placed")
-        components, segments, rows = read_def(source, sizes, bool(arguments.routed))
+        components, segments, rows, blockages = read_def(source, sizes, bool(arguments.routed))
         banks = sorted((box for master, box in components.values() if master == "fakeram_256x64"),
                        key=lambda box: (box[0], box[1]))
         if len(banks) != 16:
@@ -155,6 +174,22 @@ def main():
                 raise Unreadable("--gaps takes three heights")
         print(f"FIELD columns at x " + ", ".join(f"{column[0][0]:.2f}-{column[0][2]:.2f}" for column in columns)
               + f"; bank rows at y " + ", ".join(f"{bottom:.2f}" for bottom in row_bottoms))
+
+        # Other macros (M1 to M4 closed) and the routing blockages of the keep-out and its corridor that stand
+        # across an edge take their height out of a gap's M2 and M4 tracks.
+        others = [box for master, box in components.values()
+                  if classes.get(master, "").startswith("BLOCK") and master != "fakeram_256x64"]
+
+        def blocked(layer, x, y0, y1):
+            boxes = [box for box in others if layer in ("M2", "M4")]
+            boxes += [box for name, box in blockages if name == layer]
+            spans = sorted((max(box[1], y0), min(box[3], y1)) for box in boxes if box[0] < x < box[2])
+            total, reach = 0.0, y0
+            for low, high in spans:
+                if high > max(low, reach):
+                    total += high - max(low, reach)
+                    reach = high
+            return total
 
         def tracks(layer, height, over_bank):
             if over_bank and layer != "M6":
@@ -193,8 +228,9 @@ def main():
                             if over_bank and layer != "M6":
                                 continue
                             used = counts[(band, layer)]
-                            here = tracks(layer, height, over_bank)
-                            there = tracks(layer, new_height, over_bank)
+                            lost = blocked(layer, x, y0, y1)
+                            here = tracks(layer, height - lost, over_bank)
+                            there = tracks(layer, new_height - (lost if new_height == height else 0.0), over_bank)
                             total += used
                             own += here
                             theirs += there
@@ -202,17 +238,19 @@ def main():
                                 share = f"{100.0 * used / there:.0f}%" if there else "no tracks"
                                 line.append(f"{layer} {used}/{here:.0f} ({share} of {there:.0f})")
                         print(f"  {band:15s} {height:6.2f} um -> {new_height:6.2f} um  " + ", ".join(line))
-                    share = 100.0 * total / theirs if theirs else float("inf")
+                    usable = theirs * (1.0 - arguments.adjustment)
+                    share = 100.0 * total / usable if usable else float("inf")
                     verdict = "PASS" if share <= arguments.bound else "FAIL"
                     failed |= verdict == "FAIL"
                     print(f"{verdict} edge {names[index]} {side}: {total:.0f} crossings, {100.0 * total / own:.1f}% "
-                          f"of {own:.0f} tracks here, {share:.1f}% of {theirs:.0f} in the other outline "
+                          f"of {own:.0f} tracks here, {100.0 * total / theirs:.1f}% of {theirs:.0f} in the other "
+                          f"outline and {share:.1f}% of the {usable:.0f} that global routing uses there "
                           f"(bound {arguments.bound:.0f}%), {stubs} M4 wires to the banks' pins not counted")
             if failed:
                 return 1
 
         if arguments.placed:
-            placed, _, rows = read_def(arguments.placed, sizes, False)
+            placed, _, rows, _ = read_def(arguments.placed, sizes, False)
             macros = [box for master, box in placed.values() if classes.get(master, "").startswith("BLOCK")]
             xs = sorted({round(box[0], 2) for box in macros} | {round(box[2], 2) for box in macros})
             print("ZONE x0 x1 cells_um2 (between consecutive macro edges, cells by centre)")
