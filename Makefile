@@ -23,6 +23,8 @@ $(error the compact outline is built at GRADE=1000 only)
 endif
 LEVEL := henc_compact
 DEFAULT_BUILD := build/compact
+# The routed database goes through the ECO stage before fill.
+FINISH_FROM := eco
 else ifneq ($(OUTLINE),released)
 $(error OUTLINE must be released or compact)
 endif

@@ -55,6 +55,35 @@ proc report_misses {label} {
   return [expr {[llength $setup] + [llength $hold] + $limit_misses}]
 }
 
+# SCAN ENABLE TREE
+# Under case analysis the timer gives the drivers of the scan enable's tree
+# no slew, so the route stage's repairs can leave a weak driver there, which
+# sign-off finds because it checks the slew of every net. The tree is
+# repaired here with scan_en free in both modes, then held again.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+set_mode func
+tee -variable limits -quiet {report_check_types -max_slew -max_capacitance -violators}
+set scan_misses [regexp -all -line {\(VIOLATED\)} $limits]
+puts "ECO scan_en free: $scan_misses limit misses"
+if {$scan_misses > 0} {
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $route_dir/eco_drc.rpt -verbose 1
+  extract_parasitics -for_timing -ext_model_file $rc_rules
+  tee -variable limits -quiet {report_check_types -max_slew -max_capacitance -violators}
+  puts "ECO scan_en free after repair: [regexp -all -line {\(VIOLATED\)} $limits] limit misses"
+}
+foreach {mode value} {func 0 shift 1} {
+  set_mode $mode
+  set_case_analysis $value [get_ports $scan_enable_port]
+}
+set_mode func
+
 if {[report_misses before] == 0} {
   puts "ECO nothing to repair"
   write_db $route_dir/henc_eco.odb
