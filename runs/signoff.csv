@@ -41,6 +41,34 @@ henc_1100_respin,setup_slack_ns,0.035508
 henc_1100_respin,synth_cells,68935
 henc_1100_respin,timed_endpoints,53388
 henc_1100_respin,wire_length_um,788929
+henc_compact,bench_metablock_cycles,23258
+henc_compact,cell_area_um2,11992
+henc_compact,core_area_um2,46065.5
+henc_compact,die_area_um2,47954.6
+henc_compact,excepted_endpoints,68
+henc_compact,exceptions,11
+henc_compact,hold_slack_ns,0.012145
+henc_compact,max_delays_ns,1
+henc_compact,period_ns,1
+henc_compact,power_mw,122.442
+henc_compact,setup_slack_ns,0.032133
+henc_compact,synth_cells,67866
+henc_compact,timed_endpoints,53432
+henc_compact,wire_length_um,785340
+henc_compact_respin,bench_metablock_cycles,23258
+henc_compact_respin,cell_area_um2,11992
+henc_compact_respin,core_area_um2,46065.5
+henc_compact_respin,die_area_um2,47954.6
+henc_compact_respin,excepted_endpoints,68
+henc_compact_respin,exceptions,11
+henc_compact_respin,hold_slack_ns,0.012145
+henc_compact_respin,max_delays_ns,1
+henc_compact_respin,period_ns,1
+henc_compact_respin,power_mw,122.442
+henc_compact_respin,setup_slack_ns,0.032133
+henc_compact_respin,synth_cells,67678
+henc_compact_respin,timed_endpoints,53432
+henc_compact_respin,wire_length_um,785411
 henc_respin,bench_metablock_cycles,23258
 henc_respin,cell_area_um2,11964.8
 henc_respin,core_area_um2,54888.8
