@@ -14,29 +14,11 @@ import re
 import sys
 from collections import defaultdict
 
+from layout_files import read_lef_masters
+
 
 class Unreadable(Exception):
     pass
-
-
-def read_lef_areas(paths):
-    areas, classes = {}, {}
-    for path in paths:
-        master = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    master = words[1]
-                elif master and words[0] == "SIZE":
-                    areas[master] = float(words[1]) * float(words[3])
-                elif master and words[0] == "CLASS" and master not in classes:
-                    classes[master] = " ".join(words[1:]).rstrip(" ;")
-    if not areas:
-        raise Unreadable("no LEF sizes read")
-    return areas, classes
 
 
 def unescape(name):
@@ -113,7 +95,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     arguments = parser.parse_args()
     try:
-        areas, classes = read_lef_areas(arguments.lef)
+        sizes, classes = read_lef_masters(arguments.lef)
+        areas = {master: width * height for master, (width, height) in sizes.items()}
         synthesized = read_netlist(arguments.netlist, areas)
         placed = read_def(arguments.def_file)
         added = defaultdict(lambda: [0, 0.0])

@@ -7,12 +7,12 @@ direction and by histogram column and bank row is printed. An unreadable report 
 """
 import argparse
 import re
-import struct
 import sys
-import zlib
 from collections import Counter
 
 import numpy as np
+
+from layout_files import read_lef_masters, write_rgb_png
 
 
 class Unreadable(Exception):
@@ -68,20 +68,6 @@ def read_def(path, sizes):
     return die, macros, keepout
 
 
-def write_png(path, image):
-    raw = b"".join(b"\x00" + row.astype(np.uint8).tobytes() for row in image[::-1])
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
-
-    height, width = image.shape[:2]
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        out.write(chunk(b"IEND", b""))
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--report", required=True, help="congestion report of global routing")
@@ -91,16 +77,7 @@ def main():
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
     arguments = parser.parse_args()
     try:
-        sizes = {}
-        for path in arguments.lef:
-            master = None
-            with open(path) as lef:
-                for line in lef:
-                    words = line.split()
-                    if words[:1] == ["MACRO"]:
-                        master = words[1]
-                    elif master and words[:1] == ["SIZE"]:
-                        sizes[master] = (float(words[1]), float(words[3]))
+        sizes, _ = read_lef_masters(arguments.lef)
         cells = read_report(arguments.report)
         die, macros, keepout = read_def(arguments.def_file, sizes)
     except (Unreadable, OSError, KeyError, ValueError) as error:
@@ -132,7 +109,7 @@ def main():
         rows_slice, columns_slice = pixels(keepout)
         image[rows_slice, columns_slice.start] = image[rows_slice, columns_slice.stop - 1] = (0, 0, 0)
         image[rows_slice.start, columns_slice] = image[rows_slice.stop - 1, columns_slice] = (0, 0, 0)
-    write_png(arguments.png, image)
+    write_rgb_png(arguments.png, image[::-1])
     total = sum(over for _, (_, _, over), _ in cells)
     print(f"CONGESTION {len(cells)} gcells over capacity, {total} tracks in all")
     for (kind, column, row), over in sorted(counts.items(), key=lambda item: -item[1])[:12]:

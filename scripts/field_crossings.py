@@ -23,6 +23,8 @@ import re
 import sys
 from collections import defaultdict
 
+from layout_files import read_lef_masters
+
 PITCH = {"M2": 0.036, "M4": 0.048, "M6": 0.064}
 # M2: of the seven tracks of a 0.27 um row, the one on the row edge holds the supply rail.
 M2_SHARE = 6.0 / 7.0
@@ -32,28 +34,6 @@ M6_SHARE = 1.0 - (2 * 0.288 + 0.096 + 2 * 0.032) / 5.4
 
 class Unreadable(Exception):
     pass
-
-
-def read_lef_sizes(paths):
-    sizes, classes = {}, {}
-    for path in paths:
-        master = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    master = words[1]
-                elif master and words[0] == "SIZE":
-                    sizes[master] = (float(words[1]), float(words[3]))
-                elif master and words[0] == "CLASS" and master not in classes:
-                    classes[master] = " ".join(words[1:]).rstrip(" ;")
-                elif master and words[:2] == ["END", master]:
-                    master = None
-    if not sizes:
-        raise Unreadable("no LEF sizes read")
-    return sizes, classes
 
 
 def rotated(size, orient):
@@ -143,7 +123,7 @@ def main():
                         help="share of each layer's tracks that the layout's global routing holds back")
     arguments = parser.parse_args()
     try:
-        sizes, classes = read_lef_sizes(arguments.lef)
+        sizes, classes = read_lef_masters(arguments.lef)
         source = arguments.routed or arguments.placed
         if not source:
             raise Unreadable("give --routed or --placed")

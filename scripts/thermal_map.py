@@ -24,11 +24,11 @@ before a floorplan is drawn. The sign-off run's power on the routed DEF decides.
 import argparse
 import math
 import re
-import struct
 import sys
-import zlib
 
 import numpy as np
+
+from layout_files import write_rgb_png
 
 MACRO_POWER_W = {
     "fakeram_256x64": 2.0e-3,
@@ -320,18 +320,7 @@ def write_png(path, rise, box, origin, peak_at, step):
     pi, pj = node(origin, step, *peak_at)
     colour[max(0, pi - 2):pi + 3, pj] = 0
     colour[pi, max(0, pj - 2):pj + 3] = 0
-    image = np.transpose(colour, (1, 0, 2))[::-1].astype(np.uint8)
-    raw = b"".join(b"\x00" + row.tobytes() for row in image)
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
-
-    height, width = image.shape[:2]
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        out.write(chunk(b"IEND", b""))
+    write_rgb_png(path, np.transpose(colour, (1, 0, 2))[::-1])
 
 
 # MAIN
