@@ -527,3 +527,198 @@ does not time a changed netlist, it says so.
        than 19.0 um from a group. No bound on repair was needed.
      - the grade's placement and routing records (cell area by kind), ``make check-spares`` and ``make check-vt``
        on the grade's routed DEF
+
+Compact outline
+---------------
+
+The plan's section Compact outline (commit 7f80ecc) was read against the released layout rebuilt from release
+1.2's inputs (run ``compact-estimate``) and the compact outline's first trial (run ``compact-trial1``). Note that
+trial 1 was placed and routed before the rows below were written, from the same settings that the plan gives.
+Rows 44 to 47 are the cases that came with the job. Rows 48 to 55 came from a reading of the plan by a reviewer
+who did not write it. It read the trial's logs and its sign-off power run, ran the project's scripts on the
+trial's DEFs, and timed the routed database with that run's SS parasitics in a scratch folder. It did not run IR,
+hold at FF on sign-off parasitics or the respin's stages, and found no fault in the cell growth (+29.1%), the
+spares (2.35%, worst reach 17.6 um), the packer's code-table reads (+572.8 and +288.9 ps) or hold at FF (+12.4 ps
+from the router).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 44
+     - The cost and partner tables side by side, pins 6 um apart, span 35.3 um, more than the 24 um spine, and
+       tables stacked in the spine read 83.4% of the peak at 50 um on the spine trials against 93.8% side by
+       side. With gaps of about 6.7 um the floorplan script's fit test, which ignored the halo, would put the
+       tables 0.7 um above bank row 1 and leave the running minimum about half its area.
+     - high
+     - The tables stay side by side against the keep-out's south edge with the running minimum between them.
+       The gap under bank row 2 is 9.0 um and the other two 5.57 um (``bank_gaps``), and the fit test counts the
+       halo (commit d8005f8). On trial 1 the tables stand at y 94.75 to 100.75 um, their halo 0.81 um above bank
+       row 1, and the running minimum's region is 41.6 um2 (56% filled by its cells in the released layout).
+       The placed estimate of trial 1 reads 93.62% at 50 um, the routed one 93.62%, with the peak in the cost
+       table 3 um south of the keep-out's corner as released.
+     - the floorplan check, ``make check-hotspot-placed OUTLINE=compact`` on trial 1's placement, and ``make
+       respin-room`` in the sign-off run
+   * - 45
+     - The hot-spot check reported any reading as open while ``hotspot_ratio`` was listed, so a compact layout at
+       83% would have passed as the released miss.
+     - high
+     - A listed miss carries its figure (``hotspot_listed`` in each layout's settings: 93.8% at 50 um and 94.9%
+       at 75 um released, 93.8% at 50 um for the 1.1 GHz grade, 93.6% and 94.8% for the compact outline), and
+       a reading below it fails (commits d8005f8, 1b83bc6). ``make test-check-hotspot-listed`` moves the cost
+       table's power 60 um east of the keep-out on the routed layout: the keep-out then reads 80.04% at 50 um and
+       the check fails with "below the listed 93.6%".
+     - ``make check-hotspot`` and ``make test-check-hotspot-listed`` in each sign-off run
+   * - 46
+     - East-west routing across the histogram field decides the outline. The gaps lose 46% of their height and
+       the room across one bank column about a fifth, and the released global route already had 96 of its 126
+       overflow points on column D's east edge, all horizontal (row 32).
+     - high
+     - Counted before trial 1 on the released routed layout (``scripts/field_crossings.py``, plan section Compact
+       outline): every column edge takes at most 64.3% of the compact tracks (D west), under the 90% condition,
+       while gap 2 at column D holds 106% to 133% of its compact tracks on M2, M4 and M6. Trial 1's global route
+       ends with no edge short of tracks. Against the adjusted capacity (0.25 off each layer) 361 gcell edges are
+       over (M2 41, M3 1, M4 20, M6 299), against 86 on the released layout, and the tightest spot is over bank
+       15 (column D, row 3) at 104% of what detailed routing can fill. Detailed routing ended with 0 violations,
+       and D's east edge carries 60.1% of its tracks.
+     - each trial's ``make grt-report`` (use by layer and the congestion report) and ``make field-crossings``
+   * - 47
+     - The 62% bounds only synthesis. The released layout added 2,497 um2 (26%) after it, so the free rows go from
+       about 44% to about 65% full, above the released placement density of 0.62. The spares are sized from 1.10
+       times the synthesized instances while the layout grew them 1.26 times, and release 1.1 reached 2.16% only
+       through groups added for reach (1.88% without them).
+     - medium
+     - The plan budgets the placed cell area (about 12,200 um2, 68.0% of the compact core with the macros), and
+       the floorplan check bounds utilization at 68% after legalization and 72% routed (commit d8005f8). The spare
+       stage counts the instances after global placement, not after synthesis (75,161 released, 1.107 times the
+       synthesized 67,890), and the released layout grew 1.135 times from there to routing. The compact outline
+       allows 1.20. Trial 1: 66.23% placed, 67.98% routed, 12,221.4 um2 of cells (+2,753.6 um2 after synthesis:
+       hold 629.0, repair 685.3, resizing +925.7 less 94.7 removed, clock tree 138.1, spares 244.8, taps 225.3),
+       and 2,060 spares, 2.35% of 87,512 instances, none beyond 25 um.
+     - the floorplan check on the placed and routed DEF, ``make area-by-kind`` and ``make check-spares``
+   * - 48
+     - The running minimum's region has 12.0 um2 of free area, not 41.6 um2. In the trial's DEF bank row 1 ends at
+       y 91.776 um and the tables start at 94.752 um, so 2.976 um stay between them, less than the two halos (4.32
+       um). The fit test passes only because it compares the tables' halo (to 92.59 um) with the nominal 9.0 um gap
+       (91.75 um). It leaves out the bank's halo (to 93.94 um) and the snapped gap (8.976 um). Within the 4.92 um
+       width of the region the tables' halos leave 1.68 um between the pins. The placer reports the region at 7.494
+       um2 and 62.5%, which is 12.0 um2 free, against 29.5 um2 (25.4%) in run ``compact-estimate``, and it raised
+       the target density from 0.62 to 0.63 (GPL-0302). In the routed DEF 82 cells that match the group's patterns
+       (7.7 um2) stand in the region and 44 (15.4 um2) outside, among them the 34 ``minimum_*`` registers (median
+       29 um and farthest 134 um from the region's centre, Manhattan) and the ``scan_entry_*`` registers at x 172
+       to 185 um, y 13 to 20 um. The released layout is alike (83 in, 46 out), so the plan's 23.3 um2 at 56% of the
+       region was never held by it. The 1.0 GHz trial timing run gives the loop +65.7 ps (partner table ``rd_out``
+       to ``minimum_index[2]``, table clock 59 ps after the capture flop's), against 92.1 ps on ``release-1.1``.
+     - medium
+     - The fit test now checks the tables' halo against the placed bank row below and stops on a 7.5 um gap
+       (commit dd23316). The tables' halo may overlap the bank's, since neither faces the other with its pins.
+       The plan gives the region's 12.0 um2 of free area and judges the loop by its slack with the tie stage:
+       ``make respin-room`` reads +65.3 ps on the running minimum (+92.1 ps released), against the 40 ps target.
+     - the floorplan stage's fit test with both halos, the placer's region report, and ``make respin-room`` on the
+       outline's tie stage
+   * - 49
+     - The band table overstates gap 1 at the spine and gap 2 in the corridor. It gives gap 1 214 M2 and 188 M4
+       tracks at every column edge, but at B east (x 77.60 um) and C west (x 101.60 um) the tables fill y 94.75 to
+       100.75 um with M1 to M4 blocked (their LEF obstruction). That leaves 2.98 um, about 71 M2 and 62 M4 tracks.
+       The trial routed 55 and 46 wires there at B east and 56 and 44 at C west, 77% to 79% of M2 and 71% to 74% of
+       M4. The released layout had 84 M4 crossings at B east, which would not fit in 62. In gap 2 at B east and C
+       west the table counts 133 M2 and 116 M4 tracks where the corridor blocks M1 to M5 (0 crossings in both
+       layouts). ``scripts/field_crossings.py`` subtracts neither. The text takes 12% of M6 for the straps, while
+       the script and the table's 75, 121 and 567 tracks take 13.6% (0.736 um of every 5.4 um).
+     - low
+     - The crossings script now takes other macros and routing blockages out of each band (commit dd23316). On
+       trial 1 gap 1 at B's east edge carries 55 of 71 M2 and 46 of 62 M4 tracks. The plan gives the strap share
+       as 13.6% and the height left open beside the tables and under the corridor.
+     - ``scripts/field_crossings.py`` with macro and corridor blockages subtracted from the bands
+   * - 50
+     - The 90% edge bound does not predict the router's congestion. The trial passes it at 60.9% (D west) and 60.1%
+       (D east), but global routing of the trial's clock-tree database ends with 361 tracks of overflow against 86
+       on the released layout, 299 of them on M6 (65 released), 41 on M2 and 20 on M4. Binned from the congestion
+       report, 215 lie over column D's top bank (x 142 to 159 um, y 150 to 190 um, 7 wires on 6 tracks in most
+       gcells), 34 in gap 2 at D, 23 over D's bank row 2 and 27 in the die margin north of the core over D. The
+       tightest area is (156.2, 158.5) um at 104%. The plan expected about 80% on M6 over D's banks. The router
+       adjusts M2 to M7 by 25%, so 90% of the raw tracks is about 120% of what global routing may use. Detailed
+       routing still ended with 0 violations and 0 wiring faults, after an incremental pass that reported 285
+       tracks of overflow in memory.
+     - medium
+     - The bound now applies to the tracks that global routing uses after its quarter held back: 85.7% at D's
+       west edge, still under 90% (commit dd23316). The plan adds each trial's global route by layer and at
+       column D to the condition. Trial 1 ended global routing with no edge short of tracks and detailed routing
+       with 0 violations; ``scripts/congestion_map.py`` puts 242 of its 361 tracks over column D's top bank.
+     - global route by layer on each trial, with the overflow over column D read from the congestion report
+   * - 51
+     - The zone shares leave out the halos, and the cells that do not fit in the lane channels move into the packer
+       channel. The placer leaves the 2.16 um macro halos almost empty (2.5% of channel 2's halo strips hold
+       cells). Between the halos the trial's channels are 19.68 um wide and hold 65.7% (channel 1) and 65.9%
+       (channel 2) of their row area with taps, against 55.4% and 64.6% of 20.68 um released. The plan's 2,729 um2
+       for channel 2 would fill 73.7% of it, not 60%, and the trial holds 2,440 um2 there (taps and spares
+       included) against 2,745 um2 released. The ingress zone went to 60.8% of its 15.84 um (32.4% released), the
+       sequencer zone from 1,360 to 1,159 um2 and the packer channel from 2,099 to 2,583 um2. The packer channel
+       now holds about 290 um2 of cells, taps and spares in every 20 um of height from y 20 to 180 um, where the
+       released channel held 35 um2 or less per 20 um north of y 140 um, so the table's reason for narrowing it
+       most no longer holds. The packer's reads keep their slack (``rd_out`` to ``u_pack.field_word[0]`` +572.8 ps,
+       into ``addr_in`` +288.9 ps, 1.0 GHz trial timing run), because the code tables' pins run over their whole
+       height (``rd_out`` at y 23.8 to 91.2 um, ``addr_in`` at 164.3 to 180.7 um). The worst setup path is in lane
+       0 (+32.1 ps, ``partial_high[22]``).
+     - medium
+     - The plan gives the channels between halos and says where channel 2's surplus went (commit dd23316). No
+       lane regions were added, because trial 1 met setup at sign-off with the lane multiply stage as the worst
+       class (+32.1 ps at SS) and the channels at +47.3 ps.
+     - placed cell area per zone between halos, and setup by class for the lanes and channels on each trial
+   * - 52
+     - The hot-spot estimate fails on the trial, and the listed figures leave no margin. ``scripts/thermal_map.py``
+       on the routed DEF with the power run's cell power (11.47 mW, macros at the requirements' IR powers, 39 mW)
+       reads the keep-out at 93.62% of the peak at 50 um, 94.81% at 75 um, 95.37% at 100 um, 95.91% at 150 um,
+       96.38% at 300 um and 96.79% semi-infinite. The peak lies at (101.6, 97.8) um in the cost table and the
+       keep-out's hottest point is its south-east corner (101.6, 100.8) um, as released. The plan's section says
+       only that the keep-out is judged on each trial. Commit 1b83bc6 lists the miss with 50=93.6 and 75=94.8 in
+       the outline's settings, the floor of this trial's readings, which leaves 0.02 and 0.01 points. Row 28 showed
+       the ratio moving by more than a point with the grid, so a later trial can fail on placement alone.
+     - medium
+     - The plan states the miss and its figures. The listed figure is the floor of the reading of the layout that
+       is released. The flow rebuilds that layout byte for byte (trial 1's routed DEF before the ECO was the same
+       in three clean clones), so its reading repeats; the ECO moved no cell near the tables, and the reading on
+       its sign-off power is again 93.62% and 94.81%. A changed layout gets its own reading and figure.
+     - ``make check-hotspot OUTLINE=compact`` after each trial's sign-off power run, and ``make
+       check-hotspot-placed OUTLINE=compact`` on each placement
+   * - 53
+     - The hot spot depends on the macros' assumed power more than on the denser cells. The trial's power run
+       counts 72.0 mW in the macros from the macros' Liberty files of that run (2.82 mW for each bank, table, work
+       macro and code table, 4.97 mW for each FIFO register file) against 39 mW at the requirements' IR powers.
+       With those figures in a scratch copy of ``scripts/thermal_map.py`` the peak moves to (222.6, 10.8) um, in
+       the FIFO's lo register file, and the keep-out reads 65.9% at 50 um and 82.4% semi-infinite. In this outline
+       that file stands in the packer channel beside its 2,583 um2 of cells. Whether those files give real figures
+       for these macros was not checked.
+     - low
+     - Listed as a weakness in the plan's section Compact outline and in the README. The estimate keeps the
+       requirements' IR powers of the macros, as for the released outline, because the kit's macro views give no
+       power that we could check.
+     - the hot-spot check with the macros at the power run's figures, as a listed weakness
+   * - 54
+     - IR drop is a closure target of the outline without an estimate, and it was not run. About the same cell
+       power (11.47 mW on the trial, about 11.6 mW on ``release-1.1`` by row 42) stands in 24,824 um2 of rows (core
+       less macros, keep-out and corridor) against 33,481 um2 released, 35% more per um2, and the narrower die has
+       23 M9 strap pairs at the 10.8 um pitch against 25. The released worst drops were at the FIFO register files
+       (1.51% on VDD and 1.64% on VSS on ``release-1.1``), and the lo file now stands in the packer channel, whose
+       cell area grew from 2,099 to 2,583 um2.
+     - low
+     - Run in the outline's sign-off: see the IR figures in the run record Compact outline.
+     - the IR step of the outline's sign-off run (VDD and VSS)
+   * - 55
+     - Three figures of the section do not match the trial. The east edge holds 72 pins (``out_*`` and
+       ``clk_fabric``), not 70, and the trial places all of them between y 14.70 and 21.52 um at a 0.096 um step
+       (every second M4 track), where the released layout spread them from 4.04 to 21.32 um (mean step 0.243 um).
+       Code table 1 stands one M4 pitch below the core's north edge, so its halo ends at y 21.54 um, but the pin
+       region ends at 21.59 um, because ``flow/floorplan.tcl`` takes the core's top less 166.6 and 2.16 um without
+       the pitch. Only the FIFO's hi register file (x 232.86 to 238.94 um) stands under code table 1 with 0.4 um
+       between halos. The lo file (x 218.78 to 224.86 um) stands in the packer channel.
+     - low
+     - The plan is corrected (72 pins, the FIFO's lo file in the packer channel, the window without the pitch).
+       The window stays as it is, because taking the pitch into it would move the released grades' east pins,
+       and the 0.05 um lies on the die's edge, outside the core where the halo applies.
+     - the floorplan check's pin sides, with the east pins' span and step reported
