@@ -707,7 +707,8 @@ from the router).
        (1.51% on VDD and 1.64% on VSS on ``release-1.1``), and the lo file now stands in the packer channel, whose
        cell area grew from 2,099 to 2,583 um2.
      - low
-     - Run in the outline's sign-off: see the IR figures in the run record Compact outline.
+     - Met in run ``release-1.3``: 1.51% on VDD at the FIFO's lo register file and 1.68% on VSS at its hi file,
+       against 1.51% and 1.64% released and the 2.5% limit.
      - the IR step of the outline's sign-off run (VDD and VSS)
    * - 55
      - Three figures of the section do not match the trial. The east edge holds 72 pins (``out_*`` and

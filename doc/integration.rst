@@ -110,6 +110,67 @@ port's inputs have 479 ps after their 400 ps budget at 1.1 GHz against 570 ps at
 engine takes the views and netlist of the grade that it sells, since the two netlists are not the same design
 below the pins.
 
+Compact outline
+---------------
+
+The compact outline (``henc_compact``, ``make OUTLINE=compact``, built in ``build/compact/`` with its hand-off in
+``build/compact/handoff``) is the 1.0 GHz grade laid out at 62% utilization for the chip's array of engines. The
+RTL, the synthesized netlist, the ports, the clocks, the port budgets, the pin edges, the supply pins' layer and
+the respin's two changes are the released grade's. Below the pins it is a layout of its own, so a chip takes the
+views, netlist and figures of the outline that it places.
+
+==========================  ==============================================  ==============================================
+What                        Released (``henc``)                             Compact (``henc_compact``)
+==========================  ==============================================  ==============================================
+Die                         271.46 x 209.79 um (56,949 um2)                 249.10 x 192.51 um (47,955 um2)
+Core                        267.14 x 205.47 um, 52.0% at the floorplan      244.78 x 188.19 um, 62.0% at the floorplan
+Token port, ``clk_core``    west edge, middle 48 um (y 80.90 to 128.90)     west edge, middle 48 um (y 72.26 to 120.26),
+                                                                            placed from y 93.52 to 99.08
+Output stream, fabric       east edge, y 4.0 to 38.87 um                    east edge, y 4.0 to 21.59 um, placed from
+clock                                                                       14.70 to 21.52 (72 pins on M4)
+Reset, test, scan           south edge, one scan pair a strip               south edge, one scan pair a strip
+                                                                            (x 4.52 to 245.48)
+Supply pins                 M9 straps, 25 VDD and 25 VSS                    M9 straps, 22 VDD and 23 VSS
+Keep-out                    (86.60, 111.12) to (110.60, 147.12) um          (77.60, 100.75) to (101.60, 136.75) um
+Corridor to the north edge  x 86.60 to 110.60, y 147.12 to 209.79           x 77.60 to 101.60, y 136.75 to 192.51
+Power, workload, SS         122.7 mW (run ``release-1.2``)                  122.4 mW (run ``release-1.3``)
+IR drop, VDD / VSS          1.51% / 1.64% (run ``release-1.1``)             1.51% / 1.68% (run ``release-1.3``)
+``clk_core`` insertion      258 ps at SS (run ``release-1.1``)              255 ps at SS (run ``release-1.3``)
+Spare cells                 1,880 in 94 groups                              2,060 in 103 groups
+Respin's spare cells        tie ``spare_00_tiehix1_0``, sticky              tie ``spare_60_tiehix1_0``, sticky
+                            ``spare_01_aoi22x1_0``, ``spare_01_invx1_0``    ``spare_11_aoi22x1_0``, ``spare_11_invx1_0``
+==========================  ==============================================  ==============================================
+
+The keep-out keeps its arrangement: it fills the spine between columns B and C from the south edge of bank row 2,
+with the cost and partner tables against its south edge, and the spine from its north edge to the die's north
+edge stays free of cells and of block routing on M1 to M5. Its south edge lies 4.49 um north of the core's middle
+and its centre 41.6 um from the block's centre. The block's temperature-rise estimate, made as for the released
+outline (section Keep-out) with the sign-off run's cell power (11.47 mW) and the macros at the requirements'
+powers (39.0 mW), gives the monitor these figures:
+
+=============  ==========  ================  =======================  ====================
+Substrate      Peak rise   Peak at (um)      Keep-out, hottest point  Keep-out, centre
+=============  ==========  ================  =======================  ====================
+50 um          542 mK      (101.6, 97.8)     93.62%                   61.5%
+75 um          672 mK      (101.6, 97.8)     94.81%                   68.1%
+100 um         758 mK      (102.6, 97.8)     95.37%                   71.4%
+150 um         859 mK      (102.6, 97.8)     95.91%                   74.5%
+300 um         974 mK      (102.6, 97.8)     96.38%                   77.4%
+semi-infinite  1,098 mK    (102.6, 97.8)     96.79%                   79.9%
+=============  ==========  ================  =======================  ====================
+
+The peak lies in the cost table, 3 um south of the keep-out's south-east corner (101.6, 100.8) um, which is the
+keep-out's hottest point at every thickness, as in the released outline. The requirement of 95% is missed at 50
+and 75 um and stands as an open miss. The peak rise is about 5% higher than released at each thickness, since
+the same power stands in 16% less area. With the macros at the power that the sign-off run's macro views give
+(72 mW), the peak would move into the FIFO's register file in the packer channel, so the chip team should take
+the hot spot with its own figures for the macros.
+
+.. figure:: henc_rise_50um_compact.png
+
+   Temperature rise of the compact base at a 50 um substrate, drawn as for the released outline (written by
+   ``make check-hotspot OUTLINE=compact`` in run ``release-1.3``).
+
 Clocks and resets
 -----------------
 

@@ -37,3 +37,13 @@ release-1.2 henc_respin,2026-12-24,6ac797a,signed off with the release bars (PAS
 release-1.2 henc_1100,2026-12-24,6ac797a,signed off with the release bars (PASS),8,87808,57.3,+0.0355,0,met,+0.0129,,0,12084,runs/release-1.2.rst
 release-1.2 henc_1100_respin,2026-12-24,6ac797a,signed off with the release bars (PASS),8,87808,57.3,+0.0355,0,met,+0.0129,,0,12084,runs/release-1.2.rst
 ci-14,2026-12-24,70fdd20,make ci with both grades from a clean clone with an empty HOME (passed in 729 s),8,,,,,,,,,,README.md
+compact-estimate,2026-12-24,b2124f5,released grades rebuilt from release 1.2's inputs (placed DEFs byte for byte); crossings and zone areas read for the compact plan,8,87170,57.0,,,,,,,12219,runs/compact.rst
+compact-trial1,2026-12-24,d8005f8,compact outline trial 1 routed (router's extraction); global route 361 tracks over the adjusted capacity and none short of tracks,8,87488,67.98,+0.0256,0,met,+0.0124,361,0,12221,runs/compact.rst
+compact-rc2,2026-12-24,dd23316,first full sign-off of trial 1 (FAIL: electrical on the scan enable's tree and no record rows),8,87488,67.98,+0.0321,0,met,+0.0121,,0,11992,runs/compact.rst
+compact-slack-eco,2026-12-24,f475f05,slack and electrical after the ECO stage (both passed),8,87490,67.98,+0.0321,0,met,+0.0121,,,11992,runs/compact.rst
+record-base-compact,2026-12-24,f475f05,figure check with --record of the compact base,8,87490,67.98,+0.0321,0,met,+0.0121,,,11992,runs/signoff.csv
+record-respin-compact,2026-12-24,f475f05,figure check with --record of the compact respin,8,87490,67.98,+0.0321,0,met,+0.0121,,,11992,runs/signoff.csv
+release-1.3 henc_compact,2026-12-24,9f53e4f,signed off with the release bars (PASS),8,87490,67.98,+0.0321,0,met,+0.0121,,0,11992,runs/compact.rst
+release-1.3 henc_compact_respin,2026-12-24,9f53e4f,signed off with the release bars (PASS),8,87490,67.98,+0.0321,0,met,+0.0121,,0,11992,runs/compact.rst
+ci-15,2026-12-24,46bdfe7,make ci with both grades and the compact outline from a clean clone with an empty HOME (passed in 789 s),8,,,,,,,,,,README.md
+ci-16,2026-12-24,dafd5b4,make ci with both grades and the compact outline from a clean clone with an empty HOME (passed in 884 s),8,,,,,,,,,,README.md

@@ -9,7 +9,10 @@ clock domain. It is one flat block in ASAP7 with 24 SRAM macros, clocked at 1.0 
 costs to the later table entry and adds a sticky length-limit bit to the status reply.
 
 It comes in two speed grades with `clk_core` at 1.0 GHz (`henc`) and 1.1 GHz (`henc_1100`, 909 ps), from the same
-RTL, outline, pins, macros and keep-out; `make GRADE=1100` builds the faster grade in `build/1100/`.
+RTL, outline, pins, macros and keep-out; `make GRADE=1100` builds the faster grade in `build/1100/`. For the
+chip's array of sixteen engines the 1.0 GHz grade also comes in a compact outline (`henc_compact`), laid out at
+62% instead of 52% on a die of 249.10 x 192.51 um, 15.8% smaller; `make OUTLINE=compact` builds it in
+`build/compact/`.
 
 ![Routed layout of henc, 1.0 GHz grade](doc/henc_layout.png)
 
@@ -18,7 +21,44 @@ the router's layer colours, the supply mesh, M6, M7, fill and blockages hidden; 
 partner and cost tables olive, the work tables blue-grey, the code tables magenta, the FIFO register files red;
 the keep-out and its corridor are the two empty boxes outlined in yellow. `doc/henc_layout_1100.png` is the
 1.1 GHz grade drawn the same way, and `doc/henc_density.png` and `doc/henc_density_1100.png` give each grade's
-placement density on 2 um bins (blue low to red full, macros full).
+placement density on 2 um bins (blue low to red full, macros full). `doc/henc_layout_compact.png` and
+`doc/henc_density_compact.png` are the compact outline's routed base drawn the same way (run `release-1.3`).
+
+![Routed layout of henc, compact outline](doc/henc_layout_compact.png)
+
+## Release 1.3
+
+Release 1.3 is commit 9f53e4f (run `release-1.3`, run record Compact outline). The compact outline was rebuilt
+from one clean checkout by `make signoff OUTLINE=compact THREADS=7 SIGNOFF_FLAGS=--release`. Both levels gave
+SIGNOFF PASS with the release bars, each record check passed 16 of 16, and every check of our own passed but the
+two listed misses (hot-spot ratio with the outline's own figures, negative proof), which are reported as open.
+The released grades' inputs changed since release 1.2 only in flow scripts and settings that their placement
+reads without effect: CI places both and checks that their placed DEFs are byte for byte release 1.2's
+(`make check-release-place`), so their release-1.2 verdicts and figures below stand.
+
+| Target | Limit | Compact base | Compact respin |
+| --- | --- | --- | --- |
+| Sign-off verdict (`--release`) | SIGNOFF PASS | PASS (29) | PASS (30) |
+| Setup, func, SS / TT / FF | >= 0 | +32.1 / +242.6 / +321.0 ps | +32.1 / +242.6 / +321.3 ps |
+| Setup, shift, SS / TT / FF | >= 0 | +831.1 / +890.3 / +920.2 ps | same |
+| Hold, both modes, SS / TT / FF | >= 0 | +30.3 / +19.6 / +12.1 ps | same |
+| Running minimum with the tie stage (`make respin-room`) | >= 40 ps | +65.3 ps | |
+| Clock-pin slew at TT, port skew | at most 60 ps | 32.1 ps, 18.5 ps | same |
+| Static IR drop, VDD / VSS | at most 2.5% | 1.51% / 1.68% | same |
+| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean |
+| Power, workload at SS (estimate) | | 122.4 mW | 122.4 mW |
+| Die, utilization at the floorplan / placed / routed | 47,400 to 48,000 um2 | 47,954.6 um2, 62.00% / 66.23% / 67.98% | same |
+| Cell area added after synthesis (hold, repair, resizing, clock tree, spares, taps) | | +2,753.7 um2 (+29.1%) | |
+| Synthesized cells, SLVT share | 150,000, 28% | 67,866, 6.4% | 67,678 |
+| Spare cells | 2%, within 25 um | 2,060 (2.35%), 17.6 um | 3 used, 1,954 free |
+| Keep-out at the hot spot, 50 / 75 / 100 / 150 / 300 um / semi-infinite | 95% at every thickness | 93.62 / 94.81 / 95.37 / 95.91 / 96.38 / 96.79%, missed at 50 and 75 um (listed at 93.6 and 94.8%) | unchanged |
+| Respin spare cells, XOR below M1, proofs | 30 a change, empty, exit 0 | | tie 1, sticky 2; 0 of 35; exit 0 |
+| Bench, gate-level runs, coverage, mutants | | same RTL as 1.0 GHz | same RTL |
+
+The compact keep-out stands from (77.60, 100.75) to (101.60, 136.75) um, and the peak rise lies in the cost table
+at (101.6, 97.8) um, 3 um south of its south-east corner, as in the released outline. The outline closed on its
+first floorplan, with one ECO stage added after its first sign-off for the slew of the scan enable's tree (run
+record Compact outline). The integration notes give its pins and keep-out (section Compact outline).
 
 ## Release 1.2
 
@@ -73,12 +113,13 @@ the sign-off command, synthesis, the layout flow through global placement with i
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of
 the placed netlist against the RTL, the early sign-off check on the placed DEF, the floorplan and scan check, the
 four-state reset check, the scan shift simulation and the model's hand-worked cases. Each check of our own also
-runs once on a bad input, where it must fail. Beside these, a second make takes the 1.1 GHz grade through
-synthesis, placement, the placed netlist's equivalence proof, the early sign-off check and the floorplan check.
-It took 12 minutes (729 s) on a clean clone of 70fdd20 with an empty HOME, and 18 minutes (1,074 s) on one of
-7964151 beside three sign-off runs.
+runs once on a bad input, where it must fail. Beside these, a second make takes the 1.1 GHz grade and a
+third the compact outline through synthesis, placement, the placed netlist's equivalence proof, the early
+sign-off check and the floorplan check, and both released grades' placed DEFs are checked against release 1.2's
+(`make check-release-place`). The three makes run at 5 threads each. It took 15 minutes (884 s) on a clean clone
+of dafd5b4 with an empty HOME, beside a sign-off run.
 
-`make signoff` (with `GRADE=1100` for the faster grade) rebuilds both revisions from a clean checkout and signs both off: the base to GDS with our own
+`make signoff` (with `GRADE=1100` for the faster grade, `OUTLINE=compact` for the compact outline) rebuilds both revisions from a clean checkout and signs both off: the base to GDS with our own
 checks (floorplan and keep-out, Vt share, spares, room for the respin, scan shift, reset X check) and the full
 sign-off, then the hot-spot check on the run's power and its bad input, release 1.0 built again from its commit;
 then the respin's two stages on the base's routed database, their equivalence proofs, the XOR below M1, the spare
@@ -86,7 +127,10 @@ cells used and left, and the respin's full sign-off; then the hand-off views of 
 see the integration notes); and last the test of the negative proof, the respin netlist against the unpatched
 RTL. A check of our own whose miss `signoff/pending` lists (the hot-spot ratio and the negative proof) prints its
 failure and reports it as open. Run side by side on 7 threads each, the two grades took 144 and 122 minutes, the negative proof
-included. The hot-spot check's bad input is built by the 1.0 GHz grade only. It is not part of CI. `SIGNOFF_FLAGS=--release` applies the release bars.
+included. The compact outline took 135 minutes on 7 threads, the negative proof included, and
+its routed database goes through the ECO stage before fill. The hot-spot check's bad input, release 1.0 built
+again, is made by the released 1.0 GHz grade only; every layout also checks that a reading below its listed
+figure fails (`make test-check-hotspot-listed`). It is not part of CI. `SIGNOFF_FLAGS=--release` applies the release bars.
 `make check-hotspot-placed` judges a placed layout's keep-out with an earlier run's cell powers.
 
 The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and equivalence
@@ -117,7 +161,8 @@ The RTL is frozen at commit cb2fa11, with one change since: the test-mode reset 
 `reset_bypass` wrapper (0a58f83), because the crossings report of the c449035 run took the reset pins' paths
 through the bypass on a reason alone. The netlist of the changed RTL is proved equal to it by the sign-off
 command's equivalence check. The outline is frozen at a core of 267.14 x 205.47 um (761 rows of 4,947 sites),
-which the floorplan stage holds and which stops it when the netlist is more than one point off 52%.
+which the floorplan stage holds and which stops it when the netlist is more than one point off 52%. The compact
+outline has its own, 244.78 x 188.19 um (697 rows of 4,533 sites) at 62%, set in `flow/henc_compact.cfg`.
 
 `N_LANES` is 8. The requirements accept 6 to 12 lanes. The plan keeps 8 because 6 and 7 miss the worst-case
 count-to-build bound (about 53,500 and 49,200 cycles against 50,000, the latter with under 2% to spare), and 8
@@ -145,7 +190,13 @@ Open (the misses stand in `signoff/pending`):
   a reset) gives the runs and why neither change reaches a port soon after a reset. The bench tells the
   revisions apart.
 - The 1.1 GHz grade's keep-out reads 93.9% of the peak rise at 50 um (95.0% at 75 um and above), the same
-  miss as the 1.0 GHz grade's.
+  miss as the 1.0 GHz grade's. The compact outline's reads 93.62% at 50 um and 94.81% at 75 um (95.37% to
+  96.79% from 100 um to semi-infinite). Each layout lists its own figure, and a reading below it fails.
+- The hot spot stands only as far as the macros' powers do. With the 72 mW that the sign-off power run gives the
+  macros, in place of the requirements' 39 mW, the compact outline's peak moves into the FIFO's register file and
+  the keep-out reads 65.9% at 50 um (design review row 53).
+- The compact outline's running minimum keeps +65.3 ps with the tie stage, against +91.7 ps in the released
+  outline. Its registers stand outside the placement region between the tables in both outlines (row 48).
 - Two mutants survive and one is set aside by the check's rule. None can be seen at the ports, as
   `tb/README.rst` shows for each.
 - Every macro timing, power and IR figure is an estimate, because the kit's macro views are typical only.
