@@ -83,7 +83,12 @@ total after synthesis                    +2,753.6     +2,750.9
 =============================  ========  ===========  ===========
 
 The floorplan check read 66.23% after legalization and 67.98% routed, with the spares at 2.35% of 87,512
-instances and no cell beyond 25 um.
+instances and no cell beyond 25 um. Utilization is the synthesized cells and the macros over the core at the
+floorplan, and every cell with taps and spares, and the macros, over the core after legalization and after
+routing, fill left out. After legalization the cells held 11,418.7 um2 (+1,950.9 um2 after synthesis: repair
+573.4, resizing +923.9 less 16.5 removed, spares 244.8, taps 225.3). The released layout of run ``release-1.3``
+adds two repair cells of the ECO stage (9,895 cells, 685.4 um2) to the routed figures above, 12,221.5 um2 in
+all.
 
 The hot-spot estimate with trial 1's own sign-off power (run ``compact-trial1``, ``--only power``, 122.44 mW)
 reads 93.62% at 50 um and 94.81% at 75 um, 95.37% to 96.79% from 100 um to semi-infinite, with the peak in the
@@ -213,3 +218,21 @@ The tie netlist against the tie-patched RTL and the respin netlist against both 
 0). The respin's timing, IR and power are the base's to within 0.3 ps and 0.01 mW. ``make handoff`` wrote the
 views of both revisions, and their checks passed (LEF 249.102 x 192.510 um, FF below SS at 70 of 70 ports, 35
 files in each manifest with the sign-off verdict PASS).
+
+In the same checkout ``make check-release-place`` and ``make check-release-place GRADE=1100`` placed both
+released grades again. Their placed DEFs are byte for byte release 1.2's, so their release-1.2 verdicts stand:
+
+::
+
+    PASS henc: the placed DEF is release 1.2's (82b309897fa2759cec8e9057b3a4f598f838fe30c473f9fe4a08905ce87df4e6)
+    PASS henc_1100: the placed DEF is release 1.2's (3a0642ac11389917408a1422b3f43c8bd5682588695c26edd9d03d258e987682)
+
+The negative proof of the respin against the unpatched RTL ended as in both released grades, and its test
+reported the listed miss:
+
+::
+
+    INCONCLUSIVE exit 2: no answer within the budget: the search for a relation used up its share at 2928 s; no relation between the registers was found
+    OPEN test-eqcheck-respin: the miss is listed in signoff/pending (respin_negative_proof)
+
+The whole make ended with exit 0 after 115 minutes (1:54:30 on 7 threads).

@@ -127,7 +127,7 @@ cells used and left, and the respin's full sign-off; then the hand-off views of 
 see the integration notes); and last the test of the negative proof, the respin netlist against the unpatched
 RTL. A check of our own whose miss `signoff/pending` lists (the hot-spot ratio and the negative proof) prints its
 failure and reports it as open. Run side by side on 7 threads each, the two grades took 144 and 122 minutes, the negative proof
-included. The compact outline took 135 minutes on 7 threads, the negative proof included, and
+included. The compact outline took 115 minutes on 7 threads, the negative proof included, and
 its routed database goes through the ECO stage before fill. The hot-spot check's bad input, release 1.0 built
 again, is made by the released 1.0 GHz grade only; every layout also checks that a reading below its listed
 figure fails (`make test-check-hotspot-listed`). It is not part of CI. `SIGNOFF_FLAGS=--release` applies the release bars.
