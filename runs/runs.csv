@@ -47,3 +47,4 @@ release-1.3 henc_compact,2026-12-24,9f53e4f,signed off with the release bars (PA
 release-1.3 henc_compact_respin,2026-12-24,9f53e4f,signed off with the release bars (PASS),8,87490,67.98,+0.0321,0,met,+0.0121,,0,11992,runs/compact.rst
 ci-15,2026-12-24,46bdfe7,make ci with both grades and the compact outline from a clean clone with an empty HOME (passed in 789 s),8,,,,,,,,,,README.md
 ci-16,2026-12-24,dafd5b4,make ci with both grades and the compact outline from a clean clone with an empty HOME (passed in 884 s),8,,,,,,,,,,README.md
+ci-17,2026-12-24,8cc774b,make ci with both grades and the compact outline from a clean clone with an empty HOME on an idle machine (passed in 698 s),8,,,,,,,,,,README.md

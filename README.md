@@ -116,8 +116,8 @@ four-state reset check, the scan shift simulation and the model's hand-worked ca
 runs once on a bad input, where it must fail. Beside these, a second make takes the 1.1 GHz grade and a
 third the compact outline through synthesis, placement, the placed netlist's equivalence proof, the early
 sign-off check and the floorplan check, and both released grades' placed DEFs are checked against release 1.2's
-(`make check-release-place`). The three makes run at 5 threads each. It took 15 minutes (884 s) on a clean clone
-of dafd5b4 with an empty HOME, beside a sign-off run.
+(`make check-release-place`). The three makes run at 5 threads each. It took 12 minutes (698 s) on a clean clone
+of 8cc774b with an empty HOME, and 15 minutes (884 s) on one of dafd5b4 beside a sign-off run.
 
 `make signoff` (with `GRADE=1100` for the faster grade, `OUTLINE=compact` for the compact outline) rebuilds both revisions from a clean checkout and signs both off: the base to GDS with our own
 checks (floorplan and keep-out, Vt share, spares, room for the respin, scan shift, reset X check) and the full
