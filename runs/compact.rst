@@ -96,6 +96,21 @@ cost table at (101.6, 97.8) um, 3 um south of the keep-out's south-east corner. 
 the placement with the released power gave the same figures. The outline keeps the listed miss with its own
 figures (``hotspot_listed``), and a reading below them fails.
 
+The spare check's bad input
+---------------------------
+
+The first clean-clone build of the outline (run ``compact-rc1``, 1b83bc6) stopped before sign-off, in the spare
+check's bad input. That copy of the routed DEF drops groups 10 to 19, and with the outline's 2,060 spares the
+rest still held 2.13% of the instances, so the share check passed where the test wants it to fail:
+
+::
+
+    PASS share: 1860 spare cells in 93 groups, 2.13% of 87512 instances, at least 2%
+    make: *** [tools/route.mk:159: test-check-spares] Error 1
+
+The bad input now drops groups 10 to 49 (commit 9185a88), which leaves 1.44%, and the share, reach, clock and
+chain checks all fail on it as they must.
+
 Slew on the scan enable's tree
 ------------------------------
 

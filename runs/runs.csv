@@ -39,6 +39,7 @@ release-1.2 henc_1100_respin,2026-12-24,6ac797a,signed off with the release bars
 ci-14,2026-12-24,70fdd20,make ci with both grades from a clean clone with an empty HOME (passed in 729 s),8,,,,,,,,,,README.md
 compact-estimate,2026-12-24,b2124f5,released grades rebuilt from release 1.2's inputs (placed DEFs byte for byte); crossings and zone areas read for the compact plan,8,87170,57.0,,,,,,,12219,runs/compact.rst
 compact-trial1,2026-12-24,d8005f8,compact outline trial 1 routed (router's extraction); global route 361 tracks over the adjusted capacity and none short of tracks,8,87488,67.98,+0.0256,0,met,+0.0124,361,0,12221,runs/compact.rst
+compact-rc1,2026-12-24,1b83bc6,first clean-clone build of trial 1 (FAIL: the spare check's bad input kept 2.13% and passed; make stopped before sign-off),8,87488,67.98,,,,,,0,,runs/compact.rst
 compact-rc2,2026-12-24,dd23316,first full sign-off of trial 1 (FAIL: electrical on the scan enable's tree and no record rows),8,87488,67.98,+0.0321,0,met,+0.0121,,0,11992,runs/compact.rst
 compact-slack-eco,2026-12-24,f475f05,slack and electrical after the ECO stage (both passed),8,87490,67.98,+0.0321,0,met,+0.0121,,,11992,runs/compact.rst
 record-base-compact,2026-12-24,f475f05,figure check with --record of the compact base,8,87490,67.98,+0.0321,0,met,+0.0121,,,11992,runs/signoff.csv
