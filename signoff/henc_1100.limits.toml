@@ -82,6 +82,12 @@ load_ff = 4.0
 figure = "bench_metablock_cycles"
 max = 50000
 
+# WORKLOAD POWER
+# The sustained workload at SS, with the macro powers above added to each macro instance.
+[[goal]]
+figure = "power_mw"
+max = 95
+
 # OUTLINE, FIXED AT RTL FREEZE
 # Frozen cell area 9,470.1 um2 and macro area 19,091.9 um2 at 52% utilization and aspect 1.3 give a core of
 # 267.14 x 205.47 um; with 2.16 um for the pins on each side the die is 271.46 x 209.79 um.

@@ -81,6 +81,12 @@ load_ff = 4.0
 figure = "bench_metablock_cycles"
 max = 50000
 
+# WORKLOAD POWER
+# The sustained workload at SS, with the macro powers above added to each macro instance.
+[[goal]]
+figure = "power_mw"
+max = 90
+
 # OUTLINE
 # Frozen cell area 9,470.1 um2 and macro area 19,091.9 um2 at 62% utilization and aspect 1.3 give a core of
 # about 244.78 x 188.19 um; with 2.16 um for the pins on each side the die is about 249.10 x 192.51 um.
