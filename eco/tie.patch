@@ -1,6 +1,6 @@
 --- a/rtl/cluster_seq.sv
 +++ b/rtl/cluster_seq.sv
-@@ -733,7 +733,7 @@
+@@ -735,7 +735,7 @@
          .entry_cost   (partner_read_data[21:0]),
          .entry_live   (scan_entry_live),
          .minimum_cost (minimum_cost),

@@ -647,12 +647,13 @@ module cluster_seq #(
     end
 
     table_ram u_cost_ram (
-        .clk        (clk),
-        .enable     (cost_enable),
-        .write      (cost_write),
-        .address    (cost_address),
-        .write_data (cost_write_data),
-        .read_data  (cost_read_data)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (cost_enable),
+        .write       (cost_write),
+        .address     (cost_address),
+        .write_data  (cost_write_data),
+        .read_data   (cost_read_data)
     );
 
     // Read data is registered before any use. The merge reads C(a) then C(b) and writes C(a) three cycles later.
@@ -713,13 +714,14 @@ module cluster_seq #(
         end
     end
 
-    table_ram u_partner_ram (
-        .clk        (clk),
-        .enable     (partner_enable),
-        .write      (partner_write),
-        .address    (partner_address),
-        .write_data (partner_write_data),
-        .read_data  (partner_read_data)
+    table_ram #(.GATED(1'b0)) u_partner_ram (
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (partner_enable),
+        .write       (partner_write),
+        .address     (partner_address),
+        .write_data  (partner_write_data),
+        .read_data   (partner_read_data)
     );
 
     always_ff @(posedge clk) begin

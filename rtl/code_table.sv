@@ -78,21 +78,23 @@ module code_table (
     assign bank1_address = bank_valid[1] ? read_address : table_address;
 
     code_ram u_bank0 (
-        .clk        (clk),
-        .enable     (bank0_enable),
-        .write      (!bank_valid[0]),
-        .address    (bank0_address),
-        .write_data (table_data),
-        .read_data  (bank0_read_data)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (bank0_enable),
+        .write       (!bank_valid[0]),
+        .address     (bank0_address),
+        .write_data  (table_data),
+        .read_data   (bank0_read_data)
     );
 
     code_ram u_bank1 (
-        .clk        (clk),
-        .enable     (bank1_enable),
-        .write      (!bank_valid[1]),
-        .address    (bank1_address),
-        .write_data (table_data),
-        .read_data  (bank1_read_data)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (bank1_enable),
+        .write       (!bank_valid[1]),
+        .address     (bank1_address),
+        .write_data  (table_data),
+        .read_data   (bank1_read_data)
     );
 
     always_ff @(posedge clk) begin

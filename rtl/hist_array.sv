@@ -519,12 +519,13 @@ module hist_array #(
         );
 
         hist_ram u_ram (
-            .clk        (clk),
-            .enable     (ram_enable),
-            .write      (ram_write),
-            .address    (ram_address),
-            .write_data (ram_write_data),
-            .read_data  (ram_read_data)
+            .clk         (clk),
+            .test_enable (scan_en),
+            .enable      (ram_enable),
+            .write       (ram_write),
+            .address     (ram_address),
+            .write_data  (ram_write_data),
+            .read_data   (ram_read_data)
         );
     end
 

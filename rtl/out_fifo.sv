@@ -80,6 +80,7 @@ module out_fifo (
     logic [5:0]  read_pointer;
 
     fifo_rf u_rf_lo (
+        .test_enable   (scan_en),
         .write_clk     (clk_core),
         .write_enable  (fifo_valid),
         .write_address (write_pointer[4:0]),
@@ -91,6 +92,7 @@ module out_fifo (
     );
 
     fifo_rf u_rf_hi (
+        .test_enable   (scan_en),
         .write_clk     (clk_core),
         .write_enable  (fifo_valid),
         .write_address (write_pointer[4:0]),

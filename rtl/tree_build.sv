@@ -86,21 +86,23 @@ module tree_build (
     logic [31:0] work1_read_data;
 
     work_ram u_work0 (
-        .clk        (clk),
-        .enable     (swap ? target_enable : source_enable),
-        .write      (swap ? target_write : source_write),
-        .address    (swap ? target_address : source_address),
-        .write_data (swap ? target_write_data : source_write_data),
-        .read_data  (work0_read_data)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (swap ? target_enable : source_enable),
+        .write       (swap ? target_write : source_write),
+        .address     (swap ? target_address : source_address),
+        .write_data  (swap ? target_write_data : source_write_data),
+        .read_data   (work0_read_data)
     );
 
     work_ram u_work1 (
-        .clk        (clk),
-        .enable     (swap ? source_enable : target_enable),
-        .write      (swap ? source_write : target_write),
-        .address    (swap ? source_address : target_address),
-        .write_data (swap ? source_write_data : target_write_data),
-        .read_data  (work1_read_data)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (swap ? source_enable : target_enable),
+        .write       (swap ? source_write : target_write),
+        .address     (swap ? source_address : target_address),
+        .write_data  (swap ? source_write_data : target_write_data),
+        .read_data   (work1_read_data)
     );
 
     assign source_read_data = swap ? work1_read_data : work0_read_data;

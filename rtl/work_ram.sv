@@ -1,6 +1,7 @@
 // Tree-build work macro wrapper.
 module work_ram (
     input  logic        clk,
+    input  logic        test_enable,
     input  logic        enable,
     input  logic        write,
     input  logic [7:0]  address,
@@ -8,8 +9,20 @@ module work_ram (
     output logic [31:0] read_data
 );
 
+    logic gated_clk;
+
+    // MACRO CLOCK GATE
+    // Open only for an access, and held open by the scan enable in shift. The clock tree stage sizes it for the
+    // macro's clock pin and places it beside that pin.
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+    );
+
     fakeram7_256x32 u_macro (
-        .clk     (clk),
+        .clk     (gated_clk),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (address),
