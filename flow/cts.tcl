@@ -119,7 +119,8 @@ puts "CTS scan_en tree of $repeaters buffers, at most $largest loads on one net"
 # MACRO CLOCK PINS
 # The tree builder puts macros on a tree of their own, which arrives well
 # ahead of the registers. Their clock pins are taken off the clock nets here
-# and joined to the nearest register leaf once the tree stands.
+# and joined to the nearest register leaf once the tree stands. Where a
+# clock gate stands in front of a macro, its clock pin is held back instead.
 set clock_nets [dict create]
 foreach clock [list $core_clock $fabric_clock] {
   dict set clock_nets [[port_net $clock] getId] $clock
@@ -131,13 +132,26 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [dict exists $clock_nets [$net getId]]} {
-      lappend macro_pins [list $iterm [dict get $clock_nets [$net getId]]]
-      $iterm disconnect
+    if {$net eq "NULL"} {
+      continue
+    }
+    set held $iterm
+    set gate {}
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      set held [$gate findITerm CLK]
+      set net [$held getNet]
+    }
+    if {[dict exists $clock_nets [$net getId]]} {
+      lappend macro_pins [list $iterm $held $gate [dict get $clock_nets [$net getId]]]
+      $held disconnect
+    } elseif {$gate ne {}} {
+      error "the clock gate [$gate getName] of [$inst getName] is not on a clock port"
     }
   }
 }
-puts "CTS [llength $macro_pins] macro clock pins held back"
+puts "CTS [llength $macro_pins] macro clock pins held back, [llength [lsearch -all -not -index 2 $macro_pins {}]] behind gates"
 
 # CLOCK TREES
 set max_skew 40
@@ -174,12 +188,16 @@ proc tree_leaves {clock} {
 # its own pin and a long wire, and the leaf's registers then miss the clock
 # slew limit after routing. Each macro pin gets a copy of the nearest leaf's
 # driver instead, fed from the same net and placed beside the pin, so it
-# keeps the registers' latency and leaves their leaf as it was.
+# keeps the registers' latency and leaves their leaf as it was. A macro
+# clock gate takes the copy's place, so the pin is balanced at the pin, not
+# at the gate's input.
 set dbu [$block getDefUnits]
 set gap [expr {round(($macro_halo + 1.0) * $dbu)}]
+set gate_master [[ord::get_db] findMaster [lindex $macro_gate_cells 0]]
 set copies 0
+set macro_targets {}
 foreach entry $macro_pins {
-  lassign $entry iterm clock
+  lassign $entry iterm held gate clock
   lassign [$iterm getAvgXY] found x y
   set best {}
   set best_distance inf
@@ -197,7 +215,9 @@ foreach entry $macro_pins {
 
   set leaf_driver [[$best getFirstOutput] getInst]
   set macro_name [[$iterm getInst] getName]
+  set pin_name $macro_name/[[$iterm getMTerm] getName]
   set levels [expr {[dict exists $macro_clock_levels $macro_name] ? [dict get $macro_clock_levels $macro_name] : 0}]
+  lappend macro_targets [list $pin_name [$leaf_driver getName] $levels [expr {$gate eq {} ? {} : [$gate getName]}]]
   for {set level 0} {$level < $levels} {incr level} {
     set upper [[[$leaf_driver findITerm A] getNet] getFirstOutput]
     if {$upper eq "NULL"} {
@@ -206,45 +226,54 @@ foreach entry $macro_pins {
     set leaf_driver [$upper getInst]
   }
   set driver_master [$leaf_driver getMaster]
-  set feed [[$leaf_driver findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $driver_master macro_clock_buffer_$copies]
-  set net [odb::dbNet_create $block macro_clock_net_$copies]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  set delays {}
+  set net [[$leaf_driver findITerm A] getNet]
+  set placed {}
+  if {$gate eq {}} {
+    set buffer [odb::dbInst_create $block $driver_master macro_clock_buffer_$copies]
+    set copy [odb::dbNet_create $block macro_clock_net_$copies]
+    $copy setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $copy
+    set net $copy
+    lappend placed $buffer
+  }
   for {set level 0} {$level < -$levels} {incr level} {
     set delay [odb::dbInst_create $block $driver_master macro_clock_delay_${copies}_$level]
     set delayed [odb::dbNet_create $block macro_clock_delay_net_${copies}_$level]
     $delayed setSigType CLOCK
     [$delay findITerm A] connect $net
     [$delay findITerm Y] connect $delayed
-    lappend delays $delay
+    lappend placed $delay
     set net $delayed
   }
-  $iterm connect $net
+  if {$gate eq {}} {
+    $iterm connect $net
+  } else {
+    $gate swapMaster $gate_master
+    $held connect $net
+    set placed [linsert $placed 0 $gate]
+  }
 
   set macro_box [[$iterm getInst] getBBox]
+  set width [[[lindex $placed 0] getMaster] getWidth]
   if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set buffer_x [expr {[$macro_box xMin] - $gap - [$driver_master getWidth]}]
+    set place_x [expr {[$macro_box xMin] - $gap - $width}]
   } else {
-    set buffer_x [expr {[$macro_box xMax] + $gap}]
+    set place_x [expr {[$macro_box xMax] + $gap}]
   }
-  set buffer_x [expr {min(max($buffer_x, [$core xMin]), [$core xMax] - [$driver_master getWidth])}]
-  set buffer_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$driver_master getHeight])}]
-  $buffer setLocation $buffer_x $buffer_y
-  $buffer setPlacementStatus PLACED
-  foreach delay $delays {
-    $delay setLocation $buffer_x $buffer_y
-    $delay setPlacementStatus PLACED
+  set place_x [expr {min(max($place_x, [$core xMin]), [$core xMax] - $width)}]
+  set place_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$driver_master getHeight])}]
+  foreach inst $placed {
+    $inst setLocation $place_x $place_y
+    $inst setPlacementStatus PLACED
   }
-  puts [format "CTS %s/%s on %s, a copy of %s (%s) from %s, %d levels" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$net getName] [$leaf_driver getName] [$driver_master getName] [$feed getName] \
-    $levels]
+  puts [format "CTS %s on %s from %s, beside %s (%s), %d levels" $pin_name \
+    [expr {$gate eq {} ? "a copy of the driver" : "gate [$gate getName]"}] [[[$leaf_driver findITerm A] getNet] getName] \
+    [$leaf_driver getName] [$driver_master getName] $levels]
   incr copies
 }
 detailed_placement
-puts "CTS $copies macro clock buffers"
+puts "CTS $copies macro clock pins joined to the register tree"
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC measures its port delays from the mean register arrival once the
@@ -253,6 +282,39 @@ set ::clock_tree_built 1
 load_modes
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+
+# MACRO CLOCK GATES
+# A gate drives its macro's pin alone. Each takes the size whose arrival at
+# the pin comes nearest the pin's target: the arrival at the output of the
+# leaf driver that it joined, one leaf stage earlier for each level.
+proc macro_pin_target {leaf levels} {
+  set out [get_property [get_pins $leaf/Y] arrival_max_rise]
+  set in [get_property [get_pins $leaf/A] arrival_max_rise]
+  expr {$out - $levels * ($out - $in)}
+}
+
+set macro_clock_file [open $route_dir/macro_clocks.tsv w]
+foreach target $macro_targets {
+  lassign $target pin_name leaf levels gate
+  puts $macro_clock_file [join $target \t]
+  if {$gate eq {}} {
+    continue
+  }
+  set inst [$block findInst $gate]
+  set goal [macro_pin_target $leaf $levels]
+  set best {}
+  set best_error inf
+  foreach cell $macro_gate_cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set error [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $goal)}]
+    if {$error < $best_error} {
+      set best $cell
+      set best_error $error
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+}
+close $macro_clock_file
 repair_clock_tree -max_skew $max_skew
 
 # TIMING REPAIR
@@ -269,17 +331,44 @@ check_placement
 # REPORT
 estimate_parasitics -placement
 report_clock_skew
-if {$macro_clock_levels ne {}} {
-  set register_arrivals [lmap pin [all_registers -clock $core_clock -edge_triggered -clock_pins] {
-    get_property $pin arrival_max_rise
-  }]
-  set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-  foreach {macro levels} $macro_clock_levels {
-    set arrival [get_property [get_pins $macro/clk] arrival_max_rise]
-    puts [format "CTS %s clock at %.1f ps, %+.1f ps from the registers' mean, %d levels" $macro $arrival \
-      [expr {$arrival - $register_mean}] $levels]
+foreach target $macro_targets {
+  lassign $target pin_name leaf levels gate
+  set pin [get_pins $pin_name]
+  set arrival [get_property $pin arrival_max_rise]
+  set goal [macro_pin_target $leaf $levels]
+  puts [format "CTS macro clock %s at %.1f ps, target %.1f ps (%+.1f), slew %.1f ps, %s" $pin_name $arrival $goal \
+    [expr {$arrival - $goal}] [get_property $pin slew_max_rise] \
+    [expr {$gate eq {} ? "no gate" : "$gate [[[$block findInst $gate] getMaster] getName]"}]]
+}
+
+# Hold on the macros' inputs and setup on the gates' enables, before routing
+set worst_hold {inf {}}
+set worst_enable {inf {}}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set slack [get_property [get_pins $name] slack_min]
+      if {[string is double -strict $slack] && $slack < [lindex $worst_hold 0]} {
+        set worst_hold [list $slack $name]
+      }
+    }
   }
 }
+foreach target $macro_targets {
+  set gate [lindex $target 3]
+  if {$gate ne {}} {
+    set slack [get_property [get_pins $gate/ENA] slack_max]
+    if {[string is double -strict $slack] && $slack < [lindex $worst_enable 0]} {
+      set worst_enable [list $slack $gate/ENA]
+    }
+  }
+}
+puts [format "CTS macro inputs worst hold slack %.1f ps at %s" {*}$worst_hold]
+puts [format "CTS macro clock gate enables worst setup slack %.1f ps at %s" {*}$worst_enable]
 foreach scene {func_slow func_fast shift_slow shift_fast} {
   foreach side {max min} {
     puts [format "CTS %s %s worst slack %.1f ps" $scene [expr {$side eq "max" ? "setup" : "hold"}] \
