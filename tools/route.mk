@@ -44,12 +44,15 @@ gds: $(ROUTE_DIR)/henc_final.gds
 picture-route: $(ROUTE_DIR)/henc_route.png $(ROUTE_DIR)/henc_route_density.png
 
 # CLOCK TREES
-$(ROUTE_DIR)/cts.sum: flow/cts.tcl flow/scan.tcl $(ROUTE_COMMON) route-always
+$(ROUTE_DIR)/cts.sum: flow/cts.tcl flow/scan.tcl flow/macro_clocks.tcl $(ROUTE_COMMON) route-always
 	$(call content_stamp)
 
+# The macro clock pins' slew is read again at TT, which stops the stage over the limit.
 $(ROUTE_DIR)/henc_cts.odb: $(PLACE_DIR)/henc_placed.def $(ROUTE_DIR)/cts.sum
 	$(call route_stage,flow/cts.tcl,cts)
-	@grep -E '^CTS (scan|[0-9]+ (macro|ports)|.* worst slack)' $(ROUTE_DIR)/cts.log
+	@grep -E '^CTS (scan|[0-9]+ (macro|ports)|macro (inputs|clock gate)|.* worst slack)' $(ROUTE_DIR)/cts.log
+	$(call route_stage,flow/macro_clocks.tcl,macro_clocks) || { rm -f $@; exit 1; }
+	@grep -E '^MACRO CLOCK [0-9]+ pins' $(ROUTE_DIR)/macro_clocks.log
 
 # ROUTING
 $(ROUTE_DIR)/route.sum: flow/route.tcl $(ROUTE_COMMON) route-always
