@@ -775,3 +775,119 @@ Closure targets are the released grade's: setup and hold met at SS, TT and FF in
 parasitics, the running minimum and the status bit at least 40 ps with the tie stage, SLVT at most 28%, IR at
 most 2.5% per rail, spares, chains and their shift, the reset X check, the floorplan and keep-out check, the
 hot-spot estimate on the outline's own power and the hand-off views.
+
+Power recovery
+--------------
+
+The chip carries sixteen engines, so the workload power of ``henc`` counts sixteen times, and the specification's
+limits now hold it to at most 90 mW at 1.0 GHz (``henc``, ``henc_compact``) and 95 mW at 1.1 GHz
+(``henc_1100``). Releases 1.2 and 1.3 read 122.7, 130.2 and 122.4 mW. This section changes the RTL after its
+freeze, and the reason is the breakdown below: about 40 mW of the macros' clock power is spent on cycles in which
+the macro is not enabled, and nothing else in the block comes near the 32.7 mW that the goal asks for. Ports,
+clocks, modes, outlines, pins, macro places and the keep-out stay as released.
+
+Breakdown
+~~~~~~~~~
+
+Figures from the sign-off power check on the released layouts (runs ``power-rel`` of ``henc`` and ``henc_1100``,
+the released grades rebuilt from release 1.2's inputs, and ``record-base-compact`` of ``henc_compact``), read with
+``scripts/power_breakdown.py``. The power check adds the limits' 39 mW of macro power (``[power] macro_mw``, the
+requirements' IR powers) to the Liberty power of the cells and macros.
+
+========================  ========  =============  ================
+Part (mW)                 ``henc``  ``henc_1100``  ``henc_compact``
+========================  ========  =============  ================
+total                     122.65    130.18         122.44
+limits' macro power       39.00     39.00          39.00
+macros, Liberty           71.98     78.36          71.98
+cells, Liberty            11.68     12.82          11.47
+registers                 5.64      6.17           5.66
+clock tree buffers        4.58      5.06           4.38
+logic                     0.75      0.83           0.75
+repair buffers and gates  0.52      0.55           0.49
+register clock gates      0.11      0.13           0.12
+hold buffers              0.08      0.09           0.07
+========================  ========  =============  ================
+
+The macros' Liberty views charge 1.345 pJ on every edge of every macro clock whether the macro is enabled or
+not, which is 2.69 mW for a single-port macro at 1.0 GHz, plus 0.13 mW of leakage each. Each FIFO register file
+has a write clock on ``clk_core`` and a read clock on ``clk_fabric`` (800 MHz). The workload enables the macros
+for this share of its 92,653 core cycles (time high of ``ce_in``, ``wen_in`` and ``ren_in`` in the power run's
+activity, 1.0 GHz):
+
+================  =====  =======  ========================
+Macro             Count  Enabled  Idle clock, 1.0 GHz (mW)
+================  =====  =======  ========================
+histogram banks   16     58.4%    17.9
+code tables       2      6.6%     5.0
+work tables       2      8.6%     4.9
+cost table        1      1.9%     2.6
+partner table     1      10.5%    2.4
+FIFO, write side  2      1.7%     5.3
+FIFO, read side   2      2.1%     4.2
+================  =====  =======  ========================
+
+Means
+~~~~~
+
+* Macro clock gates. Every macro clock but the partner table's passes through a clock gate in the macro's
+  wrapper, opened by the macro's own enable and held open by ``scan_en`` in shift. The FIFO register files get
+  one gate per clock domain. The expected saving is the idle clock above less the partner table's: 40.0 mW at
+  1.0 GHz and 43.9 mW at 1.1 GHz, which gives about 82.7, 86.3 and 82.5 mW against 90, 95 and 90 mW. The gates'
+  own power and that of the tree branches that feed them stay as released, because each gate takes the place of
+  one copy buffer.
+* Cells. The hold buffers, 7,780 of them, take 0.08 mW in all on the workload, so the hold buffers on scan data
+  inputs are not worth removing. Registers (5.6 mW, mostly their clock pins) and the tree's buffers (4.6 mW) are
+  the next candidates, through more register gating in the RTL and fewer, larger tree buffers. Neither is taken
+  while the macro gates reach the goals with margin.
+
+Timing
+~~~~~~
+
+A gate's enable is the access that the macro's enable already states. The gate's clock pin sees the clock one
+gate delay before the macro's pin, so each enable path loses that delay against its path to ``ce_in``. The
+tightest gated enable in the compact release was the cost table's ``ce_in`` at +70.6 ps (SS, run
+``release-1.3``), the histogram banks' +150 ps and more, the work tables' +164 ps, the code tables' +306 ps and
+the FIFO's +687 ps. No enable is late enough to need an earlier source, so every gate takes the macro's enable as
+it is.
+
+The partner table stays ungated. Its enable settles late in its cycle from the running minimum's compare
+(+41.1 ps at 909 ps in release 1.2), and a gate's clock ahead of its pin would take that path to about -150 ps.
+It keeps 2.4 mW of idle clock.
+
+The macros' read paths and input hold depend on the pin's arrival, not on the gate's, so the running minimum and
+the table inputs' hold at FF (+22.6 to +27.9 ps) keep their slack as long as each pin lands on its released arrival: the running minimum with the tie stage read
++91.7 ps released, +70.7 ps at 1.1 GHz and +65.3 ps on the compact outline.
+
+Clock tree through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros' clock pins were held back from the tree and joined afterwards to a copy of the nearest register
+leaf's driver, placed beside the pin. With a gate in front of the pin the stage holds back the gate's clock pin
+instead, and the gate takes the copy's place on the leaf driver's input net, beside the macro's pin. The pin is
+then balanced at the pin, since one gate stands where one buffer stood. ``macro_clock_levels`` climb the tree for
+levels above 0 and put delay copies ahead of the gate for levels below 0, so the gate still drives its pin alone.
+
+A gate drives one 25 fF pin. The register gates' ICGx1 there gives about 357 ps of transition at SS and 220 ps
+at TT against the limit of 60 ps, the tree
+builder does not see a one-sink net, the settings keep ICG cells from the resizer, and repair does not buffer
+clock nets. The stage therefore sizes each gate itself, from ICGx8DC, ICGx5 and ICGx4 in SLVT (29, 46 and 49 ps
+of delay and 39, 63 and 75 ps of transition into 28 fF at SS), to the arrival nearest the pin's target: the
+arrival at the output of the leaf driver that it joined, one leaf stage earlier for each level. It reports each
+pin's arrival against that target and its slew, reads the slew again at TT in a session of its own and stops
+over 60 ps, and reports hold at FF on the macros' inputs and setup on the gates' enables before routing.
+
+Checks
+~~~~~~
+
+* The locked testbench on the RTL and the netlists, mutants and coverage, the scan shift through every chain,
+  the placed netlist's proof against the RTL, and the four-state reset check, which also requires every clock
+  gate's enable to be known after reset.
+* Each layout: the clock tree stage's macro pin report and stop, the sign-off electrical check (clock slew),
+  ``make respin-room`` at the grade's period, setup of the enable paths at SS by class, hold at FF on the table
+  inputs, and the power check against the goal.
+* The respins on each new base, within 30 spare cells a change.
+
+Every power figure of this revision is an estimate on the kit's abstract macro model, which charges clock energy
+on every edge. A compiled SRAM gates its own clock when it is not enabled, so on real macros the saving would be
+the clock pin's load and its tree branch, much smaller than the figures here.
