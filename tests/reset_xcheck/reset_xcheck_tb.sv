@@ -77,7 +77,9 @@ module reset_xcheck_tb;
   endclocking
 
   // VERDICT
-  int failures = 0;
+  int     failures    = 0;
+  int     gates       = 0;   // gate checkers bound in the design
+  longint gate_checks = 0;
 
   task automatic fail(string reason);
     failures++;
@@ -123,6 +125,8 @@ module reset_xcheck_tb;
     #0.01;
     armed = 1'b1;
     $display("XCHECK armed at %0.3f ns", $realtime);
+    if (gates == 0)
+      fail("no clock gate checker in the design");
   end
 
   // UNKNOWN CONTROL OUTPUTS
@@ -264,9 +268,58 @@ module reset_xcheck_tb;
     repeat (TAIL_CYCLES) @(core_cb);
     $display("XCHECK %0d tokens and %0d words taken, controls known at %0d core and %0d fabric edges",
              tokens_taken, words_taken, core_checks, fabric_checks);
+    $display("XCHECK %0d clock gates, enables known at %0d gate edges", gates, gate_checks);
     if (failures == 0)
       $display("XCHECK PASS");
     $finish;
+  end
+
+endmodule
+
+// CLOCK GATE ENABLES
+// Bound to every clock gate, and the only part of the bench that reads inside the design. Each enable is
+// taken as it was just before the gate's own rising clock edge.
+module reset_xcheck_gate (
+  input logic clk,
+  input logic enable,
+  input logic test_enable
+);
+
+  string gate;
+
+  clocking gate_cb @(posedge clk);
+    input enable, test_enable;
+  endclocking
+
+  // The name is the gate's path below the design, without the escape of a netlist name.
+  function automatic string gate_name(string path);
+    string prefix = "reset_xcheck_tb.dut.";
+    string suffix = ".u_xcheck_gate";
+    int    first  = 0;
+    int    last   = path.len() - 1;
+    if (path.substr(0, prefix.len() - 1) == prefix)
+      first = prefix.len();
+    if (path.substr(path.len() - suffix.len(), last) == suffix)
+      last -= suffix.len();
+    while (last > first && path[last] == " ")
+      last--;
+    if (path[first] == "\\")
+      first++;
+    return path.substr(first, last);
+  endfunction
+
+  initial begin
+    gate = gate_name($sformatf("%m"));
+    reset_xcheck_tb.gates++;
+  end
+
+  always @(gate_cb) begin
+    if (reset_xcheck_tb.armed) begin
+      reset_xcheck_tb.gate_checks++;
+      if ($isunknown({gate_cb.enable, gate_cb.test_enable}))
+        reset_xcheck_tb.fail($sformatf("unknown clock gate enable at %s: enable %b test_enable %b", gate,
+                                       gate_cb.enable, gate_cb.test_enable));
+    end
   end
 
 endmodule
