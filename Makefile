@@ -23,11 +23,11 @@ $(error the compact outline is built at GRADE=1000 only)
 endif
 LEVEL := henc_compact
 DEFAULT_BUILD := build/compact
-# The routed database goes through the ECO stage before fill.
-FINISH_FROM := eco
 else ifneq ($(OUTLINE),released)
 $(error OUTLINE must be released or compact)
 endif
+# The routed database of every layout goes through the ECO stage before fill.
+FINISH_FROM := eco
 BUILD ?= $(DEFAULT_BUILD)
 export HENC_GRADE := $(GRADE)
 export HENC_OUTLINE := $(OUTLINE)
@@ -78,7 +78,7 @@ early: $(BUILD)/place/henc_placed.def
 # side, each in its own make and build folder, and each make's output is shown when it ends. Both released grades
 # must still place byte for byte as in release 1.2, whose sign-off verdicts then stand.
 CI_RELEASED := lock bench bench-respin mutants coverage synth place check-release-place eqcheck-place early \
-	check-floorplan test-check-floorplan reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck scan-shift \
+	check-floorplan test-check-floorplan reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck test-reset-xcheck-gate scan-shift \
 	test-scan-shift model-cases
 CI_FAST := synth place check-release-place eqcheck-place early check-floorplan
 CI_COMPACT := synth place eqcheck-place early check-floorplan
