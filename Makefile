@@ -75,13 +75,13 @@ early: $(BUILD)/place/henc_placed.def
 
 # CONTINUOUS INTEGRATION
 # The released grade's checks, the 1.1 GHz grade's synthesis and placement and the compact outline's run side by
-# side, each in its own make and build folder, and each make's output is shown when it ends. Both released grades
-# must still place byte for byte as in release 1.2, whose sign-off verdicts then stand.
+# side, each in its own make and build folder, and each make's output is shown when it ends. Every layout must
+# still place byte for byte as in release 1.4, whose sign-off verdicts then stand.
 CI_RELEASED := lock bench bench-respin mutants coverage synth place check-release-place eqcheck-place early \
-	check-floorplan test-check-floorplan reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck test-reset-xcheck-gate scan-shift \
-	test-scan-shift model-cases
+	check-floorplan test-check-floorplan reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck \
+	test-reset-xcheck-gate scan-shift test-scan-shift model-cases
 CI_FAST := synth place check-release-place eqcheck-place early check-floorplan
-CI_COMPACT := synth place eqcheck-place early check-floorplan
+CI_COMPACT := synth place check-release-place eqcheck-place early check-floorplan
 
 .PHONY: ci-released ci-fast ci-compact
 ci:
@@ -100,9 +100,9 @@ ci-compact:
 .PHONY: check-release-place
 check-release-place: $(BUILD)/place/henc_placed.def
 	@sum=$$(sha256sum $< | cut -d ' ' -f 1); \
-	if grep -q "^$$sum $(LEVEL)$$" runs/release-1.2-placed.sha256; then \
-		echo "PASS $(LEVEL): the placed DEF is release 1.2's ($$sum)"; \
-	else echo "FAIL $(LEVEL): the placed DEF ($$sum) is not release 1.2's"; exit 1; fi
+	if grep -q "^$$sum $(LEVEL)$$" runs/release-1.4-placed.sha256; then \
+		echo "PASS $(LEVEL): the placed DEF is release 1.4's ($$sum)"; \
+	else echo "FAIL $(LEVEL): the placed DEF ($$sum) is not release 1.4's"; exit 1; fi
 
 # LAYOUT FIGURES
 # East-west wires across each histogram column's edges against the tracks there (GAPS=a,b,c gives another
