@@ -217,7 +217,8 @@ foreach entry $macro_pins {
   set macro_name [[$iterm getInst] getName]
   set pin_name $macro_name/[[$iterm getMTerm] getName]
   set levels [expr {[dict exists $macro_clock_levels $macro_name] ? [dict get $macro_clock_levels $macro_name] : 0}]
-  lappend macro_targets [list $pin_name [$leaf_driver getName] $levels [expr {$gate eq {} ? {} : [$gate getName]}]]
+  lappend macro_targets [list $pin_name [$leaf_driver getName] $levels [expr {$gate eq {} ? {} : [$gate getName]}] \
+    $clock]
   for {set level 0} {$level < $levels} {incr level} {
     set upper [[[$leaf_driver findITerm A] getNet] getFirstOutput]
     if {$upper eq "NULL"} {
@@ -331,13 +332,23 @@ check_placement
 # REPORT
 estimate_parasitics -placement
 report_clock_skew
+# Each macro pin against its target and against its clock's mean register arrival, which the earlier releases
+# recorded
+set register_mean [dict create]
+foreach clock [list $core_clock $fabric_clock] {
+  set arrivals [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    get_property $pin arrival_max_rise
+  }]
+  dict set register_mean $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
 foreach target $macro_targets {
-  lassign $target pin_name leaf levels gate
+  lassign $target pin_name leaf levels gate clock
   set pin [get_pins $pin_name]
   set arrival [get_property $pin arrival_max_rise]
   set goal [macro_pin_target $leaf $levels]
-  puts [format "CTS macro clock %s at %.1f ps, target %.1f ps (%+.1f), slew %.1f ps, %s" $pin_name $arrival $goal \
-    [expr {$arrival - $goal}] [get_property $pin slew_max_rise] \
+  puts [format "CTS macro clock %s at %.1f ps, target %.1f ps (%+.1f), %+.1f ps from the registers' mean, slew %.1f ps, %s" \
+    $pin_name $arrival $goal [expr {$arrival - $goal}] [expr {$arrival - [dict get $register_mean $clock]}] \
+    [get_property $pin slew_max_rise] \
     [expr {$gate eq {} ? "no gate" : "$gate [[[$block findInst $gate] getMaster] getName]"}]]
 }
 

@@ -30,10 +30,13 @@ estimate_parasitics -placement
 
 # MACRO CLOCK PINS
 # Each pin's arrival against its target (the output of the leaf driver that it
-# joined, one leaf stage earlier for each level), and its slew, which stops
-# the stage over the limit.
+# joined, one leaf stage earlier for each level), and its slew. A slew over the
+# limit, or a gated pin too far from its target, stops the stage. The partner
+# table's pin keeps the copy buffer of the earlier releases and is only
+# reported.
 set block [ord::get_db_block]
 set over 0
+set off_target 0
 set pins 0
 foreach line [split [string trim [read [open $route_dir/macro_clocks.tsv]]] \n] {
   lassign [split $line \t] pin_name leaf levels gate
@@ -49,12 +52,17 @@ foreach line [split [string trim [read [open $route_dir/macro_clocks.tsv]]] \n] 
   if {$slew > $macro_pin_slew_max} {
     incr over
   }
+  if {$gate ne {} && abs($arrival - $target) > $macro_pin_error_max} {
+    incr off_target
+  }
   incr pins
 }
 if {$pins == 0} {
   error "no macro clock pins in $route_dir/macro_clocks.tsv"
 }
-if {$over > 0} {
-  error "$over macro clock pins over $macro_pin_slew_max ps of slew at TT"
+if {$over > 0 || $off_target > 0} {
+  error "$over macro clock pins over $macro_pin_slew_max ps of slew, $off_target gated pins more than\
+    $macro_pin_error_max ps from their target at TT"
 }
-puts "MACRO CLOCK $pins pins, none over $macro_pin_slew_max ps of slew at TT"
+puts "MACRO CLOCK $pins pins, none over $macro_pin_slew_max ps of slew, no gated pin more than\
+  $macro_pin_error_max ps from its target at TT"
