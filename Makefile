@@ -133,12 +133,36 @@ signoff: signoff-base signoff-respin handoff test-eqcheck-respin
 signoff-base: gds picture-route check-routed check-vt check-spares test-check-vt test-check-spares \
 		scan-shift-final reset-xcheck-rtl reset-xcheck-synth
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/henc
-	$(MAKE) check-hotspot $(HOTSPOT_TEST) respin-room
+	$(MAKE) check-hotspot $(HOTSPOT_TEST) respin-room check-power-gates test-check-power-gates
 
 signoff-respin: eco-respin route-respin gds-respin eqcheck-tie eqcheck-respin test-eqcheck-difference \
 		xor-below-m1 test-xor-below-m1 spare-use test-spare-use spare-map test-spare-map
 	signoff run $(SIGNOFF_RESPIN_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) -D eco=$(BUILD)/eco/respin \
 		--out $(BUILD)/signoff/henc_respin
+
+# MACRO CLOCK GATES ON THE WORKLOAD
+# Every gated macro clock must toggle no more than its enable opens in the sign-off power run. The bad input is
+# that run with one histogram bank's clock running every cycle, as with its gate held open.
+POWER_RUN = $(BUILD)/signoff/henc
+POWER_GATES_DIR = $(BUILD)/check-power-gates
+.PHONY: check-power-gates test-check-power-gates
+check-power-gates: $(POWER_RUN)/power/instances.tsv
+	mkdir -p $(POWER_GATES_DIR)
+	python3 scripts/power_breakdown.py $(POWER_RUN) --period $(HENC_CORE_PERIOD) --gated > $(POWER_GATES_DIR)/run.txt; \
+		status=$$?; cat $(POWER_GATES_DIR)/run.txt; exit $$status
+
+test-check-power-gates: $(POWER_RUN)/power/instances.tsv
+	rm -rf $(POWER_GATES_DIR)/bad
+	mkdir -p $(POWER_GATES_DIR)/bad/activity
+	ln -s $(abspath $(POWER_RUN))/report.json $(abspath $(POWER_RUN))/power $(POWER_GATES_DIR)/bad/
+	sed 's/^\(set "::so::activity(u_hist.g_bank\\\[3\\\].u_ram.u_macro.clk)" {\)[^ ]*/\1'"$$(sed -n \
+		's/^set "::so::activity(clk_core)" {\([^ ]*\).*/\1/p' $(POWER_RUN)/activity/activity.tcl)"'/' \
+		$(POWER_RUN)/activity/activity.tcl > $(POWER_GATES_DIR)/bad/activity/activity.tcl
+	! cmp -s $(POWER_RUN)/activity/activity.tcl $(POWER_GATES_DIR)/bad/activity/activity.tcl
+	python3 scripts/power_breakdown.py $(POWER_GATES_DIR)/bad --period $(HENC_CORE_PERIOD) --gated \
+		> $(POWER_GATES_DIR)/bad.txt; test $$? -eq 3
+	grep '^FAIL' $(POWER_GATES_DIR)/bad.txt
+	grep -q '^FAIL gated clock runs beyond its enable: u_hist.g_bank\[3\].u_ram.u_macro.clk' $(POWER_GATES_DIR)/bad.txt
 
 # TEMPERATURE RISE AT THE KEEP-OUT
 # The keep-out's hottest point must read at least 95% of the block's peak rise at every substrate thickness,

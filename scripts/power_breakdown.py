@@ -7,6 +7,10 @@ by the check and is not in the table) and activity/activity.tcl for each pin's t
 workload. Cells are counted by kind from their master and the name that the layout gave them, and each macro by
 its kind, with its clock pins' edges per cycle of the core clock and its enables' share of time high. An input
 that cannot be read, a figure or a kind that is missing, fails the run.
+
+With --gated, each macro kind but the partner table must see no more clock edges than its enables open: at most
+1.1 times two edges for each cycle of its clock with the enable high, plus 0.01 a core cycle. A gate that is held
+open, or that is missing, fails the run with exit 3.
 """
 import argparse
 import json
@@ -23,6 +27,9 @@ MACRO_KINDS = (("histogram banks", "fakeram_256x64", ""), ("code tables", "faker
 
 CLOCK_PINS = ("clk", "wclk", "rclk")
 ENABLE_PINS = ("ce_in", "wen_in", "ren_in")
+ENABLE_OF = {"clk": "ce_in", "wclk": "wen_in", "rclk": "ren_in"}
+PORT_OF = {"clk": "clk_core", "wclk": "clk_core", "rclk": "clk_fabric"}
+UNGATED = ("partner table",)
 
 NAMED_KINDS = (("clock tree buffers", ("clkbuf", "clkload", "macro_clock_buffer", "macro_clock_delay")),
                ("hold buffers", ("hold", "eco_hold")),
@@ -82,6 +89,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("run", help="sign-off run folder with report.json, power/ and activity/")
     parser.add_argument("--period", type=float, default=1000.0, help="core clock period in ps")
+    parser.add_argument("--gated", action="store_true", help="check that every gated macro clock follows its enable")
     arguments = parser.parse_args()
     try:
         with open(f"{arguments.run}/report.json") as text:
@@ -117,6 +125,7 @@ def main():
             print(f"POWER   {kind:28s} {count:7d} {power * 1e3:8.3f} mW")
 
         macro_total = sum(power for entries in macros.values() for _, power in entries)
+        open_gates = []
         print(f"POWER macros by kind (Liberty), {macro_total * 1e3:.2f} mW in all; clock edges per core cycle "
               f"and enable time high on the workload")
         for kind, macro, part in MACRO_KINDS:
@@ -136,6 +145,17 @@ def main():
                             duty[pin].append(high)
             if not edges or not duty:
                 raise Unreadable(f"no clock or enable activity for the {kind}")
+            for name, _ in entries:
+                for pin, enable in ENABLE_OF.items():
+                    if f"{name}.{pin}" not in activity or not arguments.gated or kind in UNGATED:
+                        continue
+                    if f"{name}.{enable}" not in activity or PORT_OF[pin] not in activity:
+                        raise Unreadable(f"no activity for {name}.{enable} or {PORT_OF[pin]}")
+                    edges_seen = activity[f"{name}.{pin}"][0] / cycles_per_second
+                    edges_open = activity[f"{name}.{enable}"][1] * activity[PORT_OF[pin]][0] / cycles_per_second
+                    if edges_seen > 1.1 * edges_open + 0.01:
+                        open_gates.append(f"{name}.{pin} {edges_seen:.3f} edges a cycle, its enable opens "
+                                          f"{edges_open:.3f}")
             power = sum(power for _, power in entries)
             clocks = ", ".join(f"{pin} {sum(values) / len(values):.3f}" for pin, values in sorted(edges.items()))
             enables = ", ".join(f"{pin} {100.0 * sum(values) / len(values):.1f}%"
@@ -143,6 +163,12 @@ def main():
             print(f"POWER   {kind:22s} {len(entries):3d} {power * 1e3:8.3f} mW  edges {clocks}  enabled {enables}")
         print(f"POWER limits' macro power (total less Liberty) "
               f"{figures['power_mw'] - (cell_total + macro_total) * 1e3:.2f} mW")
+        if arguments.gated:
+            for line in open_gates:
+                print(f"FAIL gated clock runs beyond its enable: {line}")
+            if open_gates:
+                return 3
+            print("PASS every gated macro clock follows its enable")
     except (Unreadable, OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"FAIL unreadable input: {error}")
         return 1
