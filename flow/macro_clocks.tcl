@@ -21,12 +21,21 @@ foreach vt $vt_flavors {
 foreach cell $macro_cells {
   read_liberty $platform_dir/lib/NLDM/$cell.lib
 }
-read_db $route_dir/henc_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# The clock tree stage's database on placement estimates, or a routed database
+# with its extracted parasitics at TT
+if {[info exists ::env(MACRO_CLOCK_SPEF)]} {
+  read_db $::env(MACRO_CLOCK_DB)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  read_spef $::env(MACRO_CLOCK_SPEF)
+} else {
+  read_db $route_dir/henc_cts.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # MACRO CLOCK PINS
 # Each pin's arrival against its target (the output of the leaf driver that it
