@@ -54,6 +54,15 @@ $(ROUTE_DIR)/henc_cts.odb: $(PLACE_DIR)/henc_placed.def $(ROUTE_DIR)/cts.sum
 	$(call route_stage,flow/macro_clocks.tcl,macro_clocks) || { rm -f $@; exit 1; }
 	@grep -E '^MACRO CLOCK [0-9]+ pins' $(ROUTE_DIR)/macro_clocks.log
 
+# The same report on the routed database with a sign-off run's TT parasitics; it changes no database.
+MACRO_CLOCK_RUN ?= $(BUILD)/signoff/henc
+.PHONY: macro-clocks-routed
+macro-clocks-routed: export MACRO_CLOCK_DB = $(ROUTE_DIR)/henc_final.odb
+macro-clocks-routed: export MACRO_CLOCK_SPEF = $(MACRO_CLOCK_RUN)/parasitics/TT.spef
+macro-clocks-routed: $(ROUTE_DIR)/henc_final.odb $(MACRO_CLOCK_RUN)/parasitics/TT.spef
+	$(call route_stage,flow/macro_clocks.tcl,macro_clocks_routed)
+	@grep -E '^MACRO CLOCK' $(ROUTE_DIR)/macro_clocks_routed.log
+
 # ROUTING
 $(ROUTE_DIR)/route.sum: flow/route.tcl $(ROUTE_COMMON) route-always
 	$(call content_stamp)
