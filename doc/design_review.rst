@@ -723,3 +723,177 @@ from the router).
        The window stays as it is, because taking the pitch into it would move the released grades' east pins,
        and the 0.05 um lies on the die's edge, outside the core where the halo applies.
      - the floorplan check's pin sides, with the east pins' span and step reported
+
+Power recovery
+--------------
+
+The plan's section Power recovery (commit 69db4ca) was read against the gated RTL (5f7b50c), the clock tree stage
+(734f434), the first trial's clock tree logs and its sign-off runs on slack, electrical and power (run
+``power-trial1``). Rows 56 and 57 are the two cases that came with the job. Rows 58 to 72 came from a reading of
+the section by a reviewer who did not write it. It read the RTL and flow commits, the constraints, the trial's
+logs and sign-off reports and the kit's Liberty tables, recomputed the idle-clock figures (39.99 mW at 1.0 GHz,
+43.85 mW at 1.1 GHz) and dry-ran the tie patch. It ran no layout, sign-off, bench, proof or ``make respin-room``.
+Answers name the final layouts' runs: the full sign-off runs ``power-final`` and the clock tree logs of the same
+layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 56
+     - A register gate on a macro clock pin fails slew and cannot be repaired. An ICGx1 with a 25 fF macro pin as
+       its only sink gives about 357 ps of transition at SS and 220 ps at TT against 60 ps. The tree builder skips
+       a one-sink net, the settings make ICG cells don't-use so the resizer cannot upsize it, and repair does not
+       buffer clock nets.
+     - high
+     - The clock tree stage sizes each macro gate itself, from ICGx8DC, ICGx5 and ICGx4 in SLVT, to the arrival
+       nearest its pin's target, and reads every macro pin's slew again at TT in a session of its own, stopping
+       over 60 ps (commit 734f434). Final layouts at TT on placement estimates: gated pins at most 36.1, 35.0 and
+       34.4 ps (``henc``, ``henc_1100``, ``henc_compact``); routed with the sign-off TT parasitics
+       (``make macro-clocks-routed``) 32.6, 26.1 and 32.7 ps. The electrical check passes on all six levels.
+     - the clock tree stage's ``MACRO CLOCK`` report and stop, ``make macro-clocks-routed``, and the electrical
+       check of each sign-off run
+   * - 57
+     - The gate's delay lands on the running minimum or on the partner table's enable. An ICGx1 into 25 fF adds
+       about 179 ps at SS. Balanced at its input, the running minimum with the tie stage goes from +91.7 / +65.3 /
+       +70.7 ps to about -87 / -114 / -118 ps, the cost table's read capture to about -80 ps and the table inputs'
+       hold at FF from +22.6 to +27.9 ps to about -50 ps. The hold-back stage also finds no macro pin behind a gate,
+       so ``macro_clock_levels`` is silently dropped. Balanced at the pin, the partner table's enable (+41.1 ps at
+       909 ps) goes to about -150 ps.
+     - high
+     - The gate takes the place of the copy of the leaf driver on that driver's input net, beside its macro's pin,
+       so the pin is balanced at the pin, and the hold-back stage finds each pin through its gate, so
+       ``macro_clock_levels`` apply through it (delay copies go ahead of the gate). The partner table stays
+       ungated. Final layouts, sign-off at SS: running minimum +93.5 / +79.7 / +68.5 ps without the tie stage
+       (``make respin-room`` with it in run ``release-1.4``), cost table inputs +45.6 / +32.1 / +47.3 ps, partner
+       table's enable +61.2 / +67.2 / +46.7 ps; hold at FF on the table inputs +23.3 to +25.7, +21.2 to +25.4 and
+       +23.5 to +28.3 ps. Gated pins land -4.7 to +14.6 ps from their targets routed.
+     - ``make respin-room`` at each grade's period, the ``CTS macro clock`` report, setup of the enable paths at SS
+       and hold at FF on the table inputs by class (``scripts/slack_classes.py``) on each sign-off run
+   * - 58
+     - The saving is a property of the kit's abstract macro model, which charges 1.345 pJ on every clock edge
+       whatever ``ce_in`` is. On a compiled SRAM the gate saves only its pin's switching, about 0.19 mW here, which
+       the 25 gates' own 0.19 mW cancel. A chip team that reads 82.5 mW would budget 1.32 W for sixteen engines in
+       place of 1.96 W. The block's IR figures and the hot-spot remark on the macros' power also rest on the model.
+     - high
+     - The caveat now opens the plan's section and the run record, and every power figure of the revision is
+       marked as an estimate on that model. The integration notes give the total as its three parts (the macros'
+       Liberty power, the limits' 39 mW and the cells) with the macros' enable duty, so that the chip budgets the
+       macros from their own data. The goal is the specification's limit, which the sign-off power check judges on
+       the kit's views. No run can cover the silicon figure.
+     - the integration notes' Power section at release 1.4
+   * - 59
+     - Each enable loses more than one gate delay. The enable is timed against the ICG's own setup, 59 to 91 ps
+       rising and 49 to 66 ps falling at SS, where ``ce_in`` takes a flat 50 ps. On the trial the gated enables
+       lost 45 to 73 ps against their macro's ``ce_in``, and on the compact outline the tightest gate is work table
+       0 (+54.3 ps), not the cost table.
+     - medium
+     - The plan states the loss with the setup and the trial's figures. Every gate enable meets setup at SS on the
+       final layouts, the worst +90.0, +62.8 and +54.3 ps. No margin stop was added, because sign-off's slack check
+       judges every gate's enable at each corner.
+     - sign-off setup at SS on the ``*_icg/ENA`` ends, beside each macro's ``ce_in``
+   * - 60
+     - The partner table's -150 ps is the ICGx1 figure. With a sized gate and the trial's partner ``ce_in`` slack
+       (+61.2, +67.2 and +46.7 ps) it would be about -26 to +22 ps. A gate opened by the registered terms that
+       cover every partner access would recover part of its 2.4 mW (2.64 mW at 1.1 GHz).
+     - low
+     - The plan gives the sized-gate figure. The partner table stays ungated, since it is marginal on the compact
+       outline and the three goals are met by 7.5 mW or more without it. The registered superset is recorded as a
+       spare means.
+     - the power check of each sign-off run against its goal
+   * - 61
+     - Gates are sized before ``repair_clock_tree`` retunes the tree, and a pin far off its target does not stop
+       the stage. Banks 7 and 8 of ``henc`` kept ICGx5 and landed +19.3 and +17.8 ps late at SS. A gate's clock
+       pin (5.94 fF) also loads the upper net 5 to 11 times more than the copy buffer it replaces.
+     - medium
+     - A gated pin more than 25 ps from its target at TT now stops the stage (commit 8f6c367). The final layouts
+       read -5.5 to +14.3 ps at TT on placement estimates and -4.7 to +14.6 ps routed, so the sizing stays before
+       the retune. The added load is stated in the plan and is inside the targets above.
+     - the stage's ``MACRO CLOCK`` report and stop, ``make macro-clocks-routed``
+   * - 62
+     - The target is the new tree's leaf output, not the released arrival, and commit 734f434 dropped the report of
+       each macro pin against the registers' mean, against which the 1.1 GHz grade's table clocks were set and
+       recorded (design review rows 35 and 38).
+     - medium
+     - The report is back beside the target deviation (commit 8f6c367). The 1.1 GHz grade's table pins are
+       compared with their released offsets in the run record Power recovery.
+     - each layout's clock tree log against the run record Speed grade 1.1 GHz
+   * - 63
+     - The ungated partner pin gets no sizing. On the compact trial its copy (BUFx3) gave 80.7 ps at SS and 57.4 ps
+       at TT on placement estimates, 2.6 ps under the stop, +35.9 ps from its target. The plan's checks named the
+       electrical check for clock slew, where the 60 ps clock-pin limit belongs to the clocks check.
+     - medium
+     - Routed with the sign-off TT parasitics the compact partner pin reads 54.0 ps and +24.7 ps from its target
+       (27.6 and 33.0 ps on the other two), and the electrical check, which holds the macro pins to their Liberty
+       limit, passes. The clocks check judges the register clock pins only (12,520 of them), so the macro pins'
+       60 ps is ours. The copy is not sized, which stays a listed weakness of the compact outline.
+     - ``make macro-clocks-routed`` on each layout
+   * - 64
+     - The 25 gates' test enables join the scan enable's tree, which the flow does not time, and the 1.1 GHz trial
+       failed the electrical check with 21 pins of that tree over the limit (0.394 ns against 0.32 ns).
+     - medium
+     - The ECO stage that frees ``scan_en`` for repair runs on every layout (commit 25420ef). It found 32 limit
+       misses on the 1.1 GHz grade and left none, and nothing on the other two. The electrical check passes on all
+       final layouts.
+     - the electrical check of each sign-off run
+   * - 65
+     - Hold is quoted for the table inputs, while the tight gated pins are the FIFO's (+12.8 ps) and the banks'
+       (+15.0 ps), and work table 0 at 1.1 GHz (+21.2 ps) is already under the quoted range. The stage's hold report
+       mixes corners.
+     - medium
+     - The run record gives hold at FF by class on each final layout (``scripts/slack_classes.py --side hold``):
+       the worst macro-input classes are +21.2 ps (work tables, 1.1 GHz) and above, and the worst of each layout
+       lie in register classes (+9.8, +9.4 and +12.6 ps). The stage's line is a worst over its scenes, which the
+       plan now says.
+     - hold at FF by class on each sign-off run
+   * - 66
+     - No functional check sees a gate whose enable is stuck open, since the macros' own enables hide it. It would
+       cost about 1.1 mW a bank.
+     - low
+     - ``make check-power-gates`` (commit c482c71) fails when any gated macro clock toggles more than 1.1 times
+       what its enable opens on the sign-off workload. Its bad input, one bank's clock running every cycle, fails
+       it.
+     - ``make check-power-gates`` and ``test-check-power-gates`` after each base sign-off
+   * - 67
+     - Holding the gates open with ``scan_en`` in shift is unexplained, and a miswired test enable passes every
+       check, since the macros are in no chain and the proofs and gate-level runs hold ``scan_en`` low.
+     - low
+     - The plan gives the reason: a shift gives the macros a known clock, as the register gates do. No structural
+       check was added, and the miss of a miswired test enable is listed as a weakness.
+     - none; listed
+   * - 68
+     - A chip-level memory test muxed in at the macro pins would get no clock, since the gates open only on the
+       functional enables or ``scan_en``. The gate sizes also rest on the kit's 25 fF clock pin.
+     - medium
+     - The integration notes say both. The block has no memory test port in its requirements, so none is added.
+     - the integration notes' Power section
+   * - 69
+     - The plan's checks name the placed netlist's proof, which comes before the clock tree stage, and leave out
+       the respins' power runs.
+     - low
+     - The plan names sign-off's equivalence and RTL checks on each final netlist and the respins' own power
+       checks.
+     - the equiv and rtl checks of all six sign-off runs
+   * - 70
+     - No metal-only way back is given for a gate that fails in silicon.
+     - low
+     - The plan records one: a gate's test enable moved from ``scan_en`` to a spare tie-high cell holds it open
+       with the same timing. The respin reach report does not list the tie cells per gate.
+     - none; recorded in the plan
+   * - 71
+     - Minor figures: the 1.1 GHz duties are not shown, the partner table idles at 2.64 mW at 1.1 GHz, and the
+       compact outline's breakdown run is named differently on disk.
+     - low
+     - The plan gives the 1.1 GHz duties and the partner's figure, and names the compact run's folder.
+     - none
+   * - 72
+     - The macro gates break row 7's rule that every clock gate's enable includes its domain's reset.
+     - low
+     - The macros have no reset, and every register that drives a macro enable is reset, so no reset term is
+       needed. The reset X check now requires all 284 gate enables known after reset (commit b0f4cdb).
+     - ``make reset-xcheck-rtl`` and ``reset-xcheck-synth``

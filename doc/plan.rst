@@ -779,6 +779,11 @@ hot-spot estimate on the outline's own power and the hand-off views.
 Power recovery
 --------------
 
+Every power figure of this revision is an estimate on the kit's abstract macro model, which charges clock energy
+on every edge. A compiled SRAM gates its own clock when it is not enabled, so on real macros the saving would be
+the clock pin's load and its tree branch, about 0.2 mW, no more than the gates' own power. The goals are the
+specification's limits, which the sign-off power check judges on the kit's views.
+
 The chip carries sixteen engines, so the workload power of ``henc`` counts sixteen times, and the specification's
 limits now hold it to at most 90 mW at 1.0 GHz (``henc``, ``henc_compact``) and 95 mW at 1.1 GHz
 (``henc_1100``). Releases 1.2 and 1.3 read 122.7, 130.2 and 122.4 mW. This section changes the RTL after its
@@ -789,8 +794,9 @@ clocks, modes, outlines, pins, macro places and the keep-out stay as released.
 Breakdown
 ~~~~~~~~~
 
-Figures from the sign-off power check on the released layouts (runs ``power-rel`` of ``henc`` and ``henc_1100``,
-the released grades rebuilt from release 1.2's inputs, and ``record-base-compact`` of ``henc_compact``), read with
+Figures from the sign-off power check on the released layouts (folders ``power-rel`` of ``henc`` and ``henc_1100``,
+the released grades rebuilt from release 1.2's inputs in run ``compact-estimate``, and the folder of run
+``record-base-compact`` of ``henc_compact``, ``build/compact/signoff/henc``), read with
 ``scripts/power_breakdown.py``. The power check adds the limits' 39 mW of macro power (``[power] macro_mw``, the
 requirements' IR powers) to the Liberty power of the cells and macros.
 
@@ -813,7 +819,8 @@ The macros' Liberty views charge 1.345 pJ on every edge of every macro clock whe
 not, which is 2.69 mW for a single-port macro at 1.0 GHz, plus 0.13 mW of leakage each. Each FIFO register file
 has a write clock on ``clk_core`` and a read clock on ``clk_fabric`` (800 MHz). The workload enables the macros
 for this share of its 92,653 core cycles (time high of ``ce_in``, ``wen_in`` and ``ren_in`` in the power run's
-activity, 1.0 GHz):
+activity, 1.0 GHz; at 1.1 GHz 57.6%, 6.9%, 9.0%, 1.9%, 10.7%, 1.7% and 2.4%, and the partner table idles at
+2.64 mW):
 
 ================  =====  =======  ========================
 Macro             Count  Enabled  Idle clock, 1.0 GHz (mW)
@@ -845,15 +852,21 @@ Timing
 ~~~~~~
 
 A gate's enable is the access that the macro's enable already states. The gate's clock pin sees the clock one
-gate delay before the macro's pin, so each enable path loses that delay against its path to ``ce_in``. The
+gate delay before the macro's pin, and the gate's own setup (59 to 91 ps rising, 49 to 66 ps falling at SS) is
+larger than ``ce_in``'s 50 ps, so each enable path loses 45 to 73 ps against its path to ``ce_in`` (trial 1). The
 tightest gated enable in the compact release was the cost table's ``ce_in`` at +70.6 ps (SS, run
 ``release-1.3``), the histogram banks' +150 ps and more, the work tables' +164 ps, the code tables' +306 ps and
 the FIFO's +687 ps. No enable is late enough to need an earlier source, so every gate takes the macro's enable as
-it is.
+it is. Sign-off times every gate's enable at each corner.
 
 The partner table stays ungated. Its enable settles late in its cycle from the running minimum's compare
-(+41.1 ps at 909 ps in release 1.2), and a gate's clock ahead of its pin would take that path to about -150 ps.
-It keeps 2.4 mW of idle clock.
+(+41.1 ps at 909 ps in release 1.2). An ICGx1 would take that path to about -150 ps, and a sized gate to about
+-26 to +22 ps, marginal on the compact outline. It keeps 2.4 mW of idle clock (2.64 mW at 1.1 GHz). A gate
+opened by the registered terms that cover every partner access (scan and merge, the reset clear, a drain state
+other than idle, a pending queue entry) is the spare means, should a goal need it.
+
+The scan enable holds every macro gate open in shift, so the macros see a known clock there, as the registers
+behind the register gates do.
 
 The macros' read paths and input hold depend on the pin's arrival, not on the gate's, so the running minimum and
 the table inputs' hold at FF (+22.6 to +27.9 ps) keep their slack as long as each pin lands on its released arrival: the running minimum with the tie stage read
@@ -865,7 +878,8 @@ Clock tree through the gates
 The macros' clock pins were held back from the tree and joined afterwards to a copy of the nearest register
 leaf's driver, placed beside the pin. With a gate in front of the pin the stage holds back the gate's clock pin
 instead, and the gate takes the copy's place on the leaf driver's input net, beside the macro's pin. The pin is
-then balanced at the pin, since one gate stands where one buffer stood. ``macro_clock_levels`` climb the tree for
+then balanced at the pin, since one gate stands where one buffer stood. A gate's clock pin (5.94 fF for
+ICGx8DC) loads the upper net more than the copy did (0.53 to 1.20 fF), which the pins' targets include. ``macro_clock_levels`` climb the tree for
 levels above 0 and put delay copies ahead of the gate for levels below 0, so the gate still drives its pin alone.
 
 A gate drives one 25 fF pin. The register gates' ICGx1 there gives about 357 ps of transition at SS and 220 ps
@@ -875,19 +889,24 @@ clock nets. The stage therefore sizes each gate itself, from ICGx8DC, ICGx5 and 
 of delay and 39, 63 and 75 ps of transition into 28 fF at SS), to the arrival nearest the pin's target: the
 arrival at the output of the leaf driver that it joined, one leaf stage earlier for each level. It reports each
 pin's arrival against that target and its slew, reads the slew again at TT in a session of its own and stops
-over 60 ps, and reports hold at FF on the macros' inputs and setup on the gates' enables before routing.
+over 60 ps or on a gated pin more than 25 ps from its target. It also reports each pin against its clock's mean
+register arrival, as the earlier releases recorded, and the worst hold on the macros' inputs and setup on the
+gates' enables over all its scenes before routing. ``make macro-clocks-routed`` reads the same report on the
+routed layout with a sign-off run's TT parasitics.
 
 Checks
 ~~~~~~
 
 * The locked testbench on the RTL and the netlists, mutants and coverage, the scan shift through every chain,
-  the placed netlist's proof against the RTL, and the four-state reset check, which also requires every clock
-  gate's enable to be known after reset.
-* Each layout: the clock tree stage's macro pin report and stop, the sign-off electrical check (clock slew),
-  ``make respin-room`` at the grade's period, setup of the enable paths at SS by class, hold at FF on the table
-  inputs, and the power check against the goal.
-* The respins on each new base, within 30 spare cells a change.
+  the placed netlist's proof against the RTL, sign-off's equivalence and RTL checks on each final netlist, and
+  the four-state reset check, which also requires every clock gate's enable to be known after reset.
+* Each layout: the clock tree stage's macro pin report and stops, ``make macro-clocks-routed``, the sign-off
+  electrical check (the macro pins' Liberty limit) and clocks check (register pins), ``make respin-room`` at the
+  grade's period, setup of the enable paths at SS and hold at FF on the table inputs by class, the power check
+  against the goal, and ``make check-power-gates``, which fails when a gated macro clock toggles more than its
+  enable opens.
+* The respins on each new base, within 30 spare cells a change, with their own power checks.
 
-Every power figure of this revision is an estimate on the kit's abstract macro model, which charges clock energy
-on every edge. A compiled SRAM gates its own clock when it is not enabled, so on real macros the saving would be
-the clock pin's load and its tree branch, much smaller than the figures here.
+A gate that misbehaves in silicon can be held open by a metal-only change: its test enable moves from
+``scan_en`` to a spare tie-high cell, with the same timing. A miswired test enable is not seen by any check,
+since the macros are in no chain and the proofs and gate-level runs hold ``scan_en`` low.
