@@ -1,0 +1,103 @@
+Power recovery
+==============
+
+The power revision puts a clock gate in front of every macro clock but the partner table's, opened by the
+macro's own enable, and lays out all three layouts again on that RTL (plan, section Power recovery). The goals
+are the specification's: at most 90 mW for ``henc`` and ``henc_compact`` and 95 mW for ``henc_1100``, on the
+sign-off power check's workload at SS. Every power figure here is an estimate on the kit's abstract macro model,
+which charges 1.345 pJ on every macro clock edge, enabled or not. A compiled SRAM gates its own clock, so on real
+macros the saving would be far smaller.
+
+Breakdown before
+----------------
+
+We read the sign-off power runs of the released layouts with ``scripts/power_breakdown.py``: ``power-rel`` of
+``henc`` and ``henc_1100`` (the released grades rebuilt from release 1.2's inputs in run ``compact-estimate``,
+whose placed DEFs are byte for byte release 1.2's) and ``record-base-compact`` of ``henc_compact`` (the
+release 1.3 layout).
+
+::
+
+    POWER power_mw                     122.65 mW        (henc; 130.18 henc_1100, 122.44 henc_compact)
+    POWER internal_power_mw             76.52 mW
+    POWER switching_power_mw             3.30 mW
+    POWER leakage_power_mw               3.83 mW
+    POWER clock_power_mw                 4.69 mW
+    POWER sequential_power_mw            5.64 mW
+    POWER combinational_power_mw         1.34 mW
+    POWER macro_power_mw               110.98 mW        (Liberty 71.98 and the limits' 39.00)
+    POWER cells by kind (Liberty), 11.68 mW in all
+    POWER   registers                      12504    5.643 mW
+    POWER   clock tree buffers              1403    4.578 mW
+    POWER   logic                          54230    0.746 mW
+    POWER   repair buffers and gates        9157    0.515 mW
+    POWER   clock gates, registers           259    0.112 mW
+    POWER   hold buffers                    7780    0.080 mW
+    POWER   histogram banks         16   45.114 mW  edges clk 2.000  enabled ce_in 58.4%
+    POWER   code tables              2    5.639 mW  edges clk 2.000  enabled ce_in 6.6%
+    POWER   work tables              2    5.639 mW  edges clk 2.000  enabled ce_in 8.6%
+    POWER   cost table               1    2.819 mW  edges clk 2.000  enabled ce_in 1.9%
+    POWER   partner table            1    2.821 mW  edges clk 2.000  enabled ce_in 10.5%
+    POWER   FIFO register files      2    9.944 mW  edges rclk 1.600, wclk 2.000  enabled ren_in 2.1%, wen_in 1.7%
+
+Edges are the macro clock pins' transitions per core cycle on the workload, and the enable duty is the time high
+of ``ce_in``, ``wen_in`` and ``ren_in`` in the power run's own activity. At 1.1 GHz the duties are 57.6%, 6.9%,
+9.0%, 1.9%, 10.7%, and 1.7% and 2.4% for the FIFO. The breakdown left one means: the idle macro clocks, 40.0 mW at
+1.0 GHz and 43.9 mW at 1.1 GHz without the partner table. The hold buffers take 0.08 mW on the workload, so the
+hold buffers on scan data inputs were left as they are, and the registers' clock pins (5.6 mW) and the tree's
+buffers (4.6 mW) stay as the next candidates.
+
+Trial 1
+-------
+
+Trial 1 (run ``power-trial1``, RTL of commit 5f7b50c, clock tree stage of 734f434) placed and routed all three
+layouts on the gated RTL. Synthesis gives 284 clock gates (259 before) and the placed netlist keeps all of them.
+
+The clock tree stage held back 26 macro clock pins, 25 behind gates, and put each gate on the input net of the
+nearest leaf driver, beside its macro's pin. Each pin's arrival against its target (the leaf driver's output) at
+SS on the placement's parasitics, and the slew at TT read by ``flow/macro_clocks.tcl``:
+
+=================================  ===============  ===============  ===============
+After the clock tree               ``henc``         ``henc_1100``    ``henc_compact``
+=================================  ===============  ===============  ===============
+gated pins against target          -6.5 to +19.3    -5.2 to +8.1     -7.1 to +10.5
+partner table against target       +12.8            +15.6            +35.9
+gate sizes (ICGx8DC / ICGx5)       21 / 4           25 / 0           21 / 4
+worst slew at TT, gated pins       36.1 ps          35.0 ps          34.4 ps
+partner table's slew at TT         35.6 ps          39.2 ps          57.4 ps
+gate enables, setup at SS          +60.7 ps         +56.5 ps         +57.7 ps
+macro inputs, hold                 +13.4 ps         +13.5 ps         +14.5 ps
+setup / hold WNS                   +11.9 / +9.7     +0.9 / +10.0     +12.0 / +9.8
+routed, router's extraction        +15.5 / +10.0    +24.3 / +10.2    +22.9 / +12.9
+=================================  ===============  ===============  ===============
+
+Global routing ended with no gcell edge short of tracks on each layout (65, 44 and 371 edges over the adjusted
+capacity in its first pass, against 86 released at 1.0 GHz and 361 on the compact trial 1), and detailed routing
+with 0 violations. The compact partner table's pin, which keeps its ungated copy buffer as in release 1.3, is
+the closest to the 60 ps stop.
+
+Sign-off on trial 1, ``--only slack,electrical,power,goals``:
+
+=================================  ===============  ===============  ===============
+                                   ``henc``         ``henc_1100``    ``henc_compact``
+=================================  ===============  ===============  ===============
+workload power                     82.54 mW         86.18 mW         82.32 mW
+macros, Liberty                    32.01 mW         34.52 mW         32.01 mW
+cells, Liberty                     11.53 mW         12.66 mW         11.31 mW
+setup WNS (SS)                     +23.9 ps         +32.1 ps         +27.3 ps
+hold WNS (FF)                      +9.8 ps          +9.4 ps          +12.6 ps
+gate enables, setup at SS          +90.0 ps         +62.8 ps         +54.3 ps
+macro inputs, hold at FF           +16.0 ps         +12.8 ps         +19.7 ps
+electrical                         pass             21 pins over     pass
+=================================  ===============  ===============  ===============
+
+The macros' Liberty power fell from 71.98 to 32.01 mW at 1.0 GHz, as planned: the histogram banks from 45.11 to
+27.23 mW (1.169 clock edges a cycle), the code tables from 5.64 to 0.62, the work tables from 5.64 to 0.72, the
+cost table from 2.82 to 0.18 and the FIFO from 9.94 to 0.44 mW, with the partner table unchanged at 2.82 mW. The
+25 macro gates take 0.19 mW. The tightest enable is the cost table's at 1.1 GHz (``gen_row`` to the gate's
+``ENA``), and the tightest on the compact outline the work tables' (``node_slot`` to ``ENA``).
+
+The 1.1 GHz grade failed the electrical check in shift mode at SS: 21 pins of the scan enable's tree over the
+slew limit (``rebuffer13216/A`` 0.394 ns against 0.32 ns), the fault that the compact outline met in release 1.3.
+The ECO stage that frees ``scan_en`` for repair now runs on every layout (commit 25420ef). On the 1.1 GHz grade
+it found 32 limit misses and left none; on the other two it found nothing to repair.
