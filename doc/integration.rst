@@ -188,9 +188,21 @@ Clocks and resets
 Power
 -----
 
-* Workload power at SS is 122.7 mW, of which 111.0 mW is in the macros (run ``release-1.1``, base).
-  Macro power is an estimate, because the PDK's macro views are typical only.
-* Static drop inside the block, fed at its M9 pins with the macros at the requirements' powers, is 1.51% on VDD
+* Workload power at SS on the gated RTL of release 1.4 is 82.5 mW at 1.0 GHz, 86.2 mW at 1.1 GHz and 82.3 mW on
+  the compact outline (run ``power-final``; 122.7, 130.2 and 122.4 mW before). The total holds the macros' Liberty
+  power (32.0, 34.5 and 32.0 mW), the 39.0 mW that the specification's limits add for the macros, and the
+  standard cells (11.5, 12.7 and 11.3 mW).
+* Every macro clock but the partner table's passes through a clock gate opened by the macro's enable. The kit's
+  macro views charge clock energy on every edge, so the saving of about 40 mW exists only on that model. A
+  compiled SRAM gates its own clock, and the chip should budget its macros from their own data and the enable
+  duty on the workload: histogram banks 58.4%, code tables 6.6%, work tables 8.6%, cost table 1.9%, partner
+  table 10.5%, FIFO write and read sides 1.7% and 2.1%.
+* A memory test muxed in at the macro pins gets no clock from a closed gate. The block has no memory test port,
+  and only ``scan_en`` holds all the gates open. The gates are sized for the kit's 25 fF clock pins.
+* Macro power is an estimate, because the PDK's macro views are typical only.
+* On the gated RTL the static drop is at most 1.44% on VDD and 1.56% on VSS, at the partner table (run
+  ``power-final``). In the earlier releases the static drop inside the block, fed at its M9 pins with the macros
+  at the requirements' powers, was 1.51% on VDD
   (at the FIFO register file) and 1.64% on VSS (at the same register file), against 2.5% (run ``release-1.1``). The 1.1 GHz grade drops 1.58% on VDD and 1.72% on VSS (run ``release-1.2``).
   The cost and partner tables under the keep-out come next. The chip's grid and bumps add their own drop, so of
   a chip budget of 2.5% per rail the block uses 1.51% and 1.64%, and the chip keeps 0.99% and 0.86% for its own

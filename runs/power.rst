@@ -101,3 +101,66 @@ The 1.1 GHz grade failed the electrical check in shift mode at SS: 21 pins of th
 slew limit (``rebuffer13216/A`` 0.394 ns against 0.32 ns), the fault that the compact outline met in release 1.3.
 The ECO stage that frees ``scan_en`` for repair now runs on every layout (commit 25420ef). On the 1.1 GHz grade
 it found 32 limit misses and left none; on the other two it found nothing to repair.
+
+Final layouts
+-------------
+
+Run ``power-final`` built all three layouts again at 5 threads from the clock tree stage on (commit 25420ef and
+later, with the ECO stage on every layout), ran the respins, and ran a full sign-off with ``--record`` of each
+level in a checkout of its own (``runs/signoff.csv`` then took each level's rows). The clock tree databases are
+byte for byte those of trial 1, and a second clock tree run with the reports of commit 8f6c367 gave the same
+database again.
+
+The full sign-off of ``henc_1100``, ``henc_compact`` and the three respins gave SIGNOFF PASS (28 and 29 checks).
+The full run of ``henc`` was stopped by the machine running out of memory during its DRC, with six sign-off runs
+side by side; every check up to gate-level simulation had passed, and its record rows come from a second run of
+the figure checks alone (size, bench, placement, routing, power, slack, constrained, exceptions, goals).
+
+=====================================  ==================  ==================  ==================
+Final layouts                          ``henc``            ``henc_1100``       ``henc_compact``
+=====================================  ==================  ==================  ==================
+workload power (goal)                  82.54 mW (90)       86.18 mW (95)       82.32 mW (90)
+before (released)                      122.65 mW           130.18 mW           122.44 mW
+setup func SS / TT / FF                +23.9 / +275.5 /    +32.1 / +209.4 /    +27.3 / +254.3 /
+                                       +333.8 ps           +256.1 ps           +329.4 ps
+hold func SS / TT / FF                 +21.8 / +17.1 /     +17.4 / +17.3 /     +28.9 / +20.9 /
+                                       +9.8 ps             +9.4 ps             +12.6 ps
+running minimum with the tie stage     +89.5 ps            +73.3 ps            +63.2 ps
+IR drop VDD / VSS                      1.33 / 1.45%        1.44 / 1.56%        1.35 / 1.56%
+                                       (respin run)
+gated macro pins from target, routed   -4.7 to +14.6 ps    -3.7 to +5.3 ps     -6.0 to +8.4 ps
+macro pin slew at TT, routed           32.6 ps             33.0 ps             54.0 ps (partner)
+hot spot at 50 um (listed)             93.90% (93.8)       93.93% (93.8)       92.67% (92.6)
+=====================================  ==================  ==================  ==================
+
+The IR drop's worst point moved from the FIFO's register file to the partner table, since the register files'
+Liberty power fell from 4.97 to 0.22 mW each. The compact outline's temperature peak moved from the cost table to
+the cells 3 um south of it, at (98.6, 91.8) um, and its keep-out now reads 92.67%, 94.00% and 94.66% at 50, 75
+and 100 um: the listed figures follow it (92.6, 93.9 and 94.6%, commit 782fc00). Enable setup at SS and hold at FF
+on the table inputs are in the design review's rows 57 and 59. On the 1.1 GHz grade the gated tables now stand
++18.6 ps (cost) and +22.1 / +22.6 ps (work) from the registers' mean, against +30.9, +31.5 and +60.4 ps released,
+and the ungated partner table -22.7 ps against -9.7 ps. The respins took 1 tie and 2 sticky spare cells on each
+base (1,745, 1,764 and 1,935 free), with the XOR below M1 empty and both proofs at exit 0. ``make
+check-power-gates``, ``make respin-room``, the floorplan, spare, Vt, scan shift and placed-netlist proof checks
+passed on all three.
+
+Release 1.4
+-----------
+
+Run ``release-1.4`` cloned commit 782fc00 once and ran ``make signoff THREADS=5 SIGNOFF_FLAGS=--release`` for the
+three layouts side by side. All three placed DEFs are byte for byte those of ``runs/release-1.4-placed.sha256``.
+
+::
+
+    make signoff GRADE=1100 ...        rc=0, 7,085 s
+      SIGNOFF PASS henc_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      SIGNOFF PASS henc_1100_respin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff OUTLINE=compact ...   rc=0, 6,563 s
+      SIGNOFF PASS henc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      SIGNOFF PASS henc_compact_respin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff GRADE=1000 ...        rc=2 after 635 s, its sign-off run killed when the machine ran out of memory
+
+Both finished makes also report the negative proof as the listed miss (``respin_negative_proof``). The 1.0 GHz
+grade's make was stopped by the kernel's out-of-memory killer in its base sign-off, with three sign-off runs and
+their simulations side by side. Its base sign-off with ``--release`` was started again alone in the same checkout
+at the end of the session; its result and the respin's ``--release`` run are open (see the README).

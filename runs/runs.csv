@@ -49,3 +49,8 @@ release-1.3 henc_compact_respin,2026-12-24,9f53e4f,signed off with the release b
 ci-15,2026-12-24,46bdfe7,make ci with both grades and the compact outline from a clean clone with an empty HOME (passed in 789 s),8,,,,,,,,,,README.md
 ci-16,2026-12-24,dafd5b4,make ci with both grades and the compact outline from a clean clone with an empty HOME (passed in 884 s),8,,,,,,,,,,README.md
 ci-17,2026-12-24,8cc774b,make ci with both grades and the compact outline from a clean clone with an empty HOME on an idle machine (passed in 698 s),8,,,,,,,,,,README.md
+power-trial1,2026-12-24,734f434,gated RTL placed and routed on all three layouts; sign-off slack/electrical/power (82.54 / 86.18 / 82.32 mW; 1.1 GHz electrical 21 scan_en pins over),8,,,+0.0239,0,met,+0.0094,,0,,runs/power.rst
+power-final,2026-12-24,782fc00,final layouts at 5 threads with the ECO stage; full sign-off with --record (PASS but henc base stopped by out of memory),8,,,+0.0239,0,met,+0.0094,,0,11688,runs/power.rst
+release-1.4 henc_1100,2026-12-24,782fc00,signed off with the release bars (PASS),8,,,+0.0321,0,met,+0.0094,,0,11786,runs/power.rst
+release-1.4 henc_compact,2026-12-24,782fc00,signed off with the release bars (PASS),8,,,+0.0273,0,met,+0.0126,,0,11971,runs/power.rst
+release-1.4 henc,2026-12-24,782fc00,make stopped by out of memory in the base sign-off after 635 s; not signed off,8,,,,,,,,,,runs/power.rst

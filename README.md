@@ -26,6 +26,36 @@ placement density on 2 um bins (blue low to red full, macros full). `doc/henc_la
 
 ![Routed layout of henc, compact outline](doc/henc_layout_compact.png)
 
+## Release 1.4 (power revision)
+
+Release 1.4 puts a clock gate in front of every macro clock but the partner table's (plan, section Power recovery;
+run record Power recovery). Its figures come from commit 782fc00, built in one clean checkout in run
+`release-1.4` by `make signoff THREADS=5 SIGNOFF_FLAGS=--release` for the three layouts side by side. The 1.1 GHz
+grade and the compact outline gave SIGNOFF PASS with the release bars at both revisions. The 1.0 GHz grade's make
+was stopped by the machine running out of memory in its base sign-off, so its two levels are not yet signed off
+with `--release`. Its full sign-off without the release bars passed for the respin, and every check of the base
+up to gate-level simulation passed before the same fault stopped that run (run `power-final`).
+
+| Target | Limit | `henc` | `henc_1100` | `henc_compact` |
+| --- | --- | --- | --- | --- |
+| Sign-off verdict (`--release`), base / respin | SIGNOFF PASS | open (run stopped) | PASS (29) / PASS (30) | PASS (29) / PASS (30) |
+| Workload power at SS, release 1.4 (estimate) | 90 / 95 / 90 mW | 82.5 mW | 86.2 mW | 82.3 mW |
+| Workload power at SS, before (releases 1.2 / 1.3) | | 122.7 mW | 130.2 mW | 122.4 mW |
+| Setup, func, SS / TT / FF | >= 0 | +23.9 / +275.5 / +333.8 ps | +32.1 / +209.4 / +256.1 ps | +27.3 / +254.3 / +329.4 ps |
+| Hold, func, SS / TT / FF | >= 0 | +21.8 / +17.1 / +9.8 ps | +17.4 / +17.3 / +9.4 ps | +28.9 / +20.9 / +12.6 ps |
+| Running minimum with the tie stage | >= 40 ps | +89.5 ps | +73.3 ps | +63.2 ps |
+| Static IR drop, VDD / VSS | at most 2.5% | 1.33% / 1.45% | 1.44% / 1.56% | 1.35% / 1.56% |
+| Keep-out at 50 um (listed figure) | 95% | 93.90% (93.8) | 93.93% (93.8) | 92.67% (92.6), also 94.00 / 94.66% at 75 / 100 um |
+| Respin spare cells, XOR below M1, proofs | 30 a change, empty, exit 0 | tie 1, sticky 2; empty; exit 0 | same | same |
+
+The workload power is the sign-off power check's total on the simulated workload at SS. It holds three parts:
+the macros' Liberty power (32.0 mW at 1.0 GHz, 34.5 mW at 1.1 GHz, against 72.0 and 78.4 mW before), the 39.0 mW
+that the specification's limits add for the macros (`[power] macro_mw`, the requirements' IR powers), and the
+standard cells' Liberty power (11.5, 12.7 and 11.3 mW). Every figure of this revision is an estimate on the kit's
+abstract macro model, which charges clock energy on every edge whether a macro is enabled or not. A compiled SRAM
+gates its own clock, so on real macros the saving would be about the clock pins' load, no more than the gates'
+own 0.2 mW.
+
 ## Release 1.3
 
 Release 1.3 is commit 9f53e4f (run `release-1.3`, run record Compact outline). The compact outline was rebuilt
@@ -33,7 +63,7 @@ from one clean checkout by `make signoff OUTLINE=compact THREADS=7 SIGNOFF_FLAGS
 SIGNOFF PASS with the release bars, each record check passed 16 of 16, and every check of our own passed but the
 two listed misses (hot-spot ratio with the outline's own figures, negative proof), which are reported as open.
 The released grades' inputs changed since release 1.2 only in flow scripts and settings that their placement
-reads without effect: CI places both and checks that their placed DEFs are byte for byte release 1.2's
+reads without effect: CI placed both and checked that their placed DEFs were byte for byte release 1.2's
 (`make check-release-place`), so their release-1.2 verdicts and figures below stand.
 
 | Target | Limit | Compact base | Compact respin |
@@ -115,7 +145,7 @@ the placed netlist against the RTL, the early sign-off check on the placed DEF, 
 four-state reset check, the scan shift simulation and the model's hand-worked cases. Each check of our own also
 runs once on a bad input, where it must fail. Beside these, a second make takes the 1.1 GHz grade and a
 third the compact outline through synthesis, placement, the placed netlist's equivalence proof, the early
-sign-off check and the floorplan check, and both released grades' placed DEFs are checked against release 1.2's
+sign-off check and the floorplan check, and every layout's placed DEF is checked against release 1.4's
 (`make check-release-place`). The three makes run at 5 threads each. It took 12 minutes (698 s) on a clean clone
 of 8cc774b with an empty HOME, and 15 minutes (884 s) on one of dafd5b4 beside a sign-off run.
 
@@ -176,6 +206,19 @@ The bench took 16.4 s of processor time for the base's seven runs and 22.1 s for
 40 s that the check asks for, so the pending row on the bench time was removed.
 
 Open (the misses stand in `signoff/pending`):
+
+- Release 1.4 is not complete: the 1.0 GHz grade's base and respin have no `--release` verdict on the gated RTL,
+  because its make in run `release-1.4` was stopped by the machine running out of memory (three sign-off runs
+  side by side). Three makes at 5 threads need more than the machine's 47 GB at their peak; the 1.0 GHz grade
+  must be signed off again from commit 782fc00 on its own, and the README's figures for it come from run
+  `power-final` until then.
+- The power figures of release 1.4 rest on the kit's abstract macro model (section Release 1.4); on compiled
+  SRAMs the macro clock gates save about nothing.
+- The compact outline's keep-out reads 92.67%, 94.00% and 94.66% at 50, 75 and 100 um on the gated RTL, with
+  the peak moved to the cells south of the cost table, listed at 92.6, 93.9 and 94.6%.
+- The ungated partner table's clock pin on the compact outline reads 54.0 ps of slew at TT routed, against our
+  own 60 ps stop, and stands +24.7 ps from its target. Its copy buffer is not sized (design review row 63).
+- A miswired test enable of a macro clock gate is seen by no check (design review row 67).
 
 - The keep-out's hottest point reads 93.8% of the block's peak rise at a 50 um substrate and 94.97% at 75 um,
   against 95% at every thickness (95.5% to 96.9% from 100 um to semi-infinite). The peak lies in the cost table
