@@ -163,4 +163,6 @@ three layouts side by side. All three placed DEFs are byte for byte those of ``r
 Both finished makes also report the negative proof as the listed miss (``respin_negative_proof``). The 1.0 GHz
 grade's make was stopped by the kernel's out-of-memory killer in its base sign-off, with three sign-off runs and
 their simulations side by side. Its base sign-off with ``--release`` was started again alone in the same checkout
-at the end of the session; its result and the respin's ``--release`` run are open (see the README).
+at the end of the session. It passed equiv, coverage and lvs, and was then stopped by hand after 425 s to leave
+the machine to the CI run of 7fc3d5f, so it gave no verdict. The 1.0 GHz grade's ``--release`` runs of both
+revisions are open (see the README).

@@ -54,3 +54,5 @@ power-final,2026-12-24,782fc00,final layouts at 5 threads with the ECO stage; fu
 release-1.4 henc_1100,2026-12-24,782fc00,signed off with the release bars (PASS),8,,,+0.0321,0,met,+0.0094,,0,11786,runs/power.rst
 release-1.4 henc_compact,2026-12-24,782fc00,signed off with the release bars (PASS),8,,,+0.0273,0,met,+0.0126,,0,11971,runs/power.rst
 release-1.4 henc,2026-12-24,782fc00,make stopped by out of memory in the base sign-off after 635 s; not signed off,8,,,,,,,,,,runs/power.rst
+release-1.4 henc rerun,2026-12-24,782fc00,base sign-off with the release bars alone in the release checkout; equiv coverage lvs passed then stopped by hand for CI; no verdict,8,,,,,,,,,,runs/power.rst
+ci-19,2026-12-24,7fc3d5f,.ci/run on a clean clone with an empty HOME: passed in 789 s,8,,,,,,,,,,README.md

@@ -146,16 +146,18 @@ four-state reset check, the scan shift simulation and the model's hand-worked ca
 runs once on a bad input, where it must fail. Beside these, a second make takes the 1.1 GHz grade and a
 third the compact outline through synthesis, placement, the placed netlist's equivalence proof, the early
 sign-off check and the floorplan check, and every layout's placed DEF is checked against release 1.4's
-(`make check-release-place`). The three makes run at 5 threads each. It took 12 minutes (698 s) on a clean clone
-of 8cc774b with an empty HOME, and 15 minutes (884 s) on one of dafd5b4 beside a sign-off run.
+(`make check-release-place`). The three makes run at 5 threads each. It took 13 minutes (789 s) on a clean clone
+of 7fc3d5f (release 1.4's records) with an empty HOME, and 12 minutes (698 s) on one of 8cc774b.
 
 `make signoff` (with `GRADE=1100` for the faster grade, `OUTLINE=compact` for the compact outline) rebuilds both revisions from a clean checkout and signs both off: the base to GDS with our own
 checks (floorplan and keep-out, Vt share, spares, room for the respin, scan shift, reset X check) and the full
-sign-off, then the hot-spot check on the run's power and its bad input, release 1.0 built again from its commit;
+sign-off, then the hot-spot check on the run's power and its bad input, release 1.0 built again from its commit,
+the check that every gated macro clock toggles no more than its enable opens (`make check-power-gates`) and its bad input;
 then the respin's two stages on the base's routed database, their equivalence proofs, the XOR below M1, the spare
 cells used and left, and the respin's full sign-off; then the hand-off views of both revisions (`make handoff`,
 see the integration notes); and last the test of the negative proof, the respin netlist against the unpatched
-RTL. A check of our own whose miss `signoff/pending` lists (the hot-spot ratio and the negative proof) prints its
+RTL. Three such makes side by side at 5 threads need more memory than this machine's 47 GB: in run `release-1.4`
+the out-of-memory killer stopped the 1.0 GHz grade's, so run at most two at a time. A check of our own whose miss `signoff/pending` lists (the hot-spot ratio and the negative proof) prints its
 failure and reports it as open. Run side by side on 7 threads each, the two grades took 144 and 122 minutes, the negative proof
 included. The compact outline took 115 minutes on 7 threads, the negative proof included, and
 its routed database goes through the ECO stage before fill. The hot-spot check's bad input, release 1.0 built
