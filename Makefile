@@ -76,12 +76,13 @@ early: $(BUILD)/place/henc_placed.def
 # CONTINUOUS INTEGRATION
 # The released grade's checks, the 1.1 GHz grade's synthesis and placement and the compact outline's run side by
 # side, each in its own make and build folder, and each make's output is shown when it ends. Every layout must
-# still place byte for byte as in release 1.4, whose sign-off verdicts then stand.
+# still place byte for byte as in release 1.4, whose sign-off verdicts then stand, and every layout's placed
+# netlist goes through the scan shift simulation, which also checks that scan_en opens every macro clock gate.
 CI_RELEASED := lock bench bench-respin mutants coverage synth place check-release-place eqcheck-place early \
 	check-floorplan test-check-floorplan reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck \
-	test-reset-xcheck-gate scan-shift test-scan-shift model-cases
-CI_FAST := synth place check-release-place eqcheck-place early check-floorplan
-CI_COMPACT := synth place check-release-place eqcheck-place early check-floorplan
+	test-reset-xcheck-gate scan-shift test-scan-shift test-scan-gate model-cases
+CI_FAST := synth place check-release-place eqcheck-place early check-floorplan scan-shift
+CI_COMPACT := synth place check-release-place eqcheck-place early check-floorplan scan-shift
 
 .PHONY: ci-released ci-fast ci-compact
 ci:

@@ -863,9 +863,14 @@ layouts.
      - Holding the gates open with ``scan_en`` in shift is unexplained, and a miswired test enable passes every
        check, since the macros are in no chain and the proofs and gate-level runs hold ``scan_en`` low.
      - low
-     - The plan gives the reason: a shift gives the macros a known clock, as the register gates do. No structural
-       check was added, and the miss of a miswired test enable is listed as a weakness.
-     - none; listed
+     - The plan gives the reason: a shift gives the macros a known clock, as the register gates do. Release 1.4
+       added no check, and listed the miss as a weakness. The scan shift simulation now checks it (tests'
+       Scan shift check, section Macro clock gates): with ``scan_en`` high and every gate's enable forced low,
+       each of the 26 macro clock pins must toggle with its clock in every shift cycle, and a pin that does not
+       fails by name. It passed on all three layouts, placed and routed (run ``scan-gates``). Its bad input, one
+       gate's test enable tied low, fails on that pin alone (0 of 2,445 cycles).
+     - ``make scan-shift`` on each layout in CI, ``scan-shift-final`` in ``make signoff``, and ``test-scan-gate``
+       in CI
    * - 68
      - A chip-level memory test muxed in at the macro pins would get no clock, since the gates open only on the
        functional enables or ``scan_en``. The gate sizes also rest on the kit's 25 fF clock pin.

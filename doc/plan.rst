@@ -907,6 +907,11 @@ Checks
   enable opens.
 * The respins on each new base, within 30 spare cells a change, with their own power checks.
 
+* The scan shift simulation on each layout's placed and routed netlist, which also holds every gate's enable low
+  with ``scan_en`` high and requires each macro clock pin to toggle with its clock, so that a miswired or tied
+  test enable fails by the pin's name (design review row 67).
+
 A gate that misbehaves in silicon can be held open by a metal-only change: its test enable moves from
-``scan_en`` to a spare tie-high cell, with the same timing. A miswired test enable is not seen by any check,
-since the macros are in no chain and the proofs and gate-level runs hold ``scan_en`` low.
+``scan_en`` to a spare tie-high cell, with the same timing. Release 1.4 had no check of a miswired test enable,
+since the macros are in no chain and the proofs and gate-level runs hold ``scan_en`` low; the scan shift
+simulation checks it since (row 67).

@@ -12,6 +12,7 @@ SCAN_FLOP = re.compile(r"^SDF([HL])x\d+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
+KIT_CELL = re.compile(r"^\w+_ASAP7_75t_\w+$")
 CLOCK_PORTS = ("clk_core", "clk_fabric")
 MIN_OVERLAP = 64  # compared bits below which a lag is not taken as measured
 
@@ -225,6 +226,97 @@ def trace_chain(netlist, chain):
             return flops, inverters, f"{name} has no QN connection"
 
 
+def macro_clock_pins(netlist):
+    """Every macro pin whose net is driven from a clock port, with the clock gate nearest to it."""
+    ports = {netlist.find(port): port for port in CLOCK_PORTS}
+    found = []
+    for instance in sorted(netlist.cells):
+        if KIT_CELL.match(netlist.cells[instance]):
+            continue
+        for pin, net in sorted(netlist.pins[instance].items()):
+            gate = None
+            clock = None
+            for _ in range(1000):
+                if net in ports:
+                    clock = ports[net]
+                    break
+                driver = netlist.drivers.get(net)
+                if driver is None:
+                    break
+                cell, out = driver
+                if out == "GCLK" and gate is None:
+                    gate = cell
+                net = netlist.pins[cell].get("CLK" if out == "GCLK" else "A")
+            if clock is None:
+                continue
+            found.append({"macro": instance, "master": netlist.cells[instance], "pin": pin, "clock": clock,
+                          "gate": gate, "gate_master": netlist.cells[gate] if gate else None,
+                          "enable": netlist.pins[gate].get("ENA") if gate else None,
+                          "test_enable": netlist.pins[gate].get("SE") if gate else None})
+    return found
+
+
+def escaped(name):
+    """A name as a Verilog identifier, escaped where it holds more than word characters."""
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name + " "
+
+
+def write_gate_probe(path, pins):
+    """The bench's probe: each gate's enable held low, each macro clock pin sampled in both clock phases."""
+    lines = [
+        "// Written by scripts/scan_shift.py prepare for one netlist; do not edit.",
+        "// Holds every macro clock gate's enable (ENA) low and samples every macro clock pin a quarter",
+        "// period after each clock edge: high after the rising edge and low after the falling edge is a",
+        "// cycle in which the pin toggled with its clock.",
+        "module scan_gate_probe;",
+        f"  localparam int PINS = {max(1, len(pins))};",
+        "  localparam real QUARTER = 2.5;   // a quarter of the bench's 10 ns shift period",
+        "  localparam int SETTLE = 8;   // edges before the count starts, while the gates' latches leave X",
+        "  wire [PINS-1:0] pin;",
+        "  int good [PINS];",
+        "  int cycles = 0;",
+        "  logic [PINS-1:0] high;",
+    ]
+    if not pins:
+        lines.append("  assign pin = '0;")
+    for index, entry in enumerate(pins):
+        lines.append(f"  assign pin[{index}] = scan_shift_tb.dut.{escaped(entry['macro'])}.{entry['pin']};")
+    lines.append("  initial begin")
+    for entry in pins:
+        if entry["gate"]:
+            lines.append(f"    force scan_shift_tb.dut.{escaped(entry['gate'])}.ENA = 1'b0;")
+    lines += [
+        "    for (int i = 0; i < PINS; i++) good[i] = 0;",
+        "    repeat (SETTLE) @(posedge scan_shift_tb.clk);",
+        "    forever begin",
+        "      @(posedge scan_shift_tb.clk);",
+        "      #(QUARTER);",
+        "      high = pin;",
+        "      @(negedge scan_shift_tb.clk);",
+        "      #(QUARTER);",
+        "      for (int i = 0; i < PINS; i++)",
+        "        if (high[i] === 1'b1 && pin[i] === 1'b0) good[i]++;",
+        "      cycles++;",
+        "    end",
+        "  end",
+        "",
+        "  // One line a pin: index, cycles in which it toggled with its clock, cycles counted.",
+        "  task automatic report(string file);",
+        "    int fd;",
+        "    fd = $fopen(file, \"w\");",
+        "    if (fd == 0) begin",
+        "      $error(\"cannot write %s\", file);",
+        "      return;",
+        "    end",
+        f"    for (int i = 0; i < {len(pins)}; i++)",
+        "      $fdisplay(fd, \"%0d %0d %0d\", i, good[i], cycles);",
+        "    $fclose(fd);",
+        "  endtask",
+        "endmodule",
+    ]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def read_chain_report(path):
     chains = defaultdict(list)
     with open(path) as report:
@@ -293,6 +385,8 @@ def prepare(arguments):
         "extra_chains": extra,
         "chains": chains,
     }
+    setup["macro_pins"] = macro_clock_pins(netlist)
+    write_gate_probe(out / "scan_gate_probe.sv", setup["macro_pins"])
     (out / "chains.json").write_text(json.dumps(setup, indent=1) + "\n")
 
     # One line a shift edge, scan_in[15] first.
@@ -301,7 +395,9 @@ def prepare(arguments):
             lines.write("".join(patterns[chain][edge] for chain in reversed(range(CHAINS))) + "\n")
     (out / "patterns.json").write_text(json.dumps(patterns) + "\n")
     (out / "cycles.txt").write_text(f"{setup['cycles']}\n")
-    print(f"SCAN prepared {setup['cycles']} shift edges for {len(chains)} chains of {arguments.netlist}")
+    gated = sum(1 for entry in setup["macro_pins"] if entry["gate"])
+    print(f"SCAN prepared {setup['cycles']} shift edges for {len(chains)} chains of {arguments.netlist}, "
+          f"{len(setup['macro_pins'])} macro clock pins ({gated} gated)")
     return 0
 
 
@@ -385,6 +481,9 @@ def check(arguments):
         rows.append((number, "/".join(chain["clocks"]) or "-", length, chain["traced"], shifted,
                      chain["inversions"], compared, "pass" if ok else "FAIL"))
 
+    pin_rows, pin_failures = check_gates(setup, Path(arguments.pins) if arguments.pins else out / "pins.txt")
+    failures += pin_failures
+
     if setup["loose_count"]:
         failures.append(f"FAIL structure: {setup['loose_count']} scan flops on no chain, such as "
                         f"{', '.join(setup['loose_flops'][:3])}")
@@ -398,22 +497,71 @@ def check(arguments):
     for number, clock, listed, traced, shifted, inversions, compared, verdict in rows:
         print(f"{number:>5}  {clock:<10}  {listed:>6}  {traced:>7}  {shifted:>6}  {inversions:>10}  "
               f"{compared:>5}  {verdict}")
+    print(f"{'macro clock pin':<44}  {'clock':<10}  {'gate':<44}  {'toggled':>7}  {'cycles':>6}  result")
+    for name, clock, gate, good, cycles, verdict in pin_rows:
+        print(f"{name:<44}  {clock:<10}  {gate:<44}  {good:>7}  {cycles:>6}  {verdict}")
     for line in failures:
         print(line)
     flops = sum(c["listed"] for c in setup["chains"])
     if failures:
         print(f"SCAN SHIFT FAIL {len(failures)} faults")
         return 1
-    print(f"SCAN SHIFT PASS {len(rows)} chains, {flops} flops of {setup['scan_flops']} scan flops")
+    gated = sum(1 for entry in setup["macro_pins"] if entry["gate"])
+    print(f"SCAN SHIFT PASS {len(rows)} chains, {flops} flops of {setup['scan_flops']} scan flops; "
+          f"{len(pin_rows)} macro clock pins ({gated} gated) toggled with scan_en high and every gate's enable low")
     return 0
+
+
+def check_gates(setup, path):
+    """Each macro clock pin must toggle with its clock in every counted cycle, with scan_en high and the
+    gates' enables held low, so that a gate whose test enable does not open it fails by name."""
+    pins = setup.get("macro_pins")
+    if pins is None:
+        return [], ["FAIL gate: the preparation listed no macro clock pins (chains.json without macro_pins)"]
+    failures = []
+    if not any(entry["gate"] for entry in pins):
+        failures.append("FAIL gate: no macro clock pin is driven through a clock gate in the netlist")
+    counts = {}
+    try:
+        with open(path) as lines:
+            for number, line in enumerate(lines, 1):
+                words = line.split()
+                if len(words) != 3 or not all(word.isdigit() for word in words):
+                    raise ValueError(f"{path}:{number}: unreadable line: {line.rstrip()}")
+                counts[int(words[0])] = (int(words[1]), int(words[2]))
+    except OSError as error:
+        return [], failures + [f"FAIL gate: no pin samples from the simulation ({error})"]
+    rows = []
+    for index, entry in enumerate(pins):
+        name = f"{entry['macro']}/{entry['pin']}"
+        gate = entry["gate"] or "(not gated)"
+        if index not in counts:
+            failures.append(f"FAIL gate {name}: no sample line for the pin")
+            rows.append((name, entry["clock"], gate, 0, 0, "FAIL"))
+            continue
+        good, cycles = counts[index]
+        ok = cycles >= MIN_OVERLAP and good == cycles
+        if not ok:
+            failures.append(f"FAIL gate {name} (gate {gate}): toggled with its clock in {good} of {cycles} "
+                            f"shift cycles with scan_en high and the gate's enable low")
+        rows.append((name, entry["clock"], gate, good, cycles, "pass" if ok else "FAIL"))
+    extra = sorted(set(counts) - set(range(len(pins))))
+    if extra:
+        failures.append(f"FAIL gate: sample lines for pins {extra} that the preparation did not list")
+    return rows, failures
 
 
 # BAD NETLISTS
 
 def mutate(arguments):
-    """A copy of the netlist with one scan input tied low, or with two scan inputs exchanged."""
-    report = read_chain_report(arguments.chains)
+    """A copy of the netlist with one scan input tied low, two scan inputs exchanged, or the test enable of
+    the clock gate in front of one macro clock pin tied low."""
     text = Path(arguments.netlist).read_text()
+    if arguments.kind == "gate":
+        return mutate_gate(arguments, text)
+    if not arguments.chains:
+        raise ValueError(f"--kind {arguments.kind} needs --chains")
+    report = read_chain_report(arguments.chains)
     chain = report[arguments.chain]
     first = chain[len(chain) // 4]
     second = chain[3 * len(chain) // 4]
@@ -439,6 +587,32 @@ def mutate(arguments):
     return 0
 
 
+def mutate_gate(arguments, text):
+    pins = [entry for entry in macro_clock_pins(read_netlist(arguments.netlist, arguments.top)) if entry["gate"]]
+    if not pins:
+        raise ValueError(f"no gated macro clock pin in {arguments.netlist}")
+    chosen = pins[0]
+    if arguments.pin:
+        chosen = next((entry for entry in pins if f"{entry['macro']}/{entry['pin']}" == arguments.pin), None)
+        if chosen is None:
+            raise ValueError(f"no gated macro clock pin {arguments.pin} in {arguments.netlist}")
+    gate = chosen["gate"]
+    escaped_name = re.escape("\\" + gate) if re.search(r"[^\w$]", gate) else re.escape(gate)
+    start = re.search(r"\s" + escaped_name + r"\s*\(", text)
+    if not start:
+        raise ValueError(f"no instance {gate} in {arguments.netlist}")
+    end = text.index(";", start.end())
+    pin = re.compile(r"\.SE\(\s*([^()]*?)\s*\)").search(text, start.end(), end)
+    if not pin:
+        raise ValueError(f"gate {gate} has no SE connection in {arguments.netlist}")
+    text = text[:pin.start(1)] + "1'b0" + text[pin.end(1):]
+    Path(arguments.out).write_text(text)
+    name = f"{chosen['macro']}/{chosen['pin']}"
+    Path(arguments.out).with_suffix(".pin").write_text(name + "\n")
+    print(f"SCAN bad netlist: test enable (SE) of gate {gate}, in front of {name}, tied low")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan chains of a stitched netlist, shifted in simulation.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -453,11 +627,15 @@ def main():
     result = commands.add_parser("check", help="compare the shifted outputs with the inputs")
     result.add_argument("--out", required=True)
     result.add_argument("--observed", required=True)
+    result.add_argument("--pins", help="macro clock pin samples (default OUT/pins.txt)")
 
-    bad = commands.add_parser("mutate", help="write a netlist with a broken or swapped chain link")
+    bad = commands.add_parser("mutate", help="write a netlist with a broken or swapped chain link, or a gate "
+                              "whose test enable is tied low")
     bad.add_argument("--netlist", required=True)
-    bad.add_argument("--chains", required=True)
-    bad.add_argument("--kind", choices=("break", "swap"), required=True)
+    bad.add_argument("--chains", help="chain report, for the kinds break and swap")
+    bad.add_argument("--kind", choices=("break", "swap", "gate"), required=True)
+    bad.add_argument("--pin", help="for the kind gate: MACRO/PIN whose gate is broken (default the first)")
+    bad.add_argument("--top", default="henc")
     bad.add_argument("--chain", type=int, default=3)
     bad.add_argument("--out", required=True)
 

@@ -19,9 +19,10 @@ SCAN_KIT ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 define scan_shift_run
 	mkdir -p $(2)
 	python3 scripts/scan_shift.py prepare --netlist $(1) --chains $(SCAN_CHAIN_REPORT) --out $(2)
-	printf '%s\n' $(1) $(SCAN_DIR)/cells/*.v $(SCAN_MACROS) $(SCAN_BENCH) > $(2)/files.f
+	printf '%s\n' $(1) $(SCAN_DIR)/cells/*.v $(SCAN_MACROS) $(2)/scan_gate_probe.sv $(SCAN_BENCH) > $(2)/files.f
 	$(call sim_run,$(2)/files.f,scan_shift_tb,$(2)/sim.log,$(SIM_NETLIST_OPTIONS) +patterns=$(2)/patterns.txt \
-		+observed=$(2)/observed.txt +cycles=$$(cat $(2)/cycles.txt)) || { tail -20 $(2)/sim.log; exit 1; }
+		+observed=$(2)/observed.txt +pins=$(2)/pins.txt +cycles=$$(cat $(2)/cycles.txt)) \
+		|| { tail -20 $(2)/sim.log; exit 1; }
 	grep '^SHIFT' $(2)/sim.log || { tail -20 $(2)/sim.log; exit 1; }
 endef
 
@@ -31,7 +32,7 @@ define scan_shift_check
 		status=$$?; cat $(1)/report.txt; exit $$status
 endef
 
-.PHONY: scan-shift scan-shift-final test-scan-shift
+.PHONY: scan-shift scan-shift-final test-scan-shift test-scan-gate
 
 $(SCAN_DIR)/cells/complete: scripts/cell_models.sh
 	scripts/cell_models.sh $(SCAN_KIT) $(SCAN_DIR)/cells
@@ -63,3 +64,18 @@ test-scan-shift: $(SCAN_LAYOUT) $(SCAN_DIR)/cells/complete
 		test "$$(grep -c '^FAIL shift' $$report)" = 1 || { cat $$report; exit 1; }; \
 	done
 	@echo "scan shift check fails on both bad netlists as it should"
+
+# A copy of the placed netlist with the test enable (SE) of the gate in front of the first gated macro clock
+# pin tied low. With scan_en high and the gates' enables held low, that pin alone must fail, by name, and
+# every chain must still shift.
+test-scan-gate: $(SCAN_LAYOUT) $(SCAN_DIR)/cells/complete
+	mkdir -p $(SCAN_DIR)/bad-gate
+	python3 scripts/scan_shift.py mutate --netlist $(SCAN_NETLIST) --kind gate --out $(SCAN_DIR)/bad-gate/henc.v
+	$(call scan_shift_run,$(SCAN_DIR)/bad-gate/henc.v,$(SCAN_DIR)/bad-gate)
+	report=$(SCAN_DIR)/bad-gate/report.txt; pin=$$(cat $(SCAN_DIR)/bad-gate/henc.pin); \
+	python3 scripts/scan_shift.py check --out $(SCAN_DIR)/bad-gate \
+		--observed $(SCAN_DIR)/bad-gate/observed.txt > $$report && { cat $$report; exit 1; }; \
+	grep -F "FAIL gate $$pin (gate " $$report || { cat $$report; exit 1; }; \
+	grep -q '^SCAN SHIFT FAIL' $$report || exit 1; \
+	test "$$(grep -c '^FAIL' $$report)" = 1 || { cat $$report; exit 1; }
+	@echo "macro clock pin check fails on the netlist with one gate's test enable tied low, as it should"

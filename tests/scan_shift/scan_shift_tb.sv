@@ -36,18 +36,25 @@ module scan_shift_tb;
     .scan_out     (scan_out)
   );
 
+  // MACRO CLOCK PINS
+  // The probe, written for each netlist by the preparation, holds every macro clock gate's enable low and
+  // counts the cycles in which each macro clock pin follows its clock; scan_en high must open every gate.
+  scan_gate_probe probe ();
+
   // SHIFT
   // Inputs change and outputs are read a quarter period after each rising edge, well clear of it.
   logic [15:0] pattern [MAX_CYCLES];
   string       pattern_file;
   string       observed_file;
+  string       pins_file;
   int          cycles;
   int          observed;
 
   initial begin
     if (!$value$plusargs("patterns=%s", pattern_file) || !$value$plusargs("observed=%s", observed_file) ||
+        !$value$plusargs("pins=%s", pins_file) ||
         !$value$plusargs("cycles=%d", cycles) || cycles < 1 || cycles > MAX_CYCLES) begin
-      $error("needs +patterns=FILE +observed=FILE +cycles=N (1 to %0d)", MAX_CYCLES);
+      $error("needs +patterns=FILE +observed=FILE +pins=FILE +cycles=N (1 to %0d)", MAX_CYCLES);
       $finish;
     end
     $readmemb(pattern_file, pattern, 0, cycles - 1);
@@ -67,7 +74,8 @@ module scan_shift_tb;
     end
 
     $fclose(observed);
-    $display("SHIFT %0d edges written to %s", cycles, observed_file);
+    probe.report(pins_file);
+    $display("SHIFT %0d edges written to %s, macro clock pins to %s", cycles, observed_file, pins_file);
     $finish;
   end
 
