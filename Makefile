@@ -203,6 +203,18 @@ test-check-hotspot-listed: $(BUILD)/signoff/henc/power/instances.tsv $(BUILD)/ro
 		status=$$?; cat $(HOTSPOT_DIR)/listed-bad.txt; test $$status -eq 1
 	grep -q "FAIL, below the listed" $(HOTSPOT_DIR)/listed-bad.txt
 
+# A reading, not a check (design review row 53): the same estimate with each macro at its own power in the
+# sign-off power run instead of the requirements' IR power. Its misses are the model's weakness and are shown,
+# not judged; it fails only when it cannot run.
+.PHONY: hotspot-macro-run
+hotspot-macro-run: $(BUILD)/signoff/henc/power/instances.tsv $(BUILD)/route/henc_final.def
+	mkdir -p $(HOTSPOT_DIR)
+	$(THERMAL_MAP) --macro-power run --def $(BUILD)/route/henc_final.def --power $< \
+		--png $(HOTSPOT_DIR)/rise_50um_macro_run.png > $(HOTSPOT_DIR)/macro_run.txt; \
+		status=$$?; cat $(HOTSPOT_DIR)/macro_run.txt; \
+		if grep -q 'cannot run' $(HOTSPOT_DIR)/macro_run.txt || [ $$status -gt 1 ] \
+			|| ! grep -q '^THERMAL t 50 um' $(HOTSPOT_DIR)/macro_run.txt; then exit 1; fi
+
 .PHONY: check-hotspot-placed
 check-hotspot-placed: $(BUILD)/place/henc_placed.def
 	mkdir -p $(HOTSPOT_DIR)

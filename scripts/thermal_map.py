@@ -70,7 +70,8 @@ def read_sizes(paths):
     return sizes
 
 
-def read_power(path):
+def read_power(path, macros=None):
+    """Cell powers by instance; with a dict for MACROS, the report's macro powers by instance go into it."""
     cells = {}
     try:
         lines = open(path).read().splitlines()
@@ -87,6 +88,11 @@ def read_power(path):
         if len(fields) != len(header):
             raise Unreadable(f"{path} line {number} has {len(fields)} fields, not {len(header)}")
         if fields[1] in MACRO_POWER_W:
+            if macros is not None:
+                try:
+                    macros[fields[0].replace("\\", "")] = float(fields[total])
+                except ValueError:
+                    raise Unreadable(f"{path} line {number}: no number in the total column")
             continue
         try:
             cells[fields[0].replace("\\", "")] = (fields[1], float(fields[total]))
@@ -193,7 +199,7 @@ def node(origin, step, x, y):
     return int(round((x - origin[0]) / step)), int(round((y - origin[1]) / step))
 
 
-def power_grid(die, placed, cells, origin, step, quick):
+def power_grid(die, placed, cells, origin, step, quick, macro_run=None):
     nx = int(math.floor((die[2] - origin[0]) / step + 0.5)) + 1
     ny = int(math.floor((die[3] - origin[1]) / step + 0.5)) + 1
     grid = np.zeros((nx, ny))
@@ -205,8 +211,13 @@ def power_grid(die, placed, cells, origin, step, quick):
     seen = set()
     for name, master, box in placed:
         if master in MACRO_POWER_W:
-            spread(grid, origin, step, box, MACRO_POWER_W[master])
-            macro_watts += MACRO_POWER_W[master]
+            watts = MACRO_POWER_W[master]
+            if macro_run is not None:
+                if name not in macro_run:
+                    raise Unreadable(f"macro {name} has no power in the report")
+                watts = macro_run[name]
+            spread(grid, origin, step, box, watts)
+            macro_watts += watts
             continue
         i, j = node(origin, step, (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
         i = min(nx - 1, max(0, i))
@@ -341,6 +352,9 @@ def main():
     parser.add_argument("--listed", action="append", default=[], metavar="T=PCT",
                         help="a listed miss at thickness T (um, or inf): a reading of at least PCT per cent is "
                         "reported as the listed miss, and exit status 3 tells it from a failure")
+    parser.add_argument("--macro-power", choices=("requirements", "run"), default="requirements",
+                        help="the macros at the requirements' IR powers (the check's model), or at the power "
+                        "report's own figures for each macro instance (a reading of the model's weakness)")
     parser.add_argument("--png", help="heat map at the thinnest slab")
     parser.add_argument("--png-inf", help="heat map of the semi-infinite slab")
     args = parser.parse_args()
@@ -354,19 +368,28 @@ def main():
         if set(listed) - set(thicknesses):
             raise Unreadable(f"a listed figure is given for a thickness that is not judged: {args.listed}")
         sizes = read_sizes(args.lef)
-        cells = read_power(args.power)
+        macro_run = {} if args.macro_power == "run" else None
+        cells = read_power(args.power, macro_run)
+        if macro_run is not None and not macro_run:
+            raise Unreadable(f"{args.power} holds no macro power")
         die, placed, box = read_def(args.def_file, sizes, args.box_layer, args.box_size)
         if args.move and not args.quick:
             raise Unreadable("--move tries positions on a placement, so it needs --quick")
         placed = move_macros(placed, args.move)
         origin = grid_origin(box, args.grid)
-        grid, macro_watts, cell_watts, notes = power_grid(die, placed, cells, origin, args.grid, args.quick)
+        grid, macro_watts, cell_watts, notes = power_grid(die, placed, cells, origin, args.grid, args.quick,
+                                                          macro_run)
+        if macro_run is not None:
+            missing = sorted(set(macro_run) - {name for name, master, _ in placed if master in MACRO_POWER_W})
+            if missing:
+                raise Unreadable(f"{len(missing)} macros of the report are not in the DEF, such as {missing[0]}")
     except (Unreadable, ValueError) as error:
         print(f"THERMAL FAIL cannot run: {error}")
         sys.exit(1)
 
-    print(f"THERMAL power {1e3 * (macro_watts + cell_watts):.2f} mW: macros {1e3 * macro_watts:.2f} mW at the "
-          f"requirements' IR powers, cells {1e3 * cell_watts:.2f} mW; grid {args.grid:g} um over "
+    basis = "the requirements' IR powers" if macro_run is None else "the power report's figures"
+    print(f"THERMAL power {1e3 * (macro_watts + cell_watts):.2f} mW: macros {1e3 * macro_watts:.2f} mW at "
+          f"{basis}, cells {1e3 * cell_watts:.2f} mW; grid {args.grid:g} um over "
           f"{die[2]:.2f} x {die[3]:.2f} um; k = {CONDUCTIVITY:g} W/(m K)")
     for note in notes:
         print(f"THERMAL note: {note}")
