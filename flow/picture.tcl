@@ -9,8 +9,9 @@ foreach cell $macro_cells {
 }
 read_def $::env(PICTURE_DEF)
 
-# PICTURE_VIEW is layout (the default) or density, the placement density map
-# on its own.
+# PICTURE_VIEW is layout (the default), density, the placement density map
+# on its own, or gate, a close-up of the clock gate PICTURE_GATE beside its
+# macro's clock pin.
 if {[info exists ::env(PICTURE_VIEW)]} {
   set picture_view $::env(PICTURE_VIEW)
 } else {
@@ -62,7 +63,50 @@ gui::show {
   gui::set_display_controls {Misc/Instances/Names} visible false
 
   set east_margin 8
-  if {$picture_view eq "density"} {
+  set close_up {}
+  if {$picture_view eq "gate"} {
+    # CLOSE-UP OF A MACRO CLOCK GATE
+    # A window of 30 x 20 um around the gate, with the cells and no wires but
+    # the gate's clock input and output nets, in their own colours; the
+    # output net ends at the macro's clock pin.
+    foreach control {
+      {Nets/Power} {Nets/Ground} {Nets/Signal} {Nets/Clock} {Nets/Reset}
+      {Nets/Tie off} {Nets/Scan} {Layers/M6} {Layers/M7}
+      {Instances/Physical/Fill cell} {Misc/Instances/Blockages}
+    } {
+      gui::set_display_controls $control visible false
+    }
+    set gate [[ord::get_db_block] findInst $::env(PICTURE_GATE)]
+    if {$gate eq "NULL"} {
+      error "no instance $::env(PICTURE_GATE) in the DEF"
+    }
+    select -type Inst -name $::env(PICTURE_GATE) -highlight 0
+    foreach iterm [$gate getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "GCLK"} {
+        set net [$iterm getNet]
+        select -type Net -name [$net getName] -highlight 3
+        foreach load [$net getITerms] {
+          if {[$load getInst] ne $gate && [[$load getInst] getMaster] ne "NULL"
+              && [[[$load getInst] getMaster] isBlock]} {
+            set pin_box [$load getBBox]
+            add_label -position [list [ord::dbu_to_microns [$pin_box xMin]] \
+              [expr {[ord::dbu_to_microns [$pin_box yMin]] - 1.2}]] -anchor center \
+              -color white -size 14 \
+              "[string map {\\ {}} [[$load getInst] getName]] [[$load getMTerm] getName]"
+          }
+        }
+      } elseif {$pin eq "CLK"} {
+        select -type Net -name [[$iterm getNet] getName] -highlight 1
+      }
+    }
+    set box [$gate getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    add_label -position [list $x [expr {$y + 1.2}]] -anchor center -color white -size 14 \
+      "[[$gate getMaster] getName]"
+    set close_up [list [expr {$x - 15}] [expr {$y - 10}] [expr {$x + 15}] [expr {$y + 10}]]
+  } elseif {$picture_view eq "density"} {
     # DENSITY MAP
     # Macros count as full bins. The 2 um bins start at the core's corner,
     # so the keep-out's edges fall inside bins and show a thin fringe.
@@ -101,5 +145,8 @@ gui::show {
   set area [list -8 -8 \
     [expr {[ord::dbu_to_microns [$die xMax]] + $east_margin}] \
     [expr {[ord::dbu_to_microns [$die yMax]] + 8}]]
+  if {$close_up ne {}} {
+    set area $close_up
+  }
   save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 } false
