@@ -41,7 +41,7 @@ cts: $(ROUTE_DIR)/henc_cts.odb
 route: $(ROUTE_DIR)/henc_route.odb
 finish: $(ROUTE_DIR)/henc_final.def
 gds: $(ROUTE_DIR)/henc_final.gds
-picture-route: $(ROUTE_DIR)/henc_route.png $(ROUTE_DIR)/henc_route_density.png
+picture-route: $(ROUTE_DIR)/henc_route.png $(ROUTE_DIR)/henc_route_density.png $(ROUTE_DIR)/henc_route_gate.png
 
 # CLOCK TREES
 $(ROUTE_DIR)/cts.sum: flow/cts.tcl flow/scan.tcl flow/macro_clocks.tcl $(ROUTE_COMMON) route-always
@@ -119,6 +119,13 @@ $(ROUTE_DIR)/henc_route_density.png: $(ROUTE_DIR)/henc_final.def flow/picture.tc
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_VIEW=density \
 		openroad -exit flow/picture.tcl > $(ROUTE_DIR)/picture_density.log 2>&1 \
 		|| (tail -20 $(ROUTE_DIR)/picture_density.log; exit 1)
+
+# A close-up of the clock gate in front of bank 9's clock pin, beside the pin.
+PICTURE_GATE ?= u_hist.g_bank\[9\].u_ram.u_clock_gate.u_icg
+$(ROUTE_DIR)/henc_route_gate.png: $(ROUTE_DIR)/henc_final.def flow/picture.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 PICTURE_VIEW=gate \
+		PICTURE_GATE='$(PICTURE_GATE)' openroad -exit flow/picture.tcl > $(ROUTE_DIR)/picture_gate.log 2>&1 \
+		|| (tail -20 $(ROUTE_DIR)/picture_gate.log; exit 1)
 
 # ROOM FOR THE RESPIN
 # The paths that the respin changes, timed on the tie stage's database with the sign-off run's SS parasitics of
