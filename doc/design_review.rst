@@ -697,8 +697,16 @@ from the router).
      - low
      - Listed as a weakness in the plan's section Compact outline and in the README. The estimate keeps the
        requirements' IR powers of the macros, as for the released outline, because the kit's macro views give no
-       power that we could check.
-     - the hot-spot check with the macros at the power run's figures, as a listed weakness
+       power that we could check. The figures above are release 1.3's, on the ungated RTL. Read again on the
+       gated layouts of release 1.4 with ``make hotspot-macro-run`` (commit cc4d96e, which gives
+       ``scripts/thermal_map.py`` the option ``--macro-power run`` in place of the scratch copy), the macros take
+       32.0 mW (34.5 mW at 1.1 GHz): the FIFO's register files fall to 0.22 mW each, and the peak moves into the
+       ungated partner table (2.82 mW, all of it clock energy on the kit's model), under the keep-out's
+       south-west corner. The keep-out then reads 80.35%, 80.16% and 80.53% at 50 um and 85.63%, 85.46% and
+       85.73% semi-infinite on the 1.0 GHz grade, the 1.1 GHz grade and the compact outline (run
+       ``hotspot-macro-run``, on the routed layouts and power runs of ``release-1.4-1000`` and ``release-1.4``).
+     - the hot-spot check with the requirements' powers; ``make hotspot-macro-run`` shows the reading with the
+       power run's macro figures, as a listed weakness
    * - 54
      - IR drop is a closure target of the outline without an estimate, and it was not run. About the same cell
        power (11.47 mW on the trial, about 11.6 mW on ``release-1.1`` by row 42) stands in 24,824 um2 of rows (core

@@ -35,31 +35,36 @@ works on a 1 um grid. ``make check-hotspot`` gives the figures after the sign-of
 =============  ==========  ================  =======================  ====================
 Substrate      Peak rise   Peak at (um)      Keep-out, hottest point  Keep-out, centre
 =============  ==========  ================  =======================  ====================
-50 um          516 mK      (110.6, 108.1)    93.8%                    60.9%
-75 um          640 mK      (110.6, 108.1)    94.97%                   67.7%
-100 um         724 mK      (110.6, 108.1)    95.5%                    71.0%
-150 um         823 mK      (110.6, 108.1)    96.1%                    74.2%
-300 um         938 mK      (110.6, 108.1)    96.5%                    77.2%
-semi-infinite  1,062 mK    (110.6, 108.1)    96.9%                    79.9%
+50 um          513 mK      (110.6, 108.1)    93.90%                   60.9%
+75 um          638 mK      (110.6, 108.1)    95.03%                   67.7%
+100 um         721 mK      (110.6, 108.1)    95.59%                   71.0%
+150 um         821 mK      (110.6, 108.1)    96.11%                   74.2%
+300 um         935 mK      (110.6, 108.1)    96.58%                   77.3%
+semi-infinite  1,059 mK    (110.6, 108.1)    96.97%                   79.9%
 =============  ==========  ================  =======================  ====================
 
-The figures are those of the base in run ``release-1.1`` (50.7 mW in all, of which 39.0 mW in the macros). The
-respin moves no cell and changes the logic of three spare cells only. The rise is for a conductivity of 148 W/(m K)
-and scales inversely with it, while the ratios do not depend on it. The keep-out's hottest point is its south-east
-corner at (110.6, 111.1) um at every thickness. The requirement of 95% at every thickness is missed at 50 and 75 um
-and stands as an open miss of the release.
+The figures are those of the base of release 1.4 in run ``release-1.4-1000`` (50.5 mW in all, of which 39.0 mW
+in the macros; release 1.1 read 93.8% and 94.97% at 50 and 75 um on the ungated RTL). The 1.1 GHz grade reads
+93.93% at 50 um and 95.06% at 75 um (run ``release-1.4``). The respin moves no cell and changes the logic of
+three spare cells only. The rise is for a conductivity of 148 W/(m K) and scales inversely with it, while the
+ratios do not depend on it. The keep-out's hottest point is its south-east corner at (110.6, 111.1) um at every
+thickness. The requirement of 95% at every thickness is missed at 50 um and stands as an open miss of the
+release.
 
 The block's peak lies in the cost table, 3 um south of the keep-out's south-east corner, and inside the keep-out
 the rise is highest along that corner and the south edge. The centre of the keep-out reads 61% to 80% of the peak.
 A monitor in the south-east part of the keep-out therefore reads closest to the peak. Note that the chip's own
 neighbouring blocks, the real power of the macros and the package change the field, so the chip team should
-take these figures with its own model of the neighbours.
+take these figures with its own model of the neighbours. With each macro at its own power in the sign-off power
+run instead (32.0 mW on the gated RTL, ``make hotspot-macro-run``, run ``hotspot-macro-run``), the peak moves
+into the ungated partner table at (87.6, 108.1) um, under the keep-out's south-west corner, and the keep-out
+reads 80.35% at 50 um and 85.63% semi-infinite, so a monitor's place also depends on the macros' real powers.
 
 .. figure:: henc_rise_50um.png
 
    Temperature rise of the base at a 50 um substrate, blue to red from the lowest to the highest rise, with the
    keep-out's outline in white and the peak as a black cross (written by ``make check-hotspot`` in run
-   ``release-1.1``).
+   ``release-1.4-1000``).
 
 Revisions
 ---------
@@ -102,7 +107,7 @@ Netlist               synthesized and laid out at 1,000 ps     synthesized and l
                                                                clock tree differ
 Timing views          from the 1.0 GHz layout                  from the 1.1 GHz layout; port arcs and
                                                                the clock tree's insertion differ
-Power, workload, SS   122.7 mW (run ``release-1.2``)                                  130.2 mW (run ``release-1.2``)
+Power, workload, SS   82.5 mW (run ``release-1.4-1000``)       86.2 mW (run ``release-1.4``)
 ====================  =======================================  =======================================
 
 ``clk_fabric`` stays at 800 MHz, and the port budgets in picoseconds are the same in both grades, so the token
@@ -133,10 +138,10 @@ Reset, test, scan           south edge, one scan pair a strip               sout
 Supply pins                 M9 straps, 25 VDD and 25 VSS                    M9 straps, 22 VDD and 23 VSS
 Keep-out                    (86.60, 111.12) to (110.60, 147.12) um          (77.60, 100.75) to (101.60, 136.75) um
 Corridor to the north edge  x 86.60 to 110.60, y 147.12 to 209.79           x 77.60 to 101.60, y 136.75 to 192.51
-Power, workload, SS         122.7 mW (run ``release-1.2``)                  122.4 mW (run ``release-1.3``)
-IR drop, VDD / VSS          1.51% / 1.64% (run ``release-1.1``)             1.51% / 1.68% (run ``release-1.3``)
-``clk_core`` insertion      258 ps at SS (run ``release-1.1``)              255 ps at SS (run ``release-1.3``)
-Spare cells                 1,880 in 94 groups                              2,060 in 103 groups
+Power, workload, SS         82.5 mW (run ``release-1.4-1000``)              82.3 mW (run ``release-1.4``)
+IR drop, VDD / VSS          1.33% / 1.45% (run ``release-1.4-1000``)        1.35% / 1.56% (run ``release-1.4``)
+``clk_core`` insertion      258 ps at SS (run ``release-1.4-1000``)         273 ps at SS (run ``release-1.4``)
+Spare cells                 1,840 in 92 groups                              2,040 in 102 groups
 Respin's spare cells        tie ``spare_00_tiehix1_0``, sticky              tie ``spare_60_tiehix1_0``, sticky
                             ``spare_01_aoi22x1_0``, ``spare_01_invx1_0``    ``spare_11_aoi22x1_0``, ``spare_11_invx1_0``
 ==========================  ==============================================  ==============================================
@@ -145,31 +150,33 @@ The keep-out keeps its arrangement: it fills the spine between columns B and C f
 with the cost and partner tables against its south edge, and the spine from its north edge to the die's north
 edge stays free of cells and of block routing on M1 to M5. Its south edge lies 4.49 um north of the core's middle
 and its centre 41.6 um from the block's centre. The block's temperature-rise estimate, made as for the released
-outline (section Keep-out) with the sign-off run's cell power (11.47 mW) and the macros at the requirements'
-powers (39.0 mW), gives the monitor these figures:
+outline (section Keep-out) with the sign-off run's cell power (11.31 mW) and the macros at the requirements'
+powers (39.0 mW), gives the monitor these figures on the routed base of release 1.4 (run ``release-1.4``):
 
 =============  ==========  ================  =======================  ====================
 Substrate      Peak rise   Peak at (um)      Keep-out, hottest point  Keep-out, centre
 =============  ==========  ================  =======================  ====================
-50 um          542 mK      (101.6, 97.8)     93.62%                   61.5%
-75 um          672 mK      (101.6, 97.8)     94.81%                   68.1%
-100 um         758 mK      (102.6, 97.8)     95.37%                   71.4%
-150 um         859 mK      (102.6, 97.8)     95.91%                   74.5%
-300 um         974 mK      (102.6, 97.8)     96.38%                   77.4%
-semi-infinite  1,098 mK    (102.6, 97.8)     96.79%                   79.9%
+50 um          549 mK      (98.6, 91.8)      92.67%                   60.5%
+75 um          678 mK      (98.6, 91.8)      94.00%                   67.2%
+100 um         763 mK      (98.6, 91.8)      94.66%                   70.6%
+150 um         864 mK      (98.6, 91.8)      95.27%                   73.7%
+300 um         979 mK      (98.6, 91.8)      95.83%                   76.7%
+semi-infinite  1,102 mK    (98.6, 91.8)      96.30%                   79.3%
 =============  ==========  ================  =======================  ====================
 
-The peak lies in the cost table, 3 um south of the keep-out's south-east corner (101.6, 100.8) um, which is the
-keep-out's hottest point at every thickness, as in the released outline. The requirement of 95% is missed at 50
-and 75 um and stands as an open miss. The peak rise is about 5% higher than released at each thickness, since
-the same power stands in 16% less area. With the macros at the power that the sign-off run's macro views give
-(72 mW), the peak would move into the FIFO's register file in the packer channel, so the chip team should take
-the hot spot with its own figures for the macros.
+The peak lies in the cells 3 um south of the cost table, at (98.6, 91.8) um; release 1.3 had it in the cost table
+itself (93.62% at 50 um, 94.81% at 75 um, run ``release-1.3``). The keep-out's hottest point is its south-east
+corner (101.6, 100.8) um at every thickness. The requirement of 95% is missed at 50, 75 and 100 um and stands as
+an open miss. With each macro at its own power in the sign-off power run (32.0 mW, the clock gates of release 1.4
+included; ``make hotspot-macro-run OUTLINE=compact``, run ``hotspot-macro-run``), the peak moves into the
+ungated partner table at (78.6, 97.8) um, under the keep-out's south-west corner, and the keep-out reads 80.53% at
+50 um and 85.73% semi-infinite. The chip team should therefore take the hot spot with its own figures for the
+macros.
 
 .. figure:: henc_rise_50um_compact.png
 
    Temperature rise of the compact base at a 50 um substrate, drawn as for the released outline (written by
-   ``make check-hotspot OUTLINE=compact`` in run ``release-1.3``).
+   ``make check-hotspot OUTLINE=compact`` in run ``release-1.4``).
 
 Clocks and resets
 -----------------
@@ -200,14 +207,13 @@ Power
 * A memory test muxed in at the macro pins gets no clock from a closed gate. The block has no memory test port,
   and only ``scan_en`` holds all the gates open. The gates are sized for the kit's 25 fF clock pins.
 * Macro power is an estimate, because the PDK's macro views are typical only.
-* On the gated RTL the static drop is at most 1.44% on VDD and 1.56% on VSS, at the partner table (run
-  ``power-final``). In the earlier releases the static drop inside the block, fed at its M9 pins with the macros
-  at the requirements' powers, was 1.51% on VDD
-  (at the FIFO register file) and 1.64% on VSS (at the same register file), against 2.5% (run ``release-1.1``). The 1.1 GHz grade drops 1.58% on VDD and 1.72% on VSS (run ``release-1.2``).
-  The cost and partner tables under the keep-out come next. The chip's grid and bumps add their own drop, so of
-  a chip budget of 2.5% per rail the block uses 1.51% and 1.64%, and the chip keeps 0.99% and 0.86% for its own
-  part. The requirements share the limit
-  between the levels, so the chip must fit in what is left.
+* Static drop inside the block, fed at its M9 pins with the macros at the requirements' powers, is at most 1.33%
+  on VDD and 1.45% on VSS on the 1.0 GHz grade (run ``release-1.4-1000``), 1.44% and 1.56% on the 1.1 GHz grade
+  and 1.35% and 1.56% on the compact outline (run ``release-1.4``), against 2.5%, with the worst point at the
+  partner table. Releases 1.1 to 1.3 read 1.51% and 1.64% at the FIFO register file (run ``release-1.1``). The
+  chip's grid and bumps add their own drop, so of a chip budget of 2.5% per rail the 1.0 GHz block uses 1.33% and
+  1.45%, and the chip keeps 1.17% and 1.05% for its own part. The requirements share the limit between the
+  levels, so the chip must fit in what is left.
 
 Spare cells
 -----------

@@ -714,8 +714,10 @@ with ``make check-hotspot-placed OUTLINE=compact`` and on the routed layout with
 reads 93.62% of the peak at 50 um and 94.81% at 75 um (95.37% to 96.79% from 100 um to semi-infinite), with the
 peak in the cost table 3 um south of the keep-out's south-east corner as released, so the outline keeps the listed
 miss with its own figures, 93.6% and 94.8%. The estimate takes the macros at the requirements' IR powers (39 mW);
-with the 72 mW that the sign-off power run gives them the peak moves into the FIFO's lo register file and the
-keep-out reads 65.9% at 50 um (review row 53), so the hot spot stands only as far as the macros' powers do.
+with the 72 mW that the sign-off power run gave them in release 1.3 the peak moved into the FIFO's lo register
+file and the keep-out read 65.9% at 50 um, and with the 32.0 mW of the gated RTL of release 1.4 the peak moves
+into the ungated partner table and the keep-out reads 80.53% (review row 53), so the hot spot stands only as far
+as the macros' powers do.
 
 East-west routing across the histogram field
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
