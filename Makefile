@@ -130,6 +130,11 @@ check-routed: $(BUILD)/route/henc_final.def
 # The negative proof of the respin goes last, since it takes longest and has not yet ended with a difference.
 signoff: signoff-base signoff-respin handoff test-eqcheck-respin
 
+# A full sign-off run peaks at 18.6 GiB (base) and 21.6 GiB (respin) of resident memory (run release-1.4-1000,
+# measured by scripts/peak_memory.py), so even under make -j a make runs its two full sign-off runs, and the rest
+# of the sign-off, one after the other: two runs side by side in one make would take 40 GiB.
+.NOTPARALLEL: signoff
+
 .PHONY: signoff-base signoff-respin
 signoff-base: gds picture-route check-routed check-vt check-spares test-check-vt test-check-spares \
 		scan-shift-final reset-xcheck-rtl reset-xcheck-synth

@@ -76,7 +76,7 @@ to M7, made by two scripted stages on the base's routed database:
 =========  ============================================  ===================================================
 Change     Effect at the ports                           Spare cells used
 =========  ============================================  ===================================================
-tie        equal minimum merge costs go to the later     ``spare_00_tiehix1_0`` drives the ``later_wins``
+tie        equal minimum merge costs go to the later     ``spare_55_tiehix1_0`` drives the ``later_wins``
            table entry, which can change the clustering  input of ``u_seq.u_min`` in place of its tie-low
            and so the header and codes                   cell
 sticky     status reply bit 32 is set once any tree      ``spare_01_aoi22x1_0`` and ``spare_01_invx1_0``
@@ -86,7 +86,9 @@ sticky     status reply bit 32 is set once any tree      ``spare_01_aoi22x1_0`` 
 
 The interface note gives every difference at the ports. Each revision's netlist is proved equal to its own RTL
 (the respin's is the frozen RTL with ``eco/tie.patch`` and ``eco/sticky.patch``), and the XOR of every GDS layer
-below M1 against the base is empty (run ``release-1.1``).
+below M1 against the base is empty (run ``release-1.1``; on release 1.4 runs ``release-1.4-1000`` and
+``release-1.4``). The spare cells in the table are those of the 1.0 GHz grade of release 1.4; the 1.1 GHz grade
+uses the same names (run ``release-1.4``).
 
 Speed grades
 ------------
@@ -142,8 +144,8 @@ Power, workload, SS         82.5 mW (run ``release-1.4-1000``)              82.3
 IR drop, VDD / VSS          1.33% / 1.45% (run ``release-1.4-1000``)        1.35% / 1.56% (run ``release-1.4``)
 ``clk_core`` insertion      258 ps at SS (run ``release-1.4-1000``)         273 ps at SS (run ``release-1.4``)
 Spare cells                 1,840 in 92 groups                              2,040 in 102 groups
-Respin's spare cells        tie ``spare_00_tiehix1_0``, sticky              tie ``spare_60_tiehix1_0``, sticky
-                            ``spare_01_aoi22x1_0``, ``spare_01_invx1_0``    ``spare_11_aoi22x1_0``, ``spare_11_invx1_0``
+Respin's spare cells        tie ``spare_55_tiehix1_0``, sticky              tie ``spare_60_tiehix1_0``, sticky
+                            ``spare_01_aoi22x1_0``, ``spare_01_invx1_0``    ``spare_01_aoi22x1_0``, ``spare_01_invx1_0``
 ==========================  ==============================================  ==============================================
 
 The keep-out keeps its arrangement: it fills the spine between columns B and C from the south edge of bank row 2,
@@ -195,8 +197,9 @@ Clocks and resets
 Power
 -----
 
-* Workload power at SS on the gated RTL of release 1.4 is 82.5 mW at 1.0 GHz, 86.2 mW at 1.1 GHz and 82.3 mW on
-  the compact outline (run ``power-final``; 122.7, 130.2 and 122.4 mW before). The total holds the macros' Liberty
+* Workload power at SS on the gated RTL of release 1.4 is 82.5 mW at 1.0 GHz (run ``release-1.4-1000``), 86.2 mW
+  at 1.1 GHz and 82.3 mW on the compact outline (run ``release-1.4``), against 122.7, 130.2 and 122.4 mW before
+  (runs ``release-1.2`` and ``release-1.3``). The total holds the macros' Liberty
   power (32.0, 34.5 and 32.0 mW), the 39.0 mW that the specification's limits add for the macros, and the
   standard cells (11.5, 12.7 and 11.3 mW).
 * Every macro clock but the partner table's passes through a clock gate opened by the macro's enable. The kit's
@@ -319,8 +322,8 @@ figure is read from each view at an ideal clock edge and the 10 fF load of the o
 Check               Rule                                                Base and respin
 ==================  ==================================================  ================================
 LEF size            equals the die of the DEF                           271.458 x 209.790 um, equal
-Pins                the LEF's signal pins are the pins of every view     167 in each
-Keep-out            the LEF leaves the keep-out and its corridor open    open on M1 to M5 from
+Pins                the LEF's signal pins are the pins of every view    167 in each
+Keep-out            the LEF leaves the keep-out and its corridor open   open on M1 to M5 from
                     on every layer that the DEF closes there            (86.60, 111.12) to
                                                                         (110.60, 209.79) um
 FF below SS         every ``out_*`` port has a smaller clock-to-output   70 of 70, slowest ``out_valid``
