@@ -122,7 +122,7 @@ Final layouts                          ``henc``            ``henc_1100``       `
 workload power (goal)                  82.54 mW (90)       86.18 mW (95)       82.32 mW (90)
 before (released)                      122.65 mW           130.18 mW           122.44 mW
 setup func SS / TT / FF                +23.9 / +275.5 /    +32.1 / +209.4 /    +27.3 / +254.3 /
-                                       +333.8 ps           +256.1 ps           +329.4 ps
+                                       +349.2 ps           +256.1 ps           +338.3 ps
 hold func SS / TT / FF                 +21.8 / +17.1 /     +17.4 / +17.3 /     +28.9 / +20.9 /
                                        +9.8 ps             +9.4 ps             +12.6 ps
 running minimum with the tie stage     +89.5 ps            +73.3 ps            +63.2 ps
@@ -132,6 +132,10 @@ gated macro pins from target, routed   -4.7 to +14.6 ps    -3.7 to +5.3 ps     -
 macro pin slew at TT, routed           32.6 ps             33.0 ps             54.0 ps (partner)
 hot spot at 50 um (listed)             93.90% (93.8)       93.93% (93.8)       92.67% (92.6)
 =====================================  ==================  ==================  ==================
+
+The setup slack at FF of ``henc`` and ``henc_compact`` first stood in this table and the README as +333.8 and
++329.4 ps. The reports of this run (``record-henc`` and the compact outline's full run) read +349.2 and +338.3 ps,
+on a scan input and a token input port, and so do the release runs; the table now gives those.
 
 The IR drop's worst point moved from the FIFO's register file to the partner table, since the register files'
 Liberty power fell from 4.97 to 0.22 mW each. The compact outline's temperature peak moved from the cost table to
@@ -165,4 +169,70 @@ grade's make was stopped by the kernel's out-of-memory killer in its base sign-o
 their simulations side by side. Its base sign-off with ``--release`` was started again alone in the same checkout
 at the end of the session. It passed equiv, coverage and lvs, and was then stopped by hand after 425 s to leave
 the machine to the CI run of 7fc3d5f, so it gave no verdict. The 1.0 GHz grade's ``--release`` runs of both
-revisions are open (see the README).
+revisions were then open; the next section closes them.
+
+Release 1.4, the 1.0 GHz grade alone
+------------------------------------
+
+Run ``release-1.4-1000`` cloned commit 782fc00 again into an empty checkout with an empty build folder and ran,
+with nothing else heavy on the machine::
+
+    make THREADS=5 check-release-place
+    /usr/bin/time -v python3 peak_memory.py --interval 5 ... -- make THREADS=5 SIGNOFF_FLAGS=--release signoff
+
+``peak_memory.py`` is ``scripts/peak_memory.py`` of commit 38c003c as it stood before its sign-off runs were
+labelled: it ran from a folder outside the checkout, and its per-run column stayed empty because it did not yet
+see the sign-off command's Python process. The per-run peaks below therefore come from its whole-tree samples
+inside each run's time window, read off the creation of the run's ``.signoff`` file and its ``report.json``.
+Five threads is the count at which release 1.4's layouts were made, so the layout repeats exactly.
+
+::
+
+    PASS henc: the placed DEF is release 1.4's (06b6bd35...)
+    SIGNOFF PASS henc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    OPEN check-hotspot: the miss is listed in signoff/pending (hotspot_ratio) at 50=93.8 75=94.9
+    ROOM running minimum setup slack 89.5 ps
+    PASS every gated macro clock follows its enable
+    TIE 1 spare cells used: spare_55_tiehix1_0
+    STICKY 2 spare cells used: spare_01_aoi22x1_0 spare_01_invx1_0
+    PASS xor below M1: 0 differences, 0 of 35 layers differ
+    PASS map: 92 groups, 1745 spare cells free, 3 used, 92 tie cells for the groups' inputs
+    SIGNOFF PASS henc_respin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    INCONCLUSIVE exit 2: no answer within the budget: the search for a relation used up its share at 2378 s
+    OPEN test-eqcheck-respin: the miss is listed in signoff/pending (respin_negative_proof)
+    make: exit 0 after 9,094 s (GNU time: 2:31:34)
+
+The routed DEF (``770bad9a...``) and both layout pictures are byte for byte those that ``release-1.4`` made before
+its make was stopped, so the routed layout signed off here is the one of the release. Every figure of the base
+equals that of the ``power-final`` runs on the same layout. The record check passed 16 of 16 on both levels.
+
+=====================================  ===================================================
+Sign-off of ``henc``                   base / respin
+=====================================  ===================================================
+checks passed                          29 / 30, in 2,477 / 2,668 s
+setup func SS / TT / FF                +23.9 / +275.5 / +349.2 ps
+hold func SS / TT / FF                 +21.8 / +17.1 / +9.8 ps
+register clock slew at TT              27.0 ps, port skew at SS 16.1 ps (clk_core)
+IR drop VDD / VSS                      1.33 / 1.45%, at the partner table
+workload power at SS                   82.54 mW (goal 90)
+die                                    56,949 um2
+=====================================  ===================================================
+
+Memory, sampled every 5 s over the make's process tree (a run's peak counted from its start, the others from
+the make's start; the processes of a sign-off run leave in the 30 s after its report, which counts with the run):
+
+=====================================  ===================  ===================
+Part of the make                       peak RSS             peak PSS
+=====================================  ===================  ===================
+base full sign-off (2,477 s)           18.6 GiB, 375 s in   18.5 GiB
+respin full sign-off (2,668 s)         21.6 GiB, 282 s in   21.4 GiB
+everything else                        5.9 GiB at 3,220 s   5.7 GiB
+whole make (9,094 s)                   21.6 GiB at 4,227 s  21.4 GiB
+largest single process (GNU time)      12.8 GiB
+=====================================  ===================  ===================
+
+Both peaks fall in the first minutes of a sign-off run, while LVS, the RTL proof, extraction and the grid check
+run side by side at ``-j 5``. Two such makes need up to 43 GiB if their peaks meet, which a 48 GB machine holds;
+three need 65 GiB, which is why ``release-1.4`` ran out of memory. ``make signoff`` now runs its prerequisites one
+after the other also under ``make -j`` (commit 38c003c), and the README's section Building and testing gives the
+figures.
