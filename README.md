@@ -172,9 +172,8 @@ and the model's hand-worked cases. Each check of our own also runs once on a bad
 Beside these, a second make takes the 1.1 GHz grade and a third the compact outline through synthesis,
 placement, the placed netlist's equivalence proof, the early sign-off check, the floorplan check and the scan
 shift simulation, and every layout's placed DEF is checked against release 1.4's (`make check-release-place`).
-The three makes run at 5 threads each. It took 13 minutes (789 s) on a clean clone of 7fc3d5f (release 1.4's
-records) with an empty HOME, before the scan shift of the other two layouts and the macro clock gate check were
-added.
+The three makes run at 5 threads each. `.ci/run` took 13 minutes (774 s) on a clean clone of e77ac0f with an
+empty HOME (run `ci-20`).
 
 `make signoff` (with `GRADE=1100` for the faster grade, `OUTLINE=compact` for the compact outline) rebuilds both
 revisions from a clean checkout and signs both off: the base to GDS with our own checks (floorplan and keep-out,
