@@ -6,10 +6,11 @@ These notes are for those who change the block. The README says what the block i
 ## Build folder
 
 Every output goes to `build/`, which is not committed. Make it a link to a folder outside the checkout, on a disk
-with room for a few layouts (a full `make signoff` of one layout leaves about 10 GB), by hand:
+with room for a few layouts (a full `make signoff` of one layout leaves about 10 GB), by hand. CACHE stands for
+such a folder on your machine:
 
-    mkdir -p /var/cache/henc-build
-    ln -s /var/cache/henc-build build
+    mkdir -p CACHE/henc-build
+    ln -s CACHE/henc-build build
 
 CI and a release run start from a clean clone with an empty build folder of their own, so nothing left in a
 developer's folder reaches them. The 1.1 GHz grade and the compact outline build in `build/1100/` and
@@ -35,7 +36,7 @@ ci`, can tip the machine over.
 A release is signed off from a clean clone of its commit, with `SIGNOFF_FLAGS=--release`:
 
     git clone REPOSITORY henc-release && cd henc-release && git checkout COMMIT
-    mkdir -p /var/cache/henc-release-build && ln -s /var/cache/henc-release-build build
+    mkdir -p CACHE/henc-release-build && ln -s CACHE/henc-release-build build
     make check-release-place THREADS=5
     make signoff THREADS=5 SIGNOFF_FLAGS=--release
 
