@@ -41,7 +41,8 @@ cts: $(ROUTE_DIR)/henc_cts.odb
 route: $(ROUTE_DIR)/henc_route.odb
 finish: $(ROUTE_DIR)/henc_final.def
 gds: $(ROUTE_DIR)/henc_final.gds
-picture-route: $(ROUTE_DIR)/henc_route.png $(ROUTE_DIR)/henc_route_density.png $(ROUTE_DIR)/henc_route_gate.png
+picture-route: $(ROUTE_DIR)/henc_route.png $(ROUTE_DIR)/henc_route_small.png $(ROUTE_DIR)/henc_route_density.png \
+	$(ROUTE_DIR)/henc_route_gate.png
 
 # CLOCK TREES
 $(ROUTE_DIR)/cts.sum: flow/cts.tcl flow/scan.tcl flow/macro_clocks.tcl $(ROUTE_COMMON) route-always
@@ -114,6 +115,12 @@ $(ROUTE_DIR)/henc_final.gds: $(ROUTE_DIR)/henc_final.def flow/gds.py
 $(ROUTE_DIR)/henc_route.png: $(ROUTE_DIR)/henc_final.def flow/picture.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_VIEW=layout \
 		openroad -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 || (tail -20 $(ROUTE_DIR)/picture.log; exit 1)
+
+# The README's picture, the same view at half the width.
+$(ROUTE_DIR)/henc_route_small.png: $(ROUTE_DIR)/henc_final.def flow/picture.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 PICTURE_VIEW=layout \
+		openroad -exit flow/picture.tcl > $(ROUTE_DIR)/picture_small.log 2>&1 \
+		|| (tail -20 $(ROUTE_DIR)/picture_small.log; exit 1)
 
 $(ROUTE_DIR)/henc_route_density.png: $(ROUTE_DIR)/henc_final.def flow/picture.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_VIEW=density \
