@@ -122,7 +122,7 @@ Final layouts                          ``henc``            ``henc_1100``       `
 workload power (goal)                  82.54 mW (90)       86.18 mW (95)       82.32 mW (90)
 before (released)                      122.65 mW           130.18 mW           122.44 mW
 setup func SS / TT / FF                +23.9 / +275.5 /    +32.1 / +209.4 /    +27.3 / +254.3 /
-                                       +349.2 ps           +256.1 ps           +338.3 ps
+                                       +333.8 ps           +256.1 ps           +329.4 ps
 hold func SS / TT / FF                 +21.8 / +17.1 /     +17.4 / +17.3 /     +28.9 / +20.9 /
                                        +9.8 ps             +9.4 ps             +12.6 ps
 running minimum with the tie stage     +89.5 ps            +73.3 ps            +63.2 ps
@@ -133,9 +133,10 @@ macro pin slew at TT, routed           32.6 ps             33.0 ps             5
 hot spot at 50 um (listed)             93.90% (93.8)       93.93% (93.8)       92.67% (92.6)
 =====================================  ==================  ==================  ==================
 
-The setup slack at FF of ``henc`` and ``henc_compact`` first stood in this table and the README as +333.8 and
-+329.4 ps. The reports of this run (``record-henc`` and the compact outline's full run) read +349.2 and +338.3 ps,
-on a scan input and a token input port, and so do the release runs; the table now gives those.
+The setup slack at FF of ``henc`` and ``henc_compact`` is the figure (``setup_slack_func_FF_ns``) and the worst
+path at FF of the release runs' reports, from a core reset register to ``tok_ready``: +333.8 and +329.4 ps. An
+edit after release 1.4 had put +349.2 and +338.3 ps here, the second worst paths of those reports, and was taken
+back. This run's reports were not read again for it.
 
 The IR drop's worst point moved from the FIFO's register file to the partner table, since the register files'
 Liberty power fell from 4.97 to 0.22 mW each. The compact outline's temperature peak moved from the cost table to
@@ -210,7 +211,7 @@ equals that of the ``power-final`` runs on the same layout. The record check pas
 Sign-off of ``henc``                   base / respin
 =====================================  ===================================================
 checks passed                          29 / 30, in 2,477 / 2,668 s
-setup func SS / TT / FF                +23.9 / +275.5 / +349.2 ps
+setup func SS / TT / FF                +23.9 / +275.5 / +333.8 ps
 hold func SS / TT / FF                 +21.8 / +17.1 / +9.8 ps
 register clock slew at TT              27.0 ps, port skew at SS 16.1 ps (clk_core)
 IR drop VDD / VSS                      1.33 / 1.45%, at the partner table
@@ -234,5 +235,5 @@ largest single process (GNU time)      12.8 GiB
 Both peaks fall in the first minutes of a sign-off run, while LVS, the RTL proof, extraction and the grid check
 run side by side at ``-j 5``. Two such makes need up to 43 GiB if their peaks meet, which a 48 GB machine holds;
 three need 65 GiB, which is why ``release-1.4`` ran out of memory. ``make signoff`` now runs its prerequisites one
-after the other also under ``make -j`` (commit 38c003c), and the README's section Building and testing gives the
-figures.
+after the other also under ``make -j`` (commit 38c003c), and the README gives one make's need and how many fit
+side by side.

@@ -124,4 +124,4 @@ Not checked or weak
 * ``make respin-room`` times the respin's paths with the router's own extraction, not the sign-off run's
   parasitics (design review row 30).
 * The negative proof ended with no answer, and the test of this commit accepted that. A later change names the
-  reset in that proof and takes only a counterexample (README, Status).
+  reset in that proof and takes only a counterexample (``signoff/pending``, ``respin_negative_proof``).

@@ -28,8 +28,40 @@ clock tree came out the same at 4 and 5 threads; other stages were not compared 
 A full sign-off run needs more memory than anything else in the flow: 18.6 GiB for the base and 21.6 GiB for the
 respin of the 1.0 GHz grade at 5 threads (run `release-1.4-1000`, measured with `scripts/peak_memory.py`). A make
 runs its sign-off runs one after the other, so two makes fit side by side on a 48 GB machine and three do not;
-the README's section Building and testing gives the figures. Other heavy work beside two makes, such as `make
+the run record Power recovery (section Release 1.4, the 1.0 GHz grade alone) gives the figures. Other heavy work beside two makes, such as `make
 ci`, can tip the machine over.
+
+## What the makes run
+
+`make ci` runs three makes side by side at 5 threads each. The 1.0 GHz grade's make runs the lock check, the
+testbench, the respin's bench on its patched RTL, the mutants and coverage through the sign-off command,
+synthesis, the layout flow through global placement with its own stops (an unconstrained endpoint, a constraint
+that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist
+against the RTL, the early sign-off check on the placed DEF, the floorplan and scan check, the four-state reset
+check, the scan shift simulation with its check that `scan_en` opens every macro clock gate, and the model's
+hand-worked cases. Each check of our own also runs once on a bad input, where it must fail. The second make takes
+the 1.1 GHz grade and the third the compact outline through synthesis, placement, the placed netlist's
+equivalence proof, the early sign-off check, the floorplan check and the scan shift simulation. Every layout's
+placed DEF is checked against release 1.4's (`make check-release-place`).
+
+`make signoff` (with `GRADE=1100` or `OUTLINE=compact` for the other layouts) runs, in this order:
+
+1. The base to GDS with our own checks (floorplan and keep-out, Vt share, spares, room for the respin, scan shift
+   and macro clock gates, reset X check) and the full sign-off.
+2. The hot-spot check on the run's power and its bad input, release 1.0 built again from its commit. Only the
+   1.0 GHz grade builds the bad input; every layout checks that a reading below its listed figure fails (`make
+   test-check-hotspot-listed`).
+3. The check that every gated macro clock toggles no more than its enable opens (`make check-power-gates`), and
+   its bad input.
+4. The respin's two stages on the base's routed database, their equivalence proofs, the XOR below M1, the spare
+   cells used and left, and the respin's full sign-off.
+5. The hand-off views of both revisions (`make handoff`, see the integration notes).
+6. The test of the negative proof, the respin netlist against the unpatched RTL.
+
+A check of our own whose miss `signoff/pending` lists (the hot-spot ratio and the negative proof) prints its
+failure and reports it as open. None of this is part of CI. `make check-hotspot-placed` judges a placed layout's
+keep-out with an earlier run's cell powers, and `make hotspot-macro-run` shows the keep-out with each macro at its
+own power in the sign-off power run.
 
 ## Release runs
 
