@@ -108,6 +108,33 @@ the sign-off reports and logs of the run that it names.
      - 7,085 s beside the compact outline; not measured
      - 6,563 s beside the 1.1 GHz grade; not measured
 
+The README's table also gives the Vt share from our own check of the routed netlist, and the size, throughput
+and mutant figures of the base's sign-off report, in each layout's release run:
+
+::
+
+    release-1.4-1000, henc
+      cells 83435: RVT 64999, LVT 11629, SLVT 6807
+      PASS vt: SLVT 8.2% of cells, at most 28%
+      size cells pass 67735 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+      goals bench_metablock_cycles pass 23258 (at most 50000)
+      mutants all pass 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+      mutants control pass 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 1 set aside)
+    release-1.4, henc_1100
+      cells 84354: RVT 63442, LVT 13661, SLVT 7251
+      PASS vt: SLVT 8.6% of cells, at most 28%
+      size cells pass 68417 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+      goals bench_metablock_cycles pass 23258 (at most 50000)
+    release-1.4, henc_compact
+      cells 86981: RVT 70922, LVT 11090, SLVT 4969
+      PASS vt: SLVT 5.7% of cells, at most 28%
+      size cells pass 67735 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+      goals bench_metablock_cycles pass 23258 (at most 50000)
+
+The mutant figures of the other two layouts read the same as the 1.0 GHz grade's. The cell counts differ by what
+they include: synthesis reports 67,819 cells for the 1.0 GHz netlist with the 24 macros, the sign-off report
+67,795 without them (``synth_cells``), and its size check 67,735 with buffers and ties aside as well.
+
 The setup slack at FF of ``henc`` and ``henc_compact`` is the sign-off reports' figure (``setup_slack_func_FF_ns``)
 and the worst path of each report at FF, from a core reset register (``u_core_reset_sync.second_stage``,
 ``u_core_reset_cross.q``) to ``tok_ready``: +333.8 and +329.4 ps. From commit e77ac0f until this record the

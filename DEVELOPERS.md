@@ -6,8 +6,8 @@ These notes are for those who change the block. The README says what the block i
 ## Build folder
 
 Every output goes to `build/`, which is not committed. Make it a link to a folder outside the checkout, on a disk
-with room for a few layouts (a full `make signoff` of one layout leaves about 10 GB), by hand. CACHE stands for
-such a folder on your machine:
+with room for a few layouts (a full `make signoff` left 10 to 14 GB a layout in runs `release-1.4` and
+`release-1.4-1000`), by hand. CACHE stands for such a folder on your machine:
 
     mkdir -p CACHE/henc-build
     ln -s CACHE/henc-build build
@@ -18,31 +18,31 @@ developer's folder reaches them. The 1.1 GHz grade and the compact outline build
 
 ## Threads and repeatability
 
-`THREADS` sets the threads of synthesis, the layout stages and the sign-off command. A layout repeats byte for
-byte at a fixed thread count, so pin it: the layouts of release 1.4 were made at `THREADS=5`, and
-`make check-release-place` checks that the placed DEF is release 1.4's (`runs/release-1.4-placed.sha256`). The
-clock tree came out the same at 4 and 5 threads; other stages were not compared across thread counts.
+`THREADS` sets the threads of synthesis, the layout stages and the sign-off command. A layout repeats byte for byte
+at a fixed thread count, so pin it: the layouts of release 1.4 were made at `THREADS=5`, and `make
+check-release-place` checks that the placed DEF is release 1.4's (`runs/release-1.4-placed.sha256`). The clock tree
+came out the same at 4 and 5 threads; other stages were not compared across thread counts.
 
 ## Memory
 
 A full sign-off run needs more memory than anything else in the flow: 18.6 GiB for the base and 21.6 GiB for the
 respin of the 1.0 GHz grade at 5 threads (run `release-1.4-1000`, measured with `scripts/peak_memory.py`). A make
-runs its sign-off runs one after the other, so two makes fit side by side on a 48 GB machine and three do not;
-the run record Power recovery (section Release 1.4, the 1.0 GHz grade alone) gives the figures. Other heavy work beside two makes, such as `make
-ci`, can tip the machine over.
+runs its sign-off runs one after the other, so two makes fit side by side on a 48 GB machine and three do not; the
+run record Power recovery (section Release 1.4, the 1.0 GHz grade alone) gives the figures. Other heavy work beside
+two makes, such as `make ci`, can tip the machine over.
 
 ## What the makes run
 
 `make ci` runs three makes side by side at 5 threads each. The 1.0 GHz grade's make runs the lock check, the
-testbench, the respin's bench on its patched RTL, the mutants and coverage through the sign-off command,
-synthesis, the layout flow through global placement with its own stops (an unconstrained endpoint, a constraint
-that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist
-against the RTL, the early sign-off check on the placed DEF, the floorplan and scan check, the four-state reset
-check, the scan shift simulation with its check that `scan_en` opens every macro clock gate, and the model's
-hand-worked cases. Each check of our own also runs once on a bad input, where it must fail. The second make takes
-the 1.1 GHz grade and the third the compact outline through synthesis, placement, the placed netlist's
-equivalence proof, the early sign-off check, the floorplan check and the scan shift simulation. Every layout's
-placed DEF is checked against release 1.4's (`make check-release-place`).
+testbench, the respin's bench on its patched RTL, the mutants and coverage through the sign-off command, synthesis,
+the layout flow through global placement with its own stops (an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL,
+the early sign-off check on the placed DEF, the floorplan and scan check, the four-state reset check, the scan
+shift simulation with its check that `scan_en` opens every macro clock gate, and the model's hand-worked cases.
+Each check of our own also runs once on a bad input, where it must fail. The second make takes the 1.1 GHz grade
+and the third the compact outline through synthesis, placement, the placed netlist's equivalence proof, the early
+sign-off check, the floorplan check and the scan shift simulation. Every layout's placed DEF is checked against
+release 1.4's (`make check-release-place`).
 
 `make signoff` (with `GRADE=1100` or `OUTLINE=compact` for the other layouts) runs, in this order:
 
@@ -72,14 +72,14 @@ A release is signed off from a clean clone of its commit, with `SIGNOFF_FLAGS=--
     make check-release-place THREADS=5
     make signoff THREADS=5 SIGNOFF_FLAGS=--release
 
-and the same with `GRADE=1100` and `OUTLINE=compact`. Each run gets a row in `runs/runs.csv` and a paragraph in
-its run record under `runs/`, with the commit, the thread count, the verdicts and the time.
+and the same with `GRADE=1100` and `OUTLINE=compact`. Each run gets a row in `runs/runs.csv` and a paragraph in its
+run record under `runs/`, with the commit, the thread count, the verdicts and the time.
 
 ## Recorded figures
 
-`signoff run --record` writes the figures that a level's record check compares into `runs/signoff.csv`. Two
-record runs in one checkout overwrite each other's rows, so run each in a git worktree of its own and merge the
-rows by level. `signoff run --only CHECK` empties its `--out` folder first: give it a folder of its own.
+`signoff run --record` writes the figures that a level's record check compares into `runs/signoff.csv`. Two record
+runs in one checkout overwrite each other's rows, so run each in a git worktree of its own and merge the rows by
+level. `signoff run --only CHECK` empties its `--out` folder first: give it a folder of its own.
 
 ## Tools
 

@@ -1,28 +1,29 @@
 # henc
 
-`henc` is the context-clustered literal Huffman encoder of one engine of a web-content compression
-accelerator. For each meta-block it counts the literals of 64 contexts in sixteen 256x64 SRAM banks, clusters
-the context histograms into at most 16 clusters with eight cost lanes, builds a 15-bit length-limited canonical
-code for each cluster and codes the meta-block's second pass onto a 64-bit output stream. It is one flat block in
-ASAP7 with 24 SRAM macros, clocked at 1.0 GHz (`clk_core`) and 800 MHz (`clk_fabric`). Each layout comes in two
-revisions: the base, and a metal-only respin that gives equal merge costs to the later table entry and adds a
-sticky length-limit bit to the status reply.
+`henc` is the context-clustered literal Huffman encoder of one engine of a web-content compression accelerator. For
+each meta-block it counts the literals of 64 contexts in sixteen 256x64 SRAM banks, clusters the context histograms
+into at most 16 clusters with eight cost lanes, builds a 15-bit length-limited canonical code for each cluster and
+codes the meta-block's second pass onto a 64-bit output stream. It is one flat block in ASAP7 with 24 SRAM macros,
+clocked at 1.0 GHz (`clk_core`) and 800 MHz (`clk_fabric`). Each layout comes in two revisions: the base, and a
+metal-only respin in which equal merge costs go to the later table entry and the status reply gains a sticky
+length-limit bit.
 
 The same RTL, outline, pins and macros also make a 1.1 GHz grade (`henc_1100`, `make GRADE=1100`). For the chip's
 array of sixteen engines, the 1.0 GHz grade also comes in a compact outline (`henc_compact`, `make
-OUTLINE=compact`), placed from 62% utilization instead of 52% on a die 15.8% smaller (table).
+OUTLINE=compact`), with a floorplan utilization of 62% instead of 52% on a die 15.8% smaller (table).
 
 ![Routed layout of henc, 1.0 GHz grade](doc/henc_layout_small.png)
 
-Routed base of the 1.0 GHz grade, run `release-1.4-1000`, drawn at 800 px by `make picture-route` from its routed
-DEF. The full-size pictures of all three layouts, their density maps and a close-up of a macro clock gate are in
-`doc/` (run record Releases, section Pictures).
+Routed base of the 1.0 GHz grade, run `release-1.4-1000`, drawn 800 px wide by `make picture-route` from its routed
+DEF and copied to `doc/`. The full-size pictures of all three layouts, their density maps and a close-up of a macro
+clock gate are in `doc/` (run record Releases, section Pictures).
 
 ## Results
 
-Release 1.4 is commit 782fc00. All six levels were built from clean checkouts of it by `make signoff THREADS=5
-SIGNOFF_FLAGS=--release` and gave SIGNOFF PASS with the release bars. Each column's figures come from the
-sign-off reports and logs of the run that it names.
+Release 1.4 is commit 782fc00, which puts a clock gate in front of every macro clock but the partner table's to
+meet the power goals. Both revisions of all three layouts were built from clean checkouts of it by `make signoff
+THREADS=5 SIGNOFF_FLAGS=--release`, which applies the release limits. Each column's figures come from the reports
+and logs of its run.
 
 | Target | Limit | `henc` | `henc_1100` | `henc_compact` |
 | --- | --- | --- | --- | --- |
@@ -37,34 +38,35 @@ sign-off reports and logs of the run that it names.
 | Synthesized cells, buffers and ties aside | at most 150,000 | 67,735 | 68,417 | 67,735 |
 | Die | 56,400 to 56,950 um2 (compact 47,400 to 48,000) | 56,949 um2 | 56,949 um2 | 47,955 um2 |
 | Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Keep-out at the hot spot, 50 um substrate | 95% of the peak rise | 93.90%, missed | 93.93%, missed | 92.67%, missed |
+| Keep-out at the hot spot, 50 um substrate | at least 95% of the peak rise | 93.90%, missed | 93.93%, missed | 92.67%, missed |
 | Spare cells, farthest cell | 2%, within 25 um | 2.20%, 19.6 um | 2.20%, 20.0 um | 2.34%, 17.6 um |
-| Respin: spare cells (tie, sticky), XOR below M1, proofs | 30 a change, empty, exit 0 | 1, 2, empty, exit 0 | same | same |
+| Respin: spare cells (tie, sticky), XOR below M1, proofs | at most 30 a change, empty, exit 0 | 1, 2, empty, exit 0 | 1, 2, empty, exit 0 | 1, 2, empty, exit 0 |
 | Running minimum with the tie stage | >= 40 ps | +89.5 ps | +73.3 ps | +63.2 ps |
 
-Setup and hold are those of the functional mode. The cycle count is the sustained workload's largest
-count-to-build latency on the RTL bench. The respin's spare cells are counted for each of its two changes. Releases
-1.0 to 1.3 and the details of release 1.4 are in the run record Releases.
+Setup and hold are those of the functional mode. The cycle count is the sustained workload's largest count-to-build
+latency on the RTL bench. The respin's spare cells are counted for each of its two changes, and its layers below M1
+must equal the base's. The running minimum is the setup slack of the minimum search over the best-partner table
+with the respin's tie change in place. Releases 1.0 to 1.3 and release 1.4's details are in the run record
+Releases.
 
 ## Building and testing
 
-`build/` holds every output and is not committed; make it a link to a folder outside the checkout, as
+`build/` holds every output and is not committed. Make it a link to a folder outside the checkout, as
 [DEVELOPERS.md](DEVELOPERS.md) says. The test command, which CI runs from a clean checkout, is
 
     make ci
 
-For the 1.0 GHz grade it runs the sign-off command's lock check, the bench of both revisions, mutants and coverage,
-synthesis, the layout flow through global placement, the placed netlist's equivalence proof, the early sign-off
-check, and our own checks of the floorplan, the reset and the scan shift, each also on a bad input. The other two
-layouts go through synthesis, placement, the proof, the early check, the floorplan check and the scan shift beside
-it, and every placed DEF must be release 1.4's (`make check-release-place`). `.ci/run` took 774 s on a clean clone
-of e77ac0f with an empty HOME (run `ci-20`).
+For the 1.0 GHz grade it runs the sign-off command's lock, bench, mutant and coverage checks, synthesis, the layout
+flow through global placement, the placed netlist's equivalence proof, the early sign-off check, our own floorplan,
+reset and scan shift checks (each also on a bad input) and the model's cases. The other two layouts run the layout
+steps and checks in makes of their own beside it. Every placed DEF must match release 1.4's byte for byte. CI's
+script `.ci/run` took 781 s on a clean clone of 4bc2fec with an empty HOME (run `ci-21`).
 
-`make signoff` rebuilds both revisions of a layout from a clean checkout to GDS, signs both off and writes the
-hand-off views (`make handoff`, see the integration notes). Add `GRADE=1100` or `OUTLINE=compact` for the other
-layouts and `SIGNOFF_FLAGS=--release` for the release bars. DEVELOPERS.md lists what each make runs. One make needs
-about 22 GiB at its peak, so two side by side fit a 48 GB machine and three do not (run `release-1.4-1000`, run
-record Power recovery).
+`make signoff` rebuilds both revisions of a layout from scratch to GDS, signs both off and writes the hand-off
+views (`make handoff`, see the integration notes). Add `GRADE=1100` or `OUTLINE=compact` for the other layouts and
+`SIGNOFF_FLAGS=--release` for the release limits. DEVELOPERS.md lists what each make runs. One make needs about 22
+GiB at its peak, so two side by side fit a 48 GB machine and three do not (run `release-1.4-1000`, run record Power
+recovery).
 
 The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools
 listed in [tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator, `patch` and Python 3. `make
@@ -72,15 +74,14 @@ check-tools` lists anything missing.
 
 ## Status
 
-Release 1.4 is signed off at every level. The scan shift check of the macro clock gates' test enable, added after
-the release makes, passed on all three layouts, placed and routed (run `scan-gates`). Two checks of our own miss
-their targets and stand in `signoff/pending`, and their tests report them as open in every release make:
+Release 1.4 is signed off at every level. The scan shift check of the macro clock gates' test enable, added later,
+passed on all three layouts (run `scan-gates`). Two checks of our own miss their targets and stand in
+`signoff/pending`, and their tests report them as open in every release make:
 
 - `hotspot_ratio`: the keep-out misses 95% of the peak rise at a 50 um substrate on every layout (table), and each
-  layout lists its own figure, below which its check fails. In these runs the peak lies 3 um south of the keep-out,
-  and no arrangement tried comes closer (run record Keep-out in a spine between columns B and C). With each macro
-  at its own power from the power run, the keep-out reads about 80% instead, 80.35% on the 1.0 GHz grade (run
-  `hotspot-macro-run`, design review row 53).
+  layout lists its own figure, below which its check fails. The peak lies just south of the keep-out, and no
+  arrangement tried comes closer (run record Keep-out in a spine between columns B and C). With each macro at its
+  power-run figure, the keep-out reads 80.35% on the 1.0 GHz grade (run `hotspot-macro-run`, design review row 53).
 - `respin_negative_proof`: the proof of the respin netlist against the unpatched RTL ends with no answer (exit 2)
   instead of a counterexample (run `release-1.4-1000`). The bench tells the revisions apart (respin run record,
   Negative proof from a reset).
@@ -105,6 +106,6 @@ surviving mutants with one set aside (run `release-1.4-1000`, `tb/README.rst`).
 | `flow/` | layout, respin and hand-off scripts and settings by stage |
 | `tools/` | everything that names a particular tool |
 | `scripts/` | the project's own checks of the layout and the hand-off |
-| `signoff/` | sign-off configurations of both revisions, the specification's locked limits and the pending list of open misses |
-| `doc/` | the plan (specification, floorplan, clocking), the interface, the design review, integration notes |
+| `signoff/` | sign-off configurations, the specification's locked limits and the list of open misses (`pending`) |
+| `doc/` | the plan (specification, floorplan, clocking), the interface, the design review, integration notes, pictures |
 | `runs/` | run table (`runs.csv`), run records and the recorded sign-off figures (`signoff.csv`) |
