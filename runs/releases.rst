@@ -2,8 +2,9 @@ Releases
 ========
 
 Each release of ``henc`` was signed off from a clean checkout of one commit with the release bars
-(``SIGNOFF_FLAGS=--release``). The sections give, newest first, each release's commit, runs and figures, as the
-README gave them at the time; the run records named there give the reports' lines and the diagnoses.
+(``SIGNOFF_FLAGS=--release``). The sections give, newest first, each release's commit, runs and figures as the
+README gave them at the time. Release 1.4's section adds the report lines behind the README's table and corrects
+its FF setup. The run records named there give the reports' lines and the diagnoses.
 
 Release 1.4, power revision
 ---------------------------
@@ -136,9 +137,9 @@ they include: synthesis reports 67,819 cells for the 1.0 GHz netlist with the 24
 67,795 without them (``synth_cells``), and its size check 67,735 with buffers and ties aside as well.
 
 The setup slack at FF of ``henc`` and ``henc_compact`` is the sign-off reports' figure (``setup_slack_func_FF_ns``)
-and the worst path of each report at FF, from a core reset register (``u_core_reset_sync.second_stage``,
-``u_core_reset_cross.q``) to ``tok_ready``: +333.8 and +329.4 ps. From commit e77ac0f until this record the
-README gave +349.2 and +338.3 ps, the second worst paths of the same reports, read by mistake.
+and the worst path of each report at FF, from a core reset register to ``tok_ready``: +333.8 ps from
+``u_core_reset_sync.second_stage`` and +329.4 ps from ``u_core_reset_cross.q``. From commit e77ac0f until this
+record the README gave +349.2 and +338.3 ps, the second worst paths of the same reports, read by mistake.
 
 The release makes ran the scan shift check of commit 782fc00, which did not yet check the macro clock gates' test
 enable (design review row 67). This repository's check was run on the placed and routed netlists of all three
