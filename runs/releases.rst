@@ -155,7 +155,9 @@ macro model, which charges clock energy on every edge whether a macro is enabled
 own clock, so on real macros the saving would be about the clock pins' load, no more than the gates' own 0.2 mW.
 
 Memory and time of the release makes are in the run record Power recovery, section Release 1.4, the 1.0 GHz grade
-alone.
+alone. After the makes, ``du`` read 14 GiB in the build folder of ``release-1.4-1000`` (with release 1.0 built again
+for the hot-spot check's bad input) and 12 and 10 GiB in those of the 1.1 GHz grade and the compact outline in
+``release-1.4``.
 
 Pictures
 ~~~~~~~~

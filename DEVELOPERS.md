@@ -6,8 +6,8 @@ These notes are for those who change the block. The README says what the block i
 ## Build folder
 
 Every output goes to `build/`, which is not committed. Make it a link to a folder outside the checkout, on a disk
-with room for a few layouts (a full `make signoff` left 10 to 14 GB a layout in runs `release-1.4` and
-`release-1.4-1000`), by hand. CACHE stands for such a folder on your machine:
+with room for a few layouts (a full `make signoff` left 10 to 14 GiB a layout in runs `release-1.4` and
+`release-1.4-1000`, run record Releases), by hand. CACHE stands for such a folder on your machine:
 
     mkdir -p CACHE/henc-build
     ln -s CACHE/henc-build build

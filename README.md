@@ -4,19 +4,19 @@
 each meta-block it counts the literals of 64 contexts in sixteen 256x64 SRAM banks, clusters the context histograms
 into at most 16 clusters with eight cost lanes, builds a 15-bit length-limited canonical code for each cluster and
 codes the meta-block's second pass onto a 64-bit output stream. It is one flat block in ASAP7 with 24 SRAM macros,
-clocked at 1.0 GHz (`clk_core`) and 800 MHz (`clk_fabric`). Each layout comes in two revisions: the base, and a
-metal-only respin in which equal merge costs go to the later table entry and the status reply gains a sticky
-length-limit bit.
+clocked at 1.0 GHz (`clk_core`) and 800 MHz (`clk_fabric`).
 
 The same RTL, outline, pins and macros also make a 1.1 GHz grade (`henc_1100`, `make GRADE=1100`). For the chip's
 array of sixteen engines, the 1.0 GHz grade also comes in a compact outline (`henc_compact`, `make
-OUTLINE=compact`), with a floorplan utilization of 62% instead of 52% on a die 15.8% smaller (table).
+OUTLINE=compact`), placed from 62% utilization instead of the requirements' 52%, on a die 15.8% smaller (table).
+Each of the three layouts comes in two revisions: the base, and a metal-only respin in which equal merge costs go
+to the later table entry and the status reply gains a sticky length-limit bit.
 
 ![Routed layout of henc, 1.0 GHz grade](doc/henc_layout_small.png)
 
-Routed base of the 1.0 GHz grade, run `release-1.4-1000`, drawn 800 px wide by `make picture-route` from its routed
-DEF and copied to `doc/`. The full-size pictures of all three layouts, their density maps and a close-up of a macro
-clock gate are in `doc/` (run record Releases, section Pictures).
+Routed base of the 1.0 GHz grade, run `release-1.4-1000`, drawn by `make picture-route` (`PICTURE_WIDTH=800`).
+Full-size pictures of all three layouts, their density maps and a macro clock gate's close-up are in `doc/` (run
+record Releases, section Pictures).
 
 ## Results
 
@@ -29,43 +29,42 @@ and logs of its run.
 | --- | --- | --- | --- | --- |
 | Run | | `release-1.4-1000` | `release-1.4` | `release-1.4` |
 | Sign-off, base / respin | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS |
-| Setup, SS / TT / FF | >= 0 | +23.9 / +275.5 / +333.8 ps | +32.1 / +209.4 / +256.1 ps | +27.3 / +254.3 / +329.4 ps |
-| Hold, SS / TT / FF | >= 0 | +21.8 / +17.1 / +9.8 ps | +17.4 / +17.3 / +9.4 ps | +28.9 / +20.9 / +12.6 ps |
+| Setup, func, SS / TT / FF | at least 0 | +23.9 / +275.5 / +333.8 ps | +32.1 / +209.4 / +256.1 ps | +27.3 / +254.3 / +329.4 ps |
+| Hold, func, SS / TT / FF | at least 0 | +21.8 / +17.1 / +9.8 ps | +17.4 / +17.3 / +9.4 ps | +28.9 / +20.9 / +12.6 ps |
 | Count-to-build cycles, workload | at most 50,000 | 23,258 | 23,258 | 23,258 |
-| Workload power at SS (estimate) | 90 / 95 / 90 mW | 82.5 mW | 86.2 mW | 82.3 mW |
+| Workload power at SS (estimate) | at most 90 mW (`henc_1100` 95) | 82.5 mW | 86.2 mW | 82.3 mW |
 | SLVT share of the routed cells | at most 28% | 8.2% | 8.6% | 5.7% |
 | Static IR drop, VDD / VSS | at most 2.5% | 1.33% / 1.45% | 1.44% / 1.56% | 1.35% / 1.56% |
 | Synthesized cells, buffers and ties aside | at most 150,000 | 67,735 | 68,417 | 67,735 |
 | Die | 56,400 to 56,950 um2 (compact 47,400 to 48,000) | 56,949 um2 | 56,949 um2 | 47,955 um2 |
 | Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
 | Keep-out at the hot spot, 50 um substrate | at least 95% of the peak rise | 93.90%, missed | 93.93%, missed | 92.67%, missed |
-| Spare cells, farthest cell | 2%, within 25 um | 2.20%, 19.6 um | 2.20%, 20.0 um | 2.34%, 17.6 um |
+| Spare cells, farthest cell from a group | at least 2%, within 25 um | 2.20%, 19.6 um | 2.20%, 20.0 um | 2.34%, 17.6 um |
 | Respin: spare cells (tie, sticky), XOR below M1, proofs | at most 30 a change, empty, exit 0 | 1, 2, empty, exit 0 | 1, 2, empty, exit 0 | 1, 2, empty, exit 0 |
-| Running minimum with the tie stage | >= 40 ps | +89.5 ps | +73.3 ps | +63.2 ps |
+| Running minimum with the tie stage | at least 40 ps | +89.5 ps | +73.3 ps | +63.2 ps |
 
-Setup and hold are those of the functional mode. The cycle count is the sustained workload's largest count-to-build
-latency on the RTL bench. The respin's spare cells are counted for each of its two changes, and its layers below M1
-must equal the base's. The running minimum is the setup slack of the minimum search over the best-partner table
-with the respin's tie change in place. Releases 1.0 to 1.3 and release 1.4's details are in the run record
-Releases.
+The cycle count is the sustained workload's largest count-to-build latency on the RTL bench. The respin's spare
+cells are counted for each of its two changes, and its layers below M1 must equal the base's. The running minimum
+is the setup slack of the minimum search over the best-partner table with the respin's tie change in place.
+Releases 1.0 to 1.3 and release 1.4's details are in the run record Releases.
 
 ## Building and testing
 
-`build/` holds every output and is not committed. Make it a link to a folder outside the checkout, as
-[DEVELOPERS.md](DEVELOPERS.md) says. The test command, which CI runs from a clean checkout, is
+`build/` holds every output. Make it a link to a folder outside the checkout ([DEVELOPERS.md](DEVELOPERS.md)). The
+test command, which CI runs from a clean checkout, is
 
     make ci
 
 For the 1.0 GHz grade it runs the sign-off command's lock, bench, mutant and coverage checks, synthesis, the layout
 flow through global placement, the placed netlist's equivalence proof, the early sign-off check, our own floorplan,
 reset and scan shift checks (each also on a bad input) and the model's cases. The other two layouts run the layout
-steps and checks in makes of their own beside it. Every placed DEF must match release 1.4's byte for byte. CI's
-script `.ci/run` took 781 s on a clean clone of 4bc2fec with an empty HOME (run `ci-21`).
+steps and checks in makes of their own beside it. Every placed DEF must match release 1.4's byte for byte. CI took
+781 s on a clean clone of 4bc2fec with an empty HOME (run `ci-21`).
 
 `make signoff` rebuilds both revisions of a layout from scratch to GDS, signs both off and writes the hand-off
 views (`make handoff`, see the integration notes). Add `GRADE=1100` or `OUTLINE=compact` for the other layouts and
 `SIGNOFF_FLAGS=--release` for the release limits. DEVELOPERS.md lists what each make runs. One make needs about 22
-GiB at its peak, so two side by side fit a 48 GB machine and three do not (run `release-1.4-1000`, run record Power
+GiB at its peak, so two side by side fit in 47 GiB and three do not (run `release-1.4-1000`, run record Power
 recovery).
 
 The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools
@@ -74,23 +73,24 @@ check-tools` lists anything missing.
 
 ## Status
 
-Release 1.4 is signed off at every level. The scan shift check of the macro clock gates' test enable, added later,
-passed on all three layouts (run `scan-gates`). Two checks of our own miss their targets and stand in
-`signoff/pending`, and their tests report them as open in every release make:
+Both revisions of all three layouts are signed off. The scan shift check of the macro clock gates' test enable,
+added later, passed on all three layouts (run `scan-gates`). Two checks of our own miss their targets and stand in
+`signoff/pending`:
 
-- `hotspot_ratio`: the keep-out misses 95% of the peak rise at a 50 um substrate on every layout (table), and each
-  layout lists its own figure, below which its check fails. The peak lies just south of the keep-out, and no
-  arrangement tried comes closer (run record Keep-out in a spine between columns B and C). With each macro at its
-  power-run figure, the keep-out reads 80.35% on the 1.0 GHz grade (run `hotspot-macro-run`, design review row 53).
+- `hotspot_ratio`: the thermal monitor's keep-out misses 95% of the peak rise at a 50 um substrate on every layout
+  (table), and each layout lists its own figure, below which its check fails. The peak lies in or below the cost
+  table, just south of the keep-out, and no arrangement tried comes closer (run record Keep-out in a spine between
+  columns B and C). With each macro at its power-run figure, the keep-out reads 80.35% on the 1.0 GHz grade (run
+  `hotspot-macro-run`, design review row 53).
 - `respin_negative_proof`: the proof of the respin netlist against the unpatched RTL ends with no answer (exit 2)
-  instead of a counterexample (run `release-1.4-1000`). The bench tells the revisions apart (respin run record,
-  Negative proof from a reset).
+  instead of a counterexample (run `release-1.4-1000`). The bench tells the revisions apart (run record Respin
+  stages on the routed base, section Negative proof from a reset).
 
-The power figures are estimates on the kit's abstract macro model, which charges clock energy on every edge.
-Compiled SRAMs gate their own clocks, so on them the macro clock gates of release 1.4 would save about nothing.
-Other weaknesses are listed: the compact outline's ungated partner table clock pin, with 54.0 ps of slew at TT
-against our own 60 ps stop (design review row 63, run `power-final`), no memory test port (row 68), and two
-surviving mutants with one set aside (run `release-1.4-1000`, `tb/README.rst`).
+The power goals are met on the kit's abstract macro model, which charges clock energy on every edge. Compiled SRAMs
+gate their own clocks, so on them the macro clock gates of release 1.4 would save about nothing. Other weaknesses
+are listed: the compact outline's ungated partner table clock pin, with 54.0 ps of slew at TT against our own 60 ps
+stop (design review row 63, run `power-final`), no memory test port (row 68), and two surviving mutants with one
+set aside (run `release-1.4-1000`, `tb/README.rst`).
 
 ## Repository
 
