@@ -63,3 +63,4 @@ hotspot-macro-run,2026-12-24,cc4d96e,keep-out with each macro at its power-run f
 ci-20,2026-12-24,e77ac0f,.ci/run on a clean clone with an empty HOME: passed in 774 s (scan shift with the macro clock gates on all three layouts),8,,,,,,,,,,README.md
 ci-21,2026-12-24,4bc2fec,.ci/run on a clean clone with an empty HOME: passed in 781 s (README shortened; no flow change),8,,,,,,,,,,README.md
 ci-22,2026-12-24,4b5bc6d,.ci/run on a clean clone with an empty HOME: passed in 782 s (README and run record Releases; no flow change),8,,,,,,,,,,README.md
+ci-23,2026-12-24,9a5cbfa,.ci/run on a clean clone with an empty HOME: passed in 878 s (final README of this change),8,,,,,,,,,,README.md
