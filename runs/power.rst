@@ -138,6 +138,10 @@ path at FF of the release runs' reports, from a core reset register to ``tok_rea
 edit after release 1.4 had put +349.2 and +338.3 ps here, the second worst paths of those reports, and was taken
 back. This run's reports were not read again for it.
 
+The macro pin slew row gives the worst of the 26 pins. On ``henc`` the ungated partner table's pin reads 27.6 ps,
+the figure of design review row 63, and the worst pin 32.6 ps (FIFO register file ``u_rf_hi``), read again with
+``make macro-clocks-routed`` on the routed database of ``release-1.4-1000`` (run ``slew-reread``).
+
 The IR drop's worst point moved from the FIFO's register file to the partner table, since the register files'
 Liberty power fell from 4.97 to 0.22 mW each. The compact outline's temperature peak moved from the cost table to
 the cells 3 um south of it, at (98.6, 91.8) um, and its keep-out now reads 92.67%, 94.00% and 94.66% at 50, 75

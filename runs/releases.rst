@@ -163,7 +163,8 @@ Pictures
 ~~~~~~~~
 
 The README shows ``doc/henc_layout_small.png``, the 1.0 GHz grade's routed base at 800 px, drawn by ``make
-picture-route`` from the routed DEF of run ``release-1.4-1000``. ``doc/henc_layout.png`` is the same view at
+picture-route`` of commit 53e0844 from the routed DEF of run ``release-1.4-1000`` (``770bad9a...``) after that
+run (run ``picture-small``). ``doc/henc_layout.png`` is the same view at
 1,600 px: standard cells and M1 to M5 in the router's layer colours, the supply mesh, M6, M7, fill and blockages
 hidden, histogram banks green, the partner and cost tables olive, the work tables blue-grey, the code tables
 magenta and the FIFO register files red. The keep-out and its corridor are the two empty boxes outlined in yellow.

@@ -64,3 +64,5 @@ ci-20,2026-12-24,e77ac0f,.ci/run on a clean clone with an empty HOME: passed in 
 ci-21,2026-12-24,4bc2fec,.ci/run on a clean clone with an empty HOME: passed in 781 s (README shortened; no flow change),8,,,,,,,,,,README.md
 ci-22,2026-12-24,4b5bc6d,.ci/run on a clean clone with an empty HOME: passed in 782 s (README and run record Releases; no flow change),8,,,,,,,,,,README.md
 ci-23,2026-12-24,9a5cbfa,.ci/run on a clean clone with an empty HOME: passed in 878 s (final README of this change),8,,,,,,,,,,README.md
+picture-small,2026-12-24,53e0844,make picture-route's 800 px picture from the routed DEF of release-1.4-1000 (799 x 628 px; README picture),8,,,,,,,,,,runs/releases.rst
+slew-reread,2026-12-24,01ffdd1,make macro-clocks-routed on the routed database of release-1.4-1000: partner pin 27.6 ps and worst macro pin 32.6 ps at TT (both documents hold),8,,,,,,,,,,runs/power.rst
