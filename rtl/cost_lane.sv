@@ -285,8 +285,14 @@ module cost_lane (
 
     // CHECKS
     // The last operand word is read two cycles before its capture, and the result is due within 12 cycles of
-    // that read. The pipeline takes exactly 12.
-    assert property (@(posedge clk) disable iff (core_reset) $past(last_capture, 10) |-> result_valid);
+    // that read. The pipeline takes exactly 12. A reset clears the pipeline while the history that $past reads
+    // stays, so the check holds only where core_reset was low in each of the ten cycles since the capture.
+    assert property (@(posedge clk) disable iff (core_reset)
+        $past(last_capture, 10)
+        && !($past(core_reset, 1) || $past(core_reset, 2) || $past(core_reset, 3) || $past(core_reset, 4)
+             || $past(core_reset, 5) || $past(core_reset, 6) || $past(core_reset, 7) || $past(core_reset, 8)
+             || $past(core_reset, 9) || $past(core_reset, 10))
+        |-> result_valid);
 
     assert property (@(posedge clk) disable iff (core_reset) job_load |-> !running);
 

@@ -222,9 +222,14 @@ module tok_ingress (
                 entry_errors[ERROR_RESERVED] = 1'b1;
             end
         end else if (code_dropping) begin
+            // A dropped pass marks bit 26 on its first token, and a reserved kind still marks bit 24.
             if (code_starting) begin
                 want_pack = ~errors_sent[ERROR_ORDER];
                 entry_errors[ERROR_ORDER] = 1'b1;
+            end
+            if (head_is_reserved) begin
+                want_pack = want_pack | ~errors_sent[ERROR_RESERVED];
+                entry_errors[ERROR_RESERVED] = 1'b1;
             end
         end else begin
             entry_first = code_starting | code_first;
@@ -240,8 +245,7 @@ module tok_ingress (
                     entry_kind = PACK_FIELD;
                 end
             end else if (head_is_config) begin
-                want_pack = bad_config & ~errors_sent[ERROR_CONFIG];
-                entry_errors[ERROR_CONFIG] = 1'b1;
+                // A configuration in a coding pass is ignored completely, whatever its limit.
             end else if (head_is_status) begin
                 want_pack = 1'b1;
                 entry_kind = PACK_STATUS;

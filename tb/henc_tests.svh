@@ -606,6 +606,37 @@
     tiny = small_block(2, 16);
     send_pass(tiny, 0);
     send_pass(tiny, 1);
+    wait_drained(100000);
+
+    // With the bits clear, a bad limit in a coding pass sets nothing, and a reserved kind in a dropped coding pass
+    // sets bit 24, after a status request and, after another reset, as the pass's first token
+    tiny = small_block(2, 16);
+    tiny.code_tokens.push_front(config_token(0, 0));
+    tiny.code_tokens.insert(tiny.code_tokens.size() - 1, config_token(17, 0));
+    tiny.code_tokens.insert(tiny.code_tokens.size() - 1, status_token());
+    send_pass(tiny, 0);
+    send_pass(tiny, 1);
+    orphan = new();
+    orphan.add_status();
+    orphan.add(reserved_token(6));
+    orphan.add_precoded(5, 46'h15);
+    orphan.finish();
+    send_pass(orphan, 1);
+    tiny = small_block(1, 16);
+    tiny.code_tokens.push_front(status_token());
+    send_pass(tiny, 0);
+    send_pass(tiny, 1);
+    wait_drained(100000);
+    pulse_reset(0, min_reset, 0, min_reset);
+    orphan = new();
+    orphan.add(reserved_token(7));
+    orphan.add_status();
+    orphan.finish();
+    send_pass(orphan, 1);
+    tiny = small_block(1, 16);
+    tiny.code_tokens.push_front(status_token());
+    send_pass(tiny, 0);
+    send_pass(tiny, 1);
     finish_test(100000);
   endtask
 
@@ -818,6 +849,26 @@
     wait_drained(50000);
   endtask
 
+  // A reset at the shortest length a given number of cycles after the end of a counting pass is taken
+  task automatic sweep_end_trial(int pins, int delay);
+    metablock_stimulus block;
+    longint target;
+
+    block = small_block(5, 16);
+    send_pass(block, 0);
+    send_pass(block, 1);
+    target = tokens_taken + block.count_tokens.size();
+    while (tokens_taken < target)
+      @(token_taken);
+    wait_core(delay);
+    #0.3;
+    pulse_reset(0.0, (pins == PINS_FABRIC) ? 0.0 : min_reset, 0.0, (pins == PINS_CORE) ? 0.0 : min_reset);
+    block = restart_block();
+    send_pass(block, 0);
+    send_pass(block, 1);
+    wait_drained(50000);
+  endtask
+
   task automatic test_resets();
     metablock_stimulus block;
     real step;
@@ -838,6 +889,11 @@
         end
       end
     note($sformatf("resets: %0d trials done at cycle %0d", trials, core_cycles));
+
+    // Resets in the last cycles of the first cost sweep and just after it, while its results are in the lanes
+    for (int delay = 250; delay <= 300; delay++)
+      sweep_end_trial(delay % 3, delay);
+    note($sformatf("resets: sweep-end trials done at cycle %0d", core_cycles));
 
     // A reset while the output is stalled
     ready_mode = READY_RANDOM;
