@@ -31,7 +31,9 @@ foreach macro {fakeram_256x64 fakeram7_64x28 fakeram7_256x32 fakeram7_2048x39 fa
 # RESETS
 set reset_inputs [get_ports {rst_core_n rst_fabric_n}]
 # Both resets are asynchronous. They clear the reset synchronizers at once and, through them, force tok_ready and
-# out_valid low, so they get a bound of one core period instead of a clocked budget.
+# out_valid low, so they get a bound of one core period instead of a clocked budget. The bound reaches tok_ready
+# and out_valid only where the timer follows the flops' clear arcs, which the layout settings enable; without them
+# it times only the recovery checks at the synchronizers and the other domain's sync_cell input.
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # A reset pin has no hold relation to either clock.
 set_false_path -hold -from $reset_inputs

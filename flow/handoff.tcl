@@ -132,6 +132,28 @@ if {$unmatched > 0} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# RESET PINS TO THE HANDSHAKES
+# tok_ready falls with rst_core_n and out_valid with rst_fabric_n, through a synchronizer flop's clear arc
+# (enabled in the layout settings) and the reset logic. Each timing view reports the path at its corner, and a
+# missing path stops the session.
+if {$view eq "timing"} {
+  if {!$::sta_preset_clear_arcs_enabled} {
+    error "the flops' clear arcs are not enabled"
+  }
+  foreach {pin output} {rst_core_n tok_ready rst_fabric_n out_valid} {
+    set ends [find_timing_paths -fall_from [get_ports $pin] -to [get_ports $output] -path_delay max]
+    if {[llength $ends] != 1} {
+      error "no timed path from the fall of $pin to $output"
+    }
+    set end [lindex $ends 0]
+    puts [format "RESET %s fall to %s at %s: %.1f ps, required %.1f ps, slack %+.1f ps" $pin $output $corner \
+      [sta::time_sta_ui [$end data_arrival_time]] [sta::time_sta_ui [$end data_required_time]] \
+      [sta::time_sta_ui [$end slack]]]
+    report_checks -fall_from [get_ports $pin] -to [get_ports $output] -path_delay max -digits 1 \
+      -fields {slew cap fanout}
+  }
+}
+
 # OUTPUT
 switch $view {
   timing {

@@ -136,6 +136,28 @@ def clock_to_output(library, clock, pattern, load):
     return arcs
 
 
+def pin_to_output(library, related, output, load):
+    """(earliest, latest) of the non-check arcs from an input pin to an output pin, or None without one."""
+    templates = {group.args[0]: group for group in library.find("lu_table_template")}
+    cell = library.find("cell")[0]
+    pins = cell.find("pin")
+    for bus in cell.find("bus"):
+        pins.extend(bus.find("pin"))
+    values = []
+    for pin in pins:
+        if pin.args[0] != output or pin.attributes.get("direction") != "output":
+            continue
+        for timing in pin.find("timing"):
+            if timing.attributes.get("related_pin") != related:
+                continue
+            if timing.attributes.get("timing_type", "combinational") not in (
+                    "combinational", "combinational_rise", "combinational_fall", "clear", "preset"):
+                continue
+            for table in timing.find("cell_rise") + timing.find("cell_fall"):
+                values.append(table_value(table, templates, load))
+    return (min(values), max(values)) if values else None
+
+
 def liberty_pins(library):
     cell = library.find("cell")[0]
     names = {pin.args[0] for pin in cell.find("pin")}
@@ -252,6 +274,9 @@ def main():
     parser.add_argument("--clock", default="clk_fabric")
     parser.add_argument("--ports", default="out_*")
     parser.add_argument("--load", type=float, default=10.0, help="output load in the libraries' unit")
+    parser.add_argument("--reset-arc", action="append", metavar="PIN=OUTPUT",
+                        help="an arc that every timing view must carry (default: rst_core_n=tok_ready and "
+                        "rst_fabric_n=out_valid)")
     args = parser.parse_args()
     report = Report()
 
@@ -291,6 +316,15 @@ def main():
             report.result("keep-out", bool(keepout_layers) and not closed,
                           f"({keepout[0]:.3f}, {keepout[1]:.3f}) to ({keepout[2]:.3f}, {keepout[3]:.3f}) on "
                           f"{' '.join(keepout_layers) or 'no layer'}: {state}")
+
+        # RESET PINS TO THE HANDSHAKES
+        # Each reset pin forces its handshake output low at once, so every view must carry that arc.
+        for entry in args.reset_arc or ["rst_core_n=tok_ready", "rst_fabric_n=out_valid"]:
+            pin, _, output = entry.partition("=")
+            for corner, library in libraries.items():
+                arc = pin_to_output(library, pin, output, args.load)
+                report.result(f"reset arc {corner} {pin} to {output}", arc is not None,
+                              f"{arc[0]:.1f} to {arc[1]:.1f} at {args.load:g}" if arc else "no arc in the view")
 
         # CLOCK TO OUTPUT BY CORNER
         arcs = {corner: clock_to_output(library, args.clock, args.ports, args.load)

@@ -31,6 +31,8 @@ KINDS = [
     (r"reports/timing_summary\.txt", "sign-off run",
      "slack, clock, electrical and parasitics checks of the sign-off run's report.json"),
     (r"reports/ir_summary\.txt", "sign-off run", "IR drop and supply grid checks of the sign-off run's report.json"),
+    (r"reports/reset_arcs\.txt", "this hand-off",
+     "fall of tok_ready and out_valid behind their reset pins, as each timing view's session timed it"),
     (r"logs/(\S+)\.log", "this hand-off", r"log of the router session that wrote \1"),
 ]
 
