@@ -52,7 +52,8 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_OUT)/,henc.gds henc.v henc.lef check_view
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/henc_$(corner).lib $(HANDOFF_OUT)/henc_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/henc_$(mode).sdc) \
 	$(patsubst $(HANDOFF_SIGNOFF)/%,$(HANDOFF_OUT)/reports/%,$(filter %.rpt %.log,$(HANDOFF_INPUTS))) \
-	$(HANDOFF_OUT)/reports/timing_summary.txt $(HANDOFF_OUT)/reports/ir_summary.txt
+	$(HANDOFF_OUT)/reports/timing_summary.txt $(HANDOFF_OUT)/reports/ir_summary.txt \
+	$(HANDOFF_OUT)/reports/reset_arcs.txt
 
 ifneq ($(wildcard $(SPARE_MAP_SCRIPT)),)
 HANDOFF_FILES += $(HANDOFF_OUT)/henc_spares.csv
@@ -72,7 +73,7 @@ define handoff_session
 		|| (tail -20 $(HANDOFF_OUT)/logs/$(@F).log; rm -f $@.new; exit 1)
 	test -s $@.new
 	mv $@.new $@
-	@grep -E '^(ABSTRACT|VIEW|worst slack)' $(HANDOFF_OUT)/logs/$(@F).log
+	@grep -E '^(ABSTRACT|VIEW|RESET|worst slack)' $(HANDOFF_OUT)/logs/$(@F).log
 endef
 
 # $(call handoff_copy): copies $< to $@, and an empty input fails.
@@ -117,6 +118,15 @@ $(HANDOFF_OUT)/reports/ir_summary.txt: $(HANDOFF_SIGNOFF)/report.json scripts/su
 	@mkdir -p $(@D)
 	python3 scripts/summarize_signoff.py --report $< --check ir --check grid --out $@
 
+# RESET PINS TO THE HANDSHAKES
+# The fall of tok_ready and out_valid behind their reset pins, as each timing view's session timed it.
+$(HANDOFF_OUT)/reports/reset_arcs.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/henc_$(corner).lib)
+	@mkdir -p $(@D)
+	grep -h '^RESET' $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/logs/henc_$(corner).lib.log) > $@.new
+	test "$$(grep -c '^RESET' $@.new)" -eq $(words $(HANDOFF_CORNERS) $(HANDOFF_CORNERS))
+	cat $@.new
+	mv $@.new $@
+
 # SPARE MAP
 $(HANDOFF_OUT)/henc_spares.csv: $(HANDOFF_STEM).def $(SPARE_MAP_SCRIPT)
 	python3 $(SPARE_MAP_SCRIPT) --def $< $(addprefix --lef ,$(ROUTE_LEFS)) --csv $@.new
@@ -139,8 +149,9 @@ $(HANDOFF_OUT)/MANIFEST.txt: $(HANDOFF_FILES) scripts/write_handoff_manifest.py
 		$(addprefix --source ,$(HANDOFF_SOURCES) tools/handoff.mk scripts/check_handoff_views.py \
 			scripts/summarize_signoff.py scripts/write_handoff_manifest.py)
 
-# The bad copies swap the SS and FF views, and give the LEF a wider size and a die-wide M3 obstruction over
-# the keep-out. The check must fail on exactly those three targets. The manifest must then refuse a GDS that
+# The bad copies swap the SS and FF views, take the arc from rst_core_n to tok_ready out of the view given as SS,
+# and give the LEF a wider size and a die-wide M3 obstruction over the keep-out. The check must fail on exactly
+# those four targets. The manifest must then refuse a GDS that
 # the sign-off run did not judge, an empty file and a file of no known kind.
 test-check-handoff: $(HANDOFF_OUT)/check_views.txt
 	rm -rf $(BUILD)/check-handoff
@@ -148,12 +159,15 @@ test-check-handoff: $(HANDOFF_OUT)/check_views.txt
 	sed -E -e 's/^( *SIZE )[0-9.]+ BY/\1300.000 BY/' \
 		-e '/^ *OBS/,/^ *END$$/s/^( *LAYER M3 ;)$$/\1\n     RECT  0 0 1000 1000 ;/' \
 		$(HANDOFF_OUT)/henc.lef > $(BUILD)/check-handoff/bad.lef
+	sed -e 's/related_pin : "rst_core_n"/related_pin : "rst_none"/' $(HANDOFF_OUT)/henc_FF.lib \
+		> $(BUILD)/check-handoff/bad_FF.lib
 	! python3 scripts/check_handoff_views.py --lef $(BUILD)/check-handoff/bad.lef \
-		--def $(HANDOFF_STEM).def --lib SS=$(HANDOFF_OUT)/henc_FF.lib \
+		--def $(HANDOFF_STEM).def --lib SS=$(BUILD)/check-handoff/bad_FF.lib \
 		--lib TT=$(HANDOFF_OUT)/henc_TT.lib --lib FF=$(HANDOFF_OUT)/henc_SS.lib > $(BUILD)/check-handoff/bad.txt
 	cat $(BUILD)/check-handoff/bad.txt
-	test "$$(grep -c '^FAIL' $(BUILD)/check-handoff/bad.txt)" -eq 3
+	test "$$(grep -c '^FAIL' $(BUILD)/check-handoff/bad.txt)" -eq 4
 	grep -q '^FAIL lef size' $(BUILD)/check-handoff/bad.txt
+	grep -q '^FAIL reset arc SS rst_core_n to tok_ready' $(BUILD)/check-handoff/bad.txt
 	grep -q '^FAIL keep-out' $(BUILD)/check-handoff/bad.txt
 	grep -q '^FAIL FF below SS' $(BUILD)/check-handoff/bad.txt
 	echo 'not a layout' > $(BUILD)/check-handoff/layout/bad.gds
