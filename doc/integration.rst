@@ -190,6 +190,10 @@ Clocks and resets
 * Both resets are asynchronous, active low, and each resets the whole engine. A pin must stay low for at least
   5 ns with both clocks running. In test mode each pin reaches its domains through the ``reset_bypass`` gates,
   and with ``test_mode`` low it reaches nothing but the synchronizers.
+* No port tells a neighbour that a reset of the other pin alone has cut its stream: after ``rst_core_n`` alone
+  the router may hold part of a meta-block and then gets a new header, and after ``rst_fabric_n`` alone the match
+  finder sees only ``tok_ready`` low for about 260 cycles, as in normal use. The chip must restart the match
+  finder's and the router's streams (for example by resetting them) whenever either pin is asserted.
 * Scan: 16 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 100 MHz with ``scan_en`` and ``test_mode`` high
   and both resets released. Chain 15 holds the fabric domain alone. Chains invert an even or odd number of times,
   as the chain report of the layout flow gives.

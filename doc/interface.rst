@@ -53,8 +53,8 @@ Kind   Token                Fields
 =====  ===================  ==========================================================================
 
 A pass is every token from the one after the previous end of the same pass kind up to and including its own end.
-The match finder sends the counting pass of meta-block N+1 before the coding pass of N, and never sends the
-counting pass of N+2 before the coding pass of N has ended. A stream that breaks this rule can stall the port
+The match finder may send the counting pass of meta-block N+1 before the coding pass of N, and the tokens of the
+two passes may interleave. It never sends the counting pass of N+2 before the coding pass of N has ended. A stream that breaks this rule can stall the port
 until a reset, because the second histogram would wait for a code table that waits behind it.
 
 What each token does:
@@ -125,6 +125,9 @@ meta-block is ``out_data[7:0]``. The coding pass produces, in order:
    ``out_last`` high and ``out_bytes`` set to its byte count minus one. A full word waits until a later bit or
    the end arrives, so ``out_last`` is always on a word with data.
 
+The header takes 1 + 64 + 128 n ``clk_core`` cycles with the output free (one cycle when n is 0), and the tokens
+then go at one a cycle.
+
 A status request sends its reply after every data word whose 64 bits were written before the request and whose
 next bit or end has also been written. After B bits of a meta-block, that is floor((B - 1) / 64) words, or none
 for B = 0. The bits of the unfinished word follow the reply.
@@ -176,14 +179,18 @@ Ordering outcomes
 Meeting                                                    Outcome
 =========================================================  ===========================================================
 counting pass N+1 against clustering and tree build of N   every token of pass N+1 (configuration, precoded field and
-                                                           end included) waits at the port until N's last cluster is
-                                                           gathered and the histograms are cleared
-coding pass N against the build of N                       the pass's tokens wait at the port until N's code table
-                                                           is complete; the header is never read early
+                                                           end included) waits in the block (the port takes at most
+                                                           two of its tokens, and ``tok_ready`` then stays low) until
+                                                           N's last cluster is gathered and the histograms are cleared
+coding pass N against the build of N                       the pass's tokens wait in the block (the port takes at most
+                                                           three that send output or set a status bit, ignored ones
+                                                           pass on, and ``tok_ready`` then stays low) until N's code
+                                                           table is complete; the header is never read early
 tree build of N+2 against coding pass N (same code bank)   the build waits until coding pass N has made its last
                                                            table read
 status request against coded output                        the reply follows exactly the words given above
-configuration against a clustering in progress             applies only to the meta-block whose counting pass holds it
+configuration against a clustering in progress             applies from the meta-block whose counting pass holds it on,
+                                                           never to one already clustering
 a reset against a transfer in any cycle                    see Resets
 order of status replies and data of different meta-blocks  port order; meta-blocks are coded one after the other
 =========================================================  ===========================================================
@@ -205,9 +212,10 @@ two-flop synchronizer.
   within 3 ``clk_fabric`` cycles after ``rst_core_n`` falls. A word whose transfer has not happened by then is
   lost with its meta-block.
 * While the fabric logic is in reset and until the first word after it is offered, ``out_last``, ``out_bytes``
-  and ``out_status`` read 0. ``out_data`` has no defined value then.
-* After release the engine clears its histograms, and ``tok_ready`` stays low for that (about 260 ``clk_core``
-  cycles). The pending configuration, the error bits and the meta-block counter return to their reset values,
+  and ``out_status`` read 0, from the first ``clk_fabric`` edge after ``rst_fabric_n`` falls, or the third after
+  ``rst_core_n`` falls. ``out_data`` has no defined value then.
+* After release the engine clears its histograms, and ``tok_ready`` stays low for that: it rises at most 259
+  ``clk_core`` cycles after the later pin's release. The pending configuration, the error bits and the meta-block counter return to their reset values,
   both code tables are marked empty and the output FIFO is empty.
 * A reset discards any meta-block that is counted, clustering, built or being coded. Both neighbours restart at a
   meta-block boundary: the match finder with a counting pass, the router with the first word of a new meta-block.

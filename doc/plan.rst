@@ -346,7 +346,9 @@ Throughput
 The sustained workload is a stream of 2,048-literal meta-blocks in 16 contexts clustered to 4, with one precoded
 field for every four literals, and the counting pass of N+1 sent before the coding pass of N. The figure
 ``metablock_cycles`` is the largest count-to-build latency (status bits 63:40) of its meta-blocks after the first.
-The limit is 50,000 cycles at 8 lanes.
+The limit is 50,000 cycles at 8 lanes. The latency is bounded for this workload only: a legal meta-block of more
+contexts takes far longer, since the pairs grow with the square of the contexts (2,016 for 64 against the
+workload's 120), and no latency is given for the slowest legal meta-block, one of 64 contexts.
 
 =====================================================  ============  ============
 Step                                                   Typical       Bound

@@ -73,9 +73,9 @@ check-tools` lists anything missing.
 
 ## Status
 
-Both revisions of all three layouts are signed off. The scan shift check of the macro clock gates' test enable,
-added later, passed on all three layouts (run `scan-gates`). Two checks of our own miss their targets and stand in
-`signoff/pending`:
+The block is not signed off: two checks of our own, `hotspot_ratio` and `respin_negative_proof`, miss their targets
+and stand in `signoff/pending`, while the sign-off command passes on both revisions of all three layouts. The scan
+shift check of the macro clock gates' test enable, added later, passed on all three layouts (run `scan-gates`).
 
 - `hotspot_ratio`: the thermal monitor's keep-out misses 95% of the peak rise at a 50 um substrate on every layout
   (table), and each layout lists its own figure, below which its check fails. The peak lies in or below the cost
