@@ -49,6 +49,7 @@ include tools/tools.mk
 include tests/reset_xcheck/reset_xcheck.mk
 include tests/scan_shift/scan_shift.mk
 include tests/reset_arc/reset_arc.mk
+include tests/lane_check/lane_check.mk
 include model/model.mk
 include eco/eco.mk
 include tools/respin.mk
@@ -81,7 +82,7 @@ early: $(BUILD)/place/henc_placed.def
 # netlist goes through the scan shift simulation, which also checks that scan_en opens every macro clock gate.
 CI_RELEASED := lock bench bench-respin mutants coverage synth place check-release-place eqcheck-place early \
 	check-floorplan test-check-floorplan reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck \
-	test-reset-xcheck-gate scan-shift test-scan-shift test-scan-gate model-cases reset-arc-probe
+	test-reset-xcheck-gate scan-shift test-scan-shift test-scan-gate model-cases reset-arc-probe test-lane-check
 CI_FAST := synth place check-release-place eqcheck-place early check-floorplan scan-shift
 CI_COMPACT := synth place check-release-place eqcheck-place early check-floorplan scan-shift
 
