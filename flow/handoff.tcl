@@ -140,16 +140,16 @@ if {$view eq "timing"} {
   if {!$::sta_preset_clear_arcs_enabled} {
     error "the flops' clear arcs are not enabled"
   }
-  foreach {pin output} {rst_core_n tok_ready rst_fabric_n out_valid} {
-    set ends [find_timing_paths -fall_from [get_ports $pin] -to [get_ports $output] -path_delay max]
+  foreach {reset_pin handshake} {rst_core_n tok_ready rst_fabric_n out_valid} {
+    set ends [find_timing_paths -fall_from [get_ports $reset_pin] -to [get_ports $handshake] -path_delay max]
     if {[llength $ends] != 1} {
-      error "no timed path from the fall of $pin to $output"
+      error "no timed path from the fall of $reset_pin to $handshake"
     }
     set end [lindex $ends 0]
-    puts [format "RESET %s fall to %s at %s: %.1f ps, required %.1f ps, slack %+.1f ps" $pin $output $corner \
-      [sta::time_sta_ui [$end data_arrival_time]] [sta::time_sta_ui [$end data_required_time]] \
+    puts [format "RESET %s fall to %s at %s: %.1f ps, required %.1f ps, slack %+.1f ps" $reset_pin $handshake \
+      $corner [sta::time_sta_ui [$end data_arrival_time]] [sta::time_sta_ui [$end data_required_time]] \
       [sta::time_sta_ui [$end slack]]]
-    report_checks -fall_from [get_ports $pin] -to [get_ports $output] -path_delay max -digits 1 \
+    report_checks -fall_from [get_ports $reset_pin] -to [get_ports $handshake] -path_delay max -digits 1 \
       -fields {slew cap fanout}
   }
 }
