@@ -78,7 +78,7 @@ early: $(BUILD)/place/henc_placed.def
 # CONTINUOUS INTEGRATION
 # The released grade's checks, the 1.1 GHz grade's synthesis and placement and the compact outline's run side by
 # side, each in its own make and build folder, and each make's output is shown when it ends. Every layout must
-# still place byte for byte as in release 1.4, whose sign-off verdicts then stand, and every layout's placed
+# still place byte for byte as in release 1.5, whose sign-off verdicts then stand, and every layout's placed
 # netlist goes through the scan shift simulation, which also checks that scan_en opens every macro clock gate.
 CI_RELEASED := lock bench bench-respin mutants coverage synth place check-release-place eqcheck-place early \
 	check-floorplan test-check-floorplan reset-xcheck-rtl reset-xcheck-synth test-reset-xcheck \
@@ -103,9 +103,9 @@ ci-compact:
 .PHONY: check-release-place
 check-release-place: $(BUILD)/place/henc_placed.def
 	@sum=$$(sha256sum $< | cut -d ' ' -f 1); \
-	if grep -q "^$$sum $(LEVEL)$$" runs/release-1.4-placed.sha256; then \
-		echo "PASS $(LEVEL): the placed DEF is release 1.4's ($$sum)"; \
-	else echo "FAIL $(LEVEL): the placed DEF ($$sum) is not release 1.4's"; exit 1; fi
+	if grep -q "^$$sum $(LEVEL)$$" runs/release-1.5-placed.sha256; then \
+		echo "PASS $(LEVEL): the placed DEF is release 1.5's ($$sum)"; \
+	else echo "FAIL $(LEVEL): the placed DEF ($$sum) is not release 1.5's"; exit 1; fi
 
 # LAYOUT FIGURES
 # East-west wires across each histogram column's edges against the tracks there (GAPS=a,b,c gives another

@@ -19,8 +19,8 @@ developer's folder reaches them. The 1.1 GHz grade and the compact outline build
 ## Threads and repeatability
 
 `THREADS` sets the threads of synthesis, the layout stages and the sign-off command. A layout repeats byte for byte
-at a fixed thread count, so pin it: the layouts of release 1.4 were made at `THREADS=5`, and `make
-check-release-place` checks that the placed DEF is release 1.4's (`runs/release-1.4-placed.sha256`). The clock tree
+at a fixed thread count, so pin it: the layouts of release 1.5 were made at `THREADS=5`, and `make
+check-release-place` checks that the placed DEF is release 1.5's (`runs/release-1.5-placed.sha256`). The clock tree
 came out the same at 4 and 5 threads; other stages were not compared across thread counts.
 
 ## Memory
@@ -38,11 +38,12 @@ testbench, the respin's bench on its patched RTL, the mutants and coverage throu
 the layout flow through global placement with its own stops (an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL,
 the early sign-off check on the placed DEF, the floorplan and scan check, the four-state reset check, the scan
-shift simulation with its check that `scan_en` opens every macro clock gate, and the model's hand-worked cases.
+shift simulation with its check that `scan_en` opens every macro clock gate, the model's hand-worked cases, the
+reset arc probe (`tests/reset_arc`) and the cost-lane check on its bad input (`tests/lane_check`).
 Each check of our own also runs once on a bad input, where it must fail. The second make takes the 1.1 GHz grade
 and the third the compact outline through synthesis, placement, the placed netlist's equivalence proof, the early
 sign-off check, the floorplan check and the scan shift simulation. Every layout's placed DEF is checked against
-release 1.4's (`make check-release-place`).
+release 1.5's (`make check-release-place`).
 
 `make signoff` (with `GRADE=1100` or `OUTLINE=compact` for the other layouts) runs, in this order:
 
@@ -55,7 +56,8 @@ release 1.4's (`make check-release-place`).
    its bad input.
 4. The respin's two stages on the base's routed database, their equivalence proofs, the XOR below M1, the spare
    cells used and left, and the respin's full sign-off.
-5. The hand-off views of both revisions (`make handoff`, see the integration notes).
+5. The hand-off views of both revisions (`make handoff`, see the integration notes), whose timing sessions also
+   report the fall of `tok_ready` and `out_valid` behind their reset pins at each corner.
 6. The test of the negative proof, the respin netlist against the unpatched RTL.
 
 A check of our own whose miss `signoff/pending` lists (the hot-spot ratio and the negative proof) prints its
@@ -72,7 +74,9 @@ A release is signed off from a clean clone of its commit, with `SIGNOFF_FLAGS=--
     make check-release-place THREADS=5
     make signoff THREADS=5 SIGNOFF_FLAGS=--release
 
-and the same with `GRADE=1100` and `OUTLINE=compact`. Each run gets a row in `runs/runs.csv` and a paragraph in its
+and the same with `GRADE=1100` and `OUTLINE=compact`. Three such makes do not fit in memory side by side. Release
+1.5 ran all three at once by giving each make its layout targets first and then each full sign-off run one of two
+machine-wide slots (run record Releases, section Release 1.5). Each run gets a row in `runs/runs.csv` and a paragraph in its
 run record under `runs/`, with the commit, the thread count, the verdicts and the time.
 
 ## Recorded figures
