@@ -1,18 +1,18 @@
 name,figure,value
 henc,bench_metablock_cycles,23258
-henc,cell_area_um2,11688
+henc,cell_area_um2,11993.7
 henc,core_area_um2,54888.8
 henc,die_area_um2,56949.2
 henc,excepted_endpoints,68
 henc,exceptions,11
-henc,hold_slack_ns,0.009768
+henc,hold_slack_ns,0.012333
 henc,max_delays_ns,1
 henc,period_ns,1
 henc,power_mw,82.5361
-henc,setup_slack_ns,0.0239
+henc,setup_slack_ns,0.049358
 henc,synth_cells,67795
 henc,timed_endpoints,53438
-henc,wire_length_um,763258
+henc,wire_length_um,790092
 henc_1100,bench_metablock_cycles,23258
 henc_1100,cell_area_um2,11786.5
 henc_1100,core_area_um2,54888.8
