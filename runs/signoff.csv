@@ -70,16 +70,16 @@ henc_compact_respin,synth_cells,68018
 henc_compact_respin,timed_endpoints,53478
 henc_compact_respin,wire_length_um,765948
 henc_respin,bench_metablock_cycles,23258
-henc_respin,cell_area_um2,11688
+henc_respin,cell_area_um2,11993.7
 henc_respin,core_area_um2,54888.8
 henc_respin,die_area_um2,56949.2
 henc_respin,excepted_endpoints,68
 henc_respin,exceptions,11
-henc_respin,hold_slack_ns,0.009768
+henc_respin,hold_slack_ns,0.012333
 henc_respin,max_delays_ns,1
 henc_respin,period_ns,1
 henc_respin,power_mw,82.5362
-henc_respin,setup_slack_ns,0.0239
+henc_respin,setup_slack_ns,0.049358
 henc_respin,synth_cells,68018
 henc_respin,timed_endpoints,53438
-henc_respin,wire_length_um,763295
+henc_respin,wire_length_um,790134
