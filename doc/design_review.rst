@@ -385,7 +385,9 @@ does not time a changed netlist, it says so.
        table's clock one tree level up (-9.7 ps from the registers' mean at SS, against +78.8 ps on
        ``release-1.1``), with the layout's own repair, give the loop +71.6 ps at SS on the sign-off parasitics
        and +70.7 ps in ``make respin-room`` on the tie stage's database. The partner table's enable has +41.1
-       ps. The plan keeps both paths on one table clock target, as it says.
+       ps. The plan keeps both paths on one table clock target, as it says. Open again on release 1.5: ``make
+       respin-room`` reads +19.4 ps from ``u_seq.minimum_cost[19]`` to ``u_seq.minimum_cost[21]`` (the tie gate's
+       own path +231.2 ps, run ``release-1.5``), under the 40 ps, and the grade's make stops there.
      - the grade's sign-off at SS (func), and ``make respin-room`` (tie stage's database, sign-off SS parasitics,
        row 36)
    * - 36
@@ -705,6 +707,8 @@ from the router).
        south-west corner. The keep-out then reads 80.35%, 80.16% and 80.53% at 50 um and 85.63%, 85.46% and
        85.73% semi-infinite on the 1.0 GHz grade, the 1.1 GHz grade and the compact outline (run
        ``hotspot-macro-run``, on the routed layouts and power runs of ``release-1.4-1000`` and ``release-1.4``).
+       On release 1.5 the 1.0 GHz grade reads 80.32% and the compact outline 80.53% at 50 um (run
+       ``hotspot-macro-run-1.5``).
      - the hot-spot check with the requirements' powers; ``make hotspot-macro-run`` shows the reading with the
        power run's macro figures, as a listed weakness
    * - 54
@@ -839,7 +843,8 @@ layouts.
      - Routed with the sign-off TT parasitics the compact partner pin reads 54.0 ps and +24.7 ps from its target
        (27.6 and 33.0 ps on the other two), and the electrical check, which holds the macro pins to their Liberty
        limit, passes. The clocks check judges the register clock pins only (12,520 of them), so the macro pins'
-       60 ps is ours. The copy is not sized, which stays a listed weakness of the compact outline.
+       60 ps is ours. The copy is not sized, which stays a listed weakness of the compact outline. On release 1.5
+       the compact partner pin reads 54.4 ps at TT (run ``slew-1.5-compact``).
      - ``make macro-clocks-routed`` on each layout
    * - 64
      - The 25 gates' test enables join the scan enable's tree, which the flow does not time, and the 1.1 GHz trial

@@ -35,36 +35,35 @@ works on a 1 um grid. ``make check-hotspot`` gives the figures after the sign-of
 =============  ==========  ================  =======================  ====================
 Substrate      Peak rise   Peak at (um)      Keep-out, hottest point  Keep-out, centre
 =============  ==========  ================  =======================  ====================
-50 um          513 mK      (110.6, 108.1)    93.90%                   60.9%
-75 um          638 mK      (110.6, 108.1)    95.03%                   67.7%
-100 um         721 mK      (110.6, 108.1)    95.59%                   71.0%
-150 um         821 mK      (110.6, 108.1)    96.11%                   74.2%
-300 um         935 mK      (110.6, 108.1)    96.58%                   77.3%
-semi-infinite  1,059 mK    (110.6, 108.1)    96.97%                   79.9%
+50 um          513 mK      (110.6, 108.1)    93.92%                   61.0%
+75 um          637 mK      (110.6, 108.1)    95.05%                   67.8%
+100 um         720 mK      (110.6, 108.1)    95.60%                   71.1%
+150 um         820 mK      (110.6, 108.1)    96.11%                   74.3%
+300 um         934 mK      (110.6, 108.1)    96.58%                   77.3%
+semi-infinite  1,058 mK    (110.6, 108.1)    96.98%                   79.9%
 =============  ==========  ================  =======================  ====================
 
-The figures are those of the base of release 1.4 in run ``release-1.4-1000`` (50.5 mW in all, of which 39.0 mW
-in the macros; release 1.1 read 93.8% and 94.97% at 50 and 75 um on the ungated RTL). The 1.1 GHz grade reads
-93.93% at 50 um and 95.06% at 75 um (run ``release-1.4``). The respin moves no cell and changes the logic of
+The figures are those of the base of release 1.5 in run ``release-1.5`` (50.5 mW in all, of which 39.0 mW in
+the macros). The 1.1 GHz grade reads 93.74% at 50 um and 94.90% at 75 um in the same run. The respin moves no cell and changes the logic of
 three spare cells only. The rise is for a conductivity of 148 W/(m K) and scales inversely with it, while the
 ratios do not depend on it. The keep-out's hottest point is its south-east corner at (110.6, 111.1) um at every
-thickness. The requirement of 95% at every thickness is missed at 50 um and stands as an open miss of the
-release.
+thickness. The requirement of 95% at every thickness is missed at 50 um (and at 75 um on the 1.1 GHz grade) and
+stands as an open miss of the release.
 
 The block's peak lies in the cost table, 3 um south of the keep-out's south-east corner, and inside the keep-out
 the rise is highest along that corner and the south edge. The centre of the keep-out reads 61% to 80% of the peak.
 A monitor in the south-east part of the keep-out therefore reads closest to the peak. Note that the chip's own
 neighbouring blocks, the real power of the macros and the package change the field, so the chip team should
 take these figures with its own model of the neighbours. With each macro at its own power in the sign-off power
-run instead (32.0 mW on the gated RTL, ``make hotspot-macro-run``, run ``hotspot-macro-run``), the peak moves
-into the ungated partner table at (87.6, 108.1) um, under the keep-out's south-west corner, and the keep-out
-reads 80.35% at 50 um and 85.63% semi-infinite, so a monitor's place also depends on the macros' real powers.
+run instead (32.0 mW, ``make hotspot-macro-run`` on the layout of run ``release-1.5``), the peak moves into the
+ungated partner table at (87.6, 108.1) um, under the keep-out's south-west corner, and the keep-out reads 80.32%
+at 50 um and 85.60% semi-infinite, so a monitor's place also depends on the macros' real powers.
 
 .. figure:: henc_rise_50um.png
 
    Temperature rise of the base at a 50 um substrate, blue to red from the lowest to the highest rise, with the
    keep-out's outline in white and the peak as a black cross (written by ``make check-hotspot`` in run
-   ``release-1.4-1000``).
+   ``release-1.5``).
 
 Revisions
 ---------
@@ -86,9 +85,9 @@ sticky     status reply bit 32 is set once any tree      ``spare_01_aoi22x1_0`` 
 
 The interface note gives every difference at the ports. Each revision's netlist is proved equal to its own RTL
 (the respin's is the frozen RTL with ``eco/tie.patch`` and ``eco/sticky.patch``), and the XOR of every GDS layer
-below M1 against the base is empty (run ``release-1.1``; on release 1.4 runs ``release-1.4-1000`` and
-``release-1.4``). The spare cells in the table are those of the 1.0 GHz grade of release 1.4; the 1.1 GHz grade
-uses the same names (run ``release-1.4``).
+below M1 against the base is empty (run ``release-1.5``). The spare cells in the table are those of the 1.0 GHz
+grade of release 1.5; the 1.1 GHz grade's tie change uses ``spare_00_tiehix1_0`` and its sticky change the same
+two cells (run ``release-1.5``).
 
 Speed grades
 ------------
@@ -109,7 +108,7 @@ Netlist               synthesized and laid out at 1,000 ps     synthesized and l
                                                                clock tree differ
 Timing views          from the 1.0 GHz layout                  from the 1.1 GHz layout; port arcs and
                                                                the clock tree's insertion differ
-Power, workload, SS   82.5 mW (run ``release-1.4-1000``)       86.2 mW (run ``release-1.4``)
+Power, workload, SS   82.5 mW (run ``release-1.5``)            86.3 mW (run ``release-1.5``)
 ====================  =======================================  =======================================
 
 ``clk_fabric`` stays at 800 MHz, and the port budgets in picoseconds are the same in both grades, so the token
@@ -140,10 +139,10 @@ Reset, test, scan           south edge, one scan pair a strip               sout
 Supply pins                 M9 straps, 25 VDD and 25 VSS                    M9 straps, 22 VDD and 23 VSS
 Keep-out                    (86.60, 111.12) to (110.60, 147.12) um          (77.60, 100.75) to (101.60, 136.75) um
 Corridor to the north edge  x 86.60 to 110.60, y 147.12 to 209.79           x 77.60 to 101.60, y 136.75 to 192.51
-Power, workload, SS         82.5 mW (run ``release-1.4-1000``)              82.3 mW (run ``release-1.4``)
-IR drop, VDD / VSS          1.33% / 1.45% (run ``release-1.4-1000``)        1.35% / 1.56% (run ``release-1.4``)
-``clk_core`` insertion      258 ps at SS (run ``release-1.4-1000``)         273 ps at SS (run ``release-1.4``)
-Spare cells                 1,840 in 92 groups                              2,040 in 102 groups
+Power, workload, SS         82.5 mW (run ``release-1.5``)                   82.7 mW (run ``release-1.5``)
+IR drop, VDD / VSS          1.33% / 1.45% (run ``release-1.5``)             1.35% / 1.56% (run ``release-1.5``)
+``clk_core`` arrival        256 ps at SS at the port registers (mean)       262 ps at SS at the port registers (mean)
+Spare cells                 1,860 in 93 groups                              2,040 in 102 groups
 Respin's spare cells        tie ``spare_55_tiehix1_0``, sticky              tie ``spare_60_tiehix1_0``, sticky
                             ``spare_01_aoi22x1_0``, ``spare_01_invx1_0``    ``spare_01_aoi22x1_0``, ``spare_01_invx1_0``
 ==========================  ==============================================  ==============================================
@@ -152,41 +151,40 @@ The keep-out keeps its arrangement: it fills the spine between columns B and C f
 with the cost and partner tables against its south edge, and the spine from its north edge to the die's north
 edge stays free of cells and of block routing on M1 to M5. Its south edge lies 4.49 um north of the core's middle
 and its centre 41.6 um from the block's centre. The block's temperature-rise estimate, made as for the released
-outline (section Keep-out) with the sign-off run's cell power (11.31 mW) and the macros at the requirements'
-powers (39.0 mW), gives the monitor these figures on the routed base of release 1.4 (run ``release-1.4``):
+outline (section Keep-out) with the sign-off run's cell power (11.71 mW) and the macros at the requirements'
+powers (39.0 mW), gives the monitor these figures on the routed base of release 1.5 (run ``release-1.5``):
 
 =============  ==========  ================  =======================  ====================
 Substrate      Peak rise   Peak at (um)      Keep-out, hottest point  Keep-out, centre
 =============  ==========  ================  =======================  ====================
-50 um          549 mK      (98.6, 91.8)      92.67%                   60.5%
-75 um          678 mK      (98.6, 91.8)      94.00%                   67.2%
-100 um         763 mK      (98.6, 91.8)      94.66%                   70.6%
-150 um         864 mK      (98.6, 91.8)      95.27%                   73.7%
-300 um         979 mK      (98.6, 91.8)      95.83%                   76.7%
-semi-infinite  1,102 mK    (98.6, 91.8)      96.30%                   79.3%
+50 um          539 mK      (102.6, 97.8)     93.67%                   61.7%
+75 um          670 mK      (102.6, 97.8)     94.86%                   68.4%
+100 um         756 mK      (102.6, 97.8)     95.43%                   71.7%
+150 um         857 mK      (102.6, 97.8)     95.96%                   74.8%
+300 um         973 mK      (102.6, 97.8)     96.44%                   77.6%
+semi-infinite  1,098 mK    (102.6, 97.8)     96.84%                   80.2%
 =============  ==========  ================  =======================  ====================
 
-The peak lies in the cells 3 um south of the cost table, at (98.6, 91.8) um; release 1.3 had it in the cost table
-itself (93.62% at 50 um, 94.81% at 75 um, run ``release-1.3``). The keep-out's hottest point is its south-east
-corner (101.6, 100.8) um at every thickness. The requirement of 95% is missed at 50, 75 and 100 um and stands as
-an open miss. With each macro at its own power in the sign-off power run (32.0 mW, the clock gates of release 1.4
-included; ``make hotspot-macro-run OUTLINE=compact``, run ``hotspot-macro-run``), the peak moves into the
-ungated partner table at (78.6, 97.8) um, under the keep-out's south-west corner, and the keep-out reads 80.53% at
-50 um and 85.73% semi-infinite. The chip team should therefore take the hot spot with its own figures for the
+The peak lies in the cost table, at (102.6, 97.8) um, 3 um south of the keep-out's south-east corner
+(101.6, 100.8) um, which is the keep-out's hottest point at every thickness. The requirement of 95% is missed at
+50 and 75 um and stands as an open miss. With each macro at its own power in the sign-off power run (32.0 mW;
+``make hotspot-macro-run OUTLINE=compact`` on the layout of run ``release-1.5``), the peak moves into the ungated
+partner table at (78.6, 97.8) um, under the keep-out's south-west corner, and the keep-out reads 80.53% at 50 um
+and 85.79% semi-infinite. The chip team should therefore take the hot spot with its own figures for the
 macros.
 
 .. figure:: henc_rise_50um_compact.png
 
    Temperature rise of the compact base at a 50 um substrate, drawn as for the released outline (written by
-   ``make check-hotspot OUTLINE=compact`` in run ``release-1.4``).
+   ``make check-hotspot OUTLINE=compact`` in run ``release-1.5``).
 
 Clocks and resets
 -----------------
 
-* ``clk_core`` (1.0 GHz) and ``clk_fabric`` (800 MHz) are asynchronous. The block's own trees give ``clk_core``
-  a mean insertion delay of 258 ps at SS and ``clk_fabric`` 123 ps (run ``release-1.1``); in the 1.1 GHz grade
-  ``clk_core`` has 266 ps (run ``release-1.2``). Port budgets count
-  from the mean arrival at the registers.
+* ``clk_core`` (1.0 GHz) and ``clk_fabric`` (800 MHz) are asynchronous. The block's own trees bring ``clk_core``
+  to its port registers 256 ps after the pin on average at SS and ``clk_fabric`` 122 ps; in the 1.1 GHz grade
+  258 and 117 ps (run ``release-1.5``, sign-off clocks check). Port budgets count from the mean arrival at the
+  registers.
 * Both resets are asynchronous, active low, and each resets the whole engine. A pin must stay low for at least
   5 ns with both clocks running. In test mode each pin reaches its domains through the ``reset_bypass`` gates,
   and with ``test_mode`` low it reaches nothing but the synchronizers.
@@ -201,11 +199,11 @@ Clocks and resets
 Power
 -----
 
-* Workload power at SS on the gated RTL of release 1.4 is 82.5 mW at 1.0 GHz (run ``release-1.4-1000``), 86.2 mW
-  at 1.1 GHz and 82.3 mW on the compact outline (run ``release-1.4``), against 122.7, 130.2 and 122.4 mW before
-  (runs ``release-1.2`` and ``release-1.3``). The total holds the macros' Liberty
-  power (32.0, 34.5 and 32.0 mW), the 39.0 mW that the specification's limits add for the macros, and the
-  standard cells (11.5, 12.7 and 11.3 mW).
+* Workload power at SS on release 1.5 is 82.5 mW at 1.0 GHz, 86.3 mW at 1.1 GHz and 82.7 mW on the compact
+  outline (run ``release-1.5``), against 122.7, 130.2 and 122.4 mW before the macro clock gates of release 1.4
+  (runs ``release-1.2`` and ``release-1.3``). The total holds the macros' Liberty power (32.0, 34.5 and 32.0 mW),
+  the 39.0 mW that the specification's limits add for the macros, and the standard cells (11.5, 12.8 and
+  11.7 mW).
 * Every macro clock but the partner table's passes through a clock gate opened by the macro's enable. The kit's
   macro views charge clock energy on every edge, so the saving of about 40 mW exists only on that model. A
   compiled SRAM gates its own clock, and the chip should budget its macros from their own data and the enable
@@ -215,8 +213,8 @@ Power
   and only ``scan_en`` holds all the gates open. The gates are sized for the kit's 25 fF clock pins.
 * Macro power is an estimate, because the PDK's macro views are typical only.
 * Static drop inside the block, fed at its M9 pins with the macros at the requirements' powers, is at most 1.33%
-  on VDD and 1.45% on VSS on the 1.0 GHz grade (run ``release-1.4-1000``), 1.44% and 1.56% on the 1.1 GHz grade
-  and 1.35% and 1.56% on the compact outline (run ``release-1.4``), against 2.5%, with the worst point at the
+  on VDD and 1.45% on VSS on the 1.0 GHz grade, 1.44% and 1.56% on the 1.1 GHz grade and 1.35% and 1.56% on the
+  compact outline (run ``release-1.5``), against 2.5%, with the worst point at the
   partner table. Releases 1.1 to 1.3 read 1.51% and 1.64% at the FIFO register file (run ``release-1.1``). The
   chip's grid and bumps add their own drop, so of a chip budget of 2.5% per rail the 1.0 GHz block uses 1.33% and
   1.45%, and the chip keeps 1.17% and 1.05% for its own part. The requirements share the limit between the
@@ -227,10 +225,10 @@ Spare cells
 
 Spare groups of 20 cells (logic gates, ties and two scan flops on ``clk_core``, on the chains) stand on a grid so
 that every cell is within 25 um of one, with one group at the running minimum and one at status bit 32. They are
-named ``spare_NN_*``. The base has 1,880 spare cells in 94 groups, 2.16% of the instances, with the farthest cell
-20.1 um from a group (run ``release-1.1``). The respin uses three of them, and ``henc_spares.csv`` in each hand-off
-folder lists the cells still free by group, with the group's location and the free cells by type (1,783 after the
-respin, written by ``scripts/spare_map.py``). A spare's inputs are tied to its group's tie cell, so an edit moves
+named ``spare_NN_*``. The 1.0 GHz base has 1,860 spare cells in 93 groups, 2.12% of the instances, with the
+farthest cell 19.9 um from a group (run ``release-1.5``). The respin uses three of them, and ``henc_spares.csv`` in
+each hand-off folder lists the cells still free by group, with the group's location and the free cells by type
+(1,764 after the respin, written by ``scripts/spare_map.py``). A spare's inputs are tied to its group's tie cell, so an edit moves
 pins from that net, and a spare flop is clocked by ``clk_core`` and sits on a scan chain.
 
 Hand-off views
@@ -300,13 +298,19 @@ The cell is ``henc`` in every view. Note the following when the views are used:
   depend on it.
 * They describe the functional mode, with ``scan_en`` and ``test_mode`` at 0. The chip must hold both low in
   function. Scan shift is timed flat, from ``henc.v``, the SPEF and ``henc_shift.sdc``.
+* Each view carries an arc from ``rst_core_n`` to ``tok_ready`` and from ``rst_fabric_n`` to ``out_valid``: the
+  fall of each handshake as soon as its own reset pin falls (interface note, Resets), through a synchronizer
+  flop's clear arc and the reset logic. The session that writes a view times both falls at its corner under the
+  reset bound of one core period less the port's output budget, and ``reports/reset_arcs.txt`` collects them
+  (section Reset pins to the handshakes).
 * The arcs include the block's clock tree (the clock tree path arcs of both clock pins) but no clock
   uncertainty and no OCV derate. The chip applies its own 5% derate to the ``henc`` cell as to its other cells.
   The block's 10% derate on its macros touches no port arc, because no path from an input or to an output
   passes through a macro.
 * Exceptions inside the block, such as the bounds on the FIFO pointer crossings, are not in the views. None of
   them lies on a port path.
-* The area in the views is that of the block's cells and macros (30,577.0 um2). The footprint is the LEF's.
+* The area in the views is that of the block's cells and macros (30,712.3 um2 at 1.0 GHz, run ``release-1.5``). The
+  footprint is the LEF's.
 
 Constraints
 ~~~~~~~~~~~
@@ -323,23 +327,58 @@ View checks
 figure is read from each view at an ideal clock edge and the 10 fF load of the output stream.
 
 ==================  ==================================================  ================================
-Check               Rule                                                Base and respin
+Check               Rule                                                1.0 GHz base
 ==================  ==================================================  ================================
 LEF size            equals the die of the DEF                           271.458 x 209.790 um, equal
 Pins                the LEF's signal pins are the pins of every view    167 in each
 Keep-out            the LEF leaves the keep-out and its corridor open   open on M1 to M5 from
                     on every layer that the DEF closes there            (86.60, 111.12) to
                                                                         (110.60, 209.79) um
-FF below SS         every ``out_*`` port has a smaller clock-to-output   70 of 70, slowest ``out_valid``
-                    from ``clk_fabric``, late and early, at FF than at   at 371.6 ps (SS), 197.9 (FF)
+FF below SS         every ``out_*`` port has a smaller clock-to-output   70 of 70, closest ``out_bytes[1]``
+                    from ``clk_fabric``, late and early, at FF than at   at 124.1 ps at FF, 241.5 at SS
                     SS
+Reset arcs          every view has an arc from ``rst_core_n`` to         6 of 6; at SS 352.6 to 381.6 ps
+                    ``tok_ready`` and from ``rst_fabric_n`` to           and 246.8 to 283.7 ps
+                    ``out_valid``
 ==================  ==================================================  ================================
 
-The figures come from the hand-off of run ``release-1.1``, where both revisions gave the same figures. ``make
-test-check-handoff HANDOFF_REVISION=base`` runs the check on a copy with the SS and FF views swapped and a LEF
-with a wider size and an M3 obstruction over the keep-out, where it must fail on exactly those three checks.
+The figures come from the base hand-off of the 1.0 GHz grade in run ``release-1.5``. ``make test-check-handoff
+HANDOFF_REVISION=base`` runs the check on a copy with the SS and FF views swapped, the ``rst_core_n`` arc taken out
+of the view given as SS, and a LEF with a wider size and an M3 obstruction over the keep-out, where it must fail
+on exactly those four checks.
 The same target shows the manifest refusing a GDS that the sign-off run did not judge, an empty file and a file
 of no known kind.
+
+Reset pins to the handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tok_ready`` falls as soon as ``rst_core_n`` falls and ``out_valid`` as soon as ``rst_fabric_n`` falls. Each path
+runs from the pin into the asynchronous clear of a ``reset_sync`` flop, out of its output, through the bypass and
+the reset OR to the port's AND. The timer follows a flop's clear arc only with ``sta_preset_clear_arcs_enabled``
+set, which the layout settings do for every session of the flow and the hand-off, so the reset bound of the
+constraints (one core period) times these paths and the views carry them. The required time is the bound less
+the port's output budget: 550 ps for ``tok_ready`` and 450 ps for ``out_valid`` at 1.0 GHz, 459 and 359 ps at
+1.1 GHz. Each view's session reports the worst fall at its corner with the sign-off run's parasitics
+(``reports/reset_arcs.txt``, base of run ``release-1.5``):
+
+==============  ======================  ======================  ======================
+Layout, corner  ``rst_core_n`` to       ``rst_fabric_n`` to     Slack, ``tok_ready`` /
+                ``tok_ready``           ``out_valid``           ``out_valid``
+==============  ======================  ======================  ======================
+henc SS         397.1 ps                304.0 ps                +152.9 / +146.0 ps
+henc TT         292.8 ps                207.8 ps                +257.2 / +242.2 ps
+henc FF         231.6 ps                154.1 ps                +318.4 / +295.9 ps
+henc_1100 SS    369.3 ps                307.1 ps                +89.7 / +51.9 ps
+henc_1100 TT    267.0 ps                209.2 ps                +192.0 / +149.8 ps
+henc_1100 FF    205.9 ps                155.0 ps                +253.1 / +204.0 ps
+compact SS      344.0 ps                337.8 ps                +206.0 / +112.2 ps
+compact TT      254.6 ps                237.1 ps                +295.4 / +212.9 ps
+compact FF      203.8 ps                180.7 ps                +346.2 / +269.3 ps
+==============  ======================  ======================  ======================
+
+The respin changes no cell or wire of these paths, and its hand-off reports its own figures. In each view the
+arcs read at an ideal input edge and the 10 fF load that the view check uses, which is why they differ a little
+from the timed paths above.
 
 Building the hand-off
 ~~~~~~~~~~~~~~~~~~~~~
