@@ -376,7 +376,7 @@ compact TT      254.6 ps                237.1 ps                +295.4 / +212.9 
 compact FF      203.8 ps                180.7 ps                +346.2 / +269.3 ps
 ==============  ======================  ======================  ======================
 
-The respin changes no cell or wire of these paths, and its hand-off reports its own figures. In each view the
+The respin's hand-off reports the same figures on every layout. In each view the
 arcs read at an ideal input edge and the 10 fF load that the view check uses, which is why they differ a little
 from the timed paths above.
 
