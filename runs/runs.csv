@@ -66,3 +66,17 @@ ci-22,2026-12-24,4b5bc6d,.ci/run on a clean clone with an empty HOME: passed in 
 ci-23,2026-12-24,9a5cbfa,.ci/run on a clean clone with an empty HOME: passed in 878 s (final README of this change),8,,,,,,,,,,README.md
 picture-small,2026-12-24,53e0844,make picture-route's 800 px picture from the routed DEF of release-1.4-1000 (799 x 628 px; README picture),8,,,,,,,,,,runs/releases.rst
 slew-reread,2026-12-24,01ffdd1,make macro-clocks-routed on the routed database of release-1.4-1000: partner pin 27.6 ps and worst macro pin 32.6 ps at TT (both documents hold),8,,,,,,,,,,runs/power.rst
+bench-before,2026-12-25,a467314,make bench on the RTL of a467314 with the locked testbench's new cases: errors fails on a bit-25 reply and resets stops on the cost-lane assertion (bench 9 of 11),8,,,,,,,,,,runs/protocol-reset.rst
+bench-fix,2026-12-25,670a28e,make bench and make bench-respin: bench 11 of 11 and 12 of 12 (bench_metablock_cycles 23258),8,,,,,,,,,,runs/protocol-reset.rst
+lane-late,2026-12-25,bb467d7,make test-lane-check: the lane with its result one cycle late stops the workload run on the lane's assertion; errors and resets pass in the simulator on the RTL,8,,,,,,,,,,runs/protocol-reset.rst
+reset-arc-probe,2026-12-25,5da3067,make reset-arc-probe: without the clear arcs no path and no model arc; with them 129.6 ps (+420.4) and an arc of 132.8 to 157.8 ps,8,,,,,,,,,,runs/protocol-reset.rst
+release-1.5 henc_compact,2026-12-25,f4bccd1,signed off with the release bars (PASS 29 / respin PASS 30); hand-off from 8c11c47; negative proof exit 2 (listed),8,,,+0.0271,0,met,+0.0124,,0,11957,runs/releases.rst
+release-1.5 henc f4bccd1,2026-12-25,f4bccd1,base sign-off with the release bars: FAIL on the record check alone (cell area and wire length beyond 2% and setup slack beyond 20 ps of release 1.4's),8,,,+0.0494,0,met,+0.0123,,0,11994,runs/releases.rst
+release-1.5 henc_1100 f4bccd1,2026-12-25,f4bccd1,base sign-off with the release bars PASS 29; the hot-spot check then stopped the make (93.74% below the listed 93.8% at 50 um),8,,,+0.0275,0,met,+0.0089,,0,11854,runs/releases.rst
+record-1.5,2026-12-25,31517ac,signoff run --only placement routing slack --record on the 1.0 GHz grade's base and respin layouts of release-1.5 (worktrees of their own; rows merged in e4dd108 and 11fbe6a),8,,,+0.0494,,,+0.0123,,0,11994,runs/signoff.csv
+release-1.5 henc_1100,2026-12-25,8567eba,laid out again (placed DEF equal to f4bccd1's); base PASS 29; the hot-spot check then stopped on the unlisted 94.90% at 75 um; remaining steps from ed5f764 with make -o on the layout: respin-room FAIL (+19.4 ps against 40) and respin PASS 30 and hand-off,8,,,+0.0275,0,met,+0.0089,,0,11854,runs/releases.rst
+release-1.5 henc,2026-12-25,e4dd108,base signed off with the release bars (PASS 29) on the layout of f4bccd1; respin from 11fbe6a PASS 30 (record 16 of 16 on the new rows); hand-off and negative proof exit 2 (listed) from 11fbe6a,8,,,+0.0494,0,met,+0.0123,,0,11994,runs/releases.rst
+test-check-handoff-1.5,2026-12-25,8c11c47,make test-check-handoff HANDOFF_REVISION=base OUTLINE=compact: the view check fails on its four bad targets (size keep-out reset arc FF below SS),8,,,,,,,,,,runs/protocol-reset.rst
+slew-1.5-compact,2026-12-25,f4bccd1,make macro-clocks-routed OUTLINE=compact on release-1.5: partner table clock pin 54.4 ps at TT (no gate; 26 pins none over 60 ps),8,,,,,,,,,,runs/releases.rst
+hotspot-macro-run-1.5,2026-12-25,11fbe6a,make hotspot-macro-run on release-1.5: keep-out 80.32% at 50 um (henc) and 80.53% (compact at f4bccd1),8,,,,,,,,,,runs/releases.rst
+ci-24,2026-12-25,628346d,.ci/run on a clean clone with an empty HOME: passed in 1885 s at nice 10 beside two release sign-off runs; every placed DEF is release 1.5's,8,,,,,,,,,,README.md

@@ -14,39 +14,38 @@ to the later table entry and the status reply gains a sticky length-limit bit.
 
 ![Routed layout of henc, 1.0 GHz grade](doc/henc_layout_small.png)
 
-Routed base of the 1.0 GHz grade, run `release-1.4-1000`, drawn by `make picture-route` (`PICTURE_WIDTH=800`).
-Full-size pictures of all three layouts, their density maps and a macro clock gate's close-up are in `doc/` (run
-record Releases, section Pictures).
+Routed base of the 1.0 GHz grade, run `release-1.5`, drawn by `make picture-route` (`PICTURE_WIDTH=800`).
+Full-size pictures of all layouts and density maps are in `doc/`.
 
 ## Results
 
-Release 1.4 is commit 782fc00, which puts a clock gate in front of every macro clock but the partner table's to
-meet the power goals. Both revisions of all three layouts were built from clean checkouts of it by `make signoff
-THREADS=5 SIGNOFF_FLAGS=--release`, which applies the release limits. Each column's figures come from the reports
-and logs of its run.
+Release 1.5 mends two status-bit faults and the cost lane's reset check, and times the fall of `tok_ready` and
+`out_valid` behind their reset pins. Its layouts come from commit f4bccd1 at `THREADS=5`, signed off with
+`SIGNOFF_FLAGS=--release` (run `release-1.5`). Later commits record new sign-off and hot-spot figures, which no
+layout stage reads. The run record Releases gives each run's commit and reports, and earlier releases.
 
 | Target | Limit | `henc` | `henc_1100` | `henc_compact` |
 | --- | --- | --- | --- | --- |
-| Run | | `release-1.4-1000` | `release-1.4` | `release-1.4` |
 | Sign-off, base / respin | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS |
-| Setup, func, SS / TT / FF | at least 0 | +23.9 / +275.5 / +333.8 ps | +32.1 / +209.4 / +256.1 ps | +27.3 / +254.3 / +329.4 ps |
-| Hold, func, SS / TT / FF | at least 0 | +21.8 / +17.1 / +9.8 ps | +17.4 / +17.3 / +9.4 ps | +28.9 / +20.9 / +12.6 ps |
+| Setup, func, SS / TT / FF | at least 0 | +49.4 / +254.0 / +319.6 ps | +27.5 / +215.7 / +272.6 ps | +27.1 / +233.6 / +322.5 ps |
+| Hold, func, SS / TT / FF | at least 0 | +31.8 / +19.2 / +12.3 ps | +31.0 / +18.5 / +8.9 ps | +32.7 / +19.2 / +12.4 ps |
+| Reset pin to `tok_ready` / `out_valid` fall, SS | within the reset bound | 397.1 / 304.0 ps | 369.3 / 307.1 ps | 344.0 / 337.8 ps |
 | Count-to-build cycles, workload | at most 50,000 | 23,258 | 23,258 | 23,258 |
-| Workload power at SS (estimate) | at most 90 mW (`henc_1100` 95) | 82.5 mW | 86.2 mW | 82.3 mW |
-| SLVT share of the routed cells | at most 28% | 8.2% | 8.6% | 5.7% |
+| Workload power at SS (estimate) | at most 90 mW (`henc_1100` 95) | 82.5 mW | 86.3 mW | 82.7 mW |
+| SLVT share of the routed cells | at most 28% | 8.4% | 8.2% | 7.6% |
 | Static IR drop, VDD / VSS | at most 2.5% | 1.33% / 1.45% | 1.44% / 1.56% | 1.35% / 1.56% |
-| Synthesized cells, buffers and ties aside | at most 150,000 | 67,735 | 68,417 | 67,735 |
+| Synthesized cells, buffers and ties aside | at most 150,000 | 67,919 | 68,537 | 67,919 |
 | Die | 56,400 to 56,950 um2 (compact 47,400 to 48,000) | 56,949 um2 | 56,949 um2 | 47,955 um2 |
 | Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Keep-out at the hot spot, 50 um substrate | at least 95% of the peak rise | 93.90%, missed | 93.93%, missed | 92.67%, missed |
-| Spare cells, farthest cell from a group | at least 2%, within 25 um | 2.20%, 19.6 um | 2.20%, 20.0 um | 2.34%, 17.6 um |
+| Keep-out at the hot spot, 50 um substrate | at least 95% of the peak rise | 93.92%, missed | 93.74%, missed | 93.67%, missed |
+| Spare cells, farthest cell from a group | at least 2%, within 25 um | 2.12%, 19.9 um | 2.16%, 20.1 um | 2.34%, 17.9 um |
 | Respin: spare cells (tie, sticky), XOR below M1, proofs | at most 30 a change, empty, exit 0 | 1, 2, empty, exit 0 | 1, 2, empty, exit 0 | 1, 2, empty, exit 0 |
-| Running minimum with the tie stage | at least 40 ps | +89.5 ps | +73.3 ps | +63.2 ps |
+| Running minimum with the tie stage | at least 40 ps (our own) | +119.7 ps | +19.4 ps, missed | +56.6 ps |
 
-The cycle count is the sustained workload's largest count-to-build latency on the RTL bench. The respin's spare
-cells are counted for each of its two changes, and its layers below M1 must equal the base's. The running minimum
-is the setup slack of the minimum search over the best-partner table with the respin's tie change in place.
-Releases 1.0 to 1.3 and release 1.4's details are in the run record Releases.
+The reset falls are timed against one core period less the port's output budget. The cycle count is the
+workload's largest count-to-build latency on the RTL bench. The respin's spare cells count for each change,
+and its layers below M1 must equal the base's. The running minimum is the setup slack of the minimum
+search with the respin's tie change in place.
 
 ## Building and testing
 
@@ -57,15 +56,15 @@ test command, which CI runs from a clean checkout, is
 
 For the 1.0 GHz grade it runs the sign-off command's lock, bench, mutant and coverage checks, synthesis, the layout
 flow through global placement, the placed netlist's equivalence proof, the early sign-off check, our own floorplan,
-reset and scan shift checks (each also on a bad input) and the model's cases. The other two layouts run the layout
-steps and checks in makes of their own beside it. Every placed DEF must match release 1.4's byte for byte. CI took
-782 s on a clean clone of 4b5bc6d with an empty HOME (run `ci-22`).
+reset, scan shift, reset arc and cost-lane checks (each also on a bad input) and the model's cases. The other two
+layouts run the layout steps and checks in makes of their own beside it. Every placed DEF must match release 1.5's
+byte for byte. CI took 1,885 s on a clean clone of 628346d with an empty HOME, beside two sign-off runs (run
+`ci-24`).
 
 `make signoff` rebuilds both revisions of a layout from scratch to GDS, signs both off and writes the hand-off
 views (`make handoff`, see the integration notes). Add `GRADE=1100` or `OUTLINE=compact` for the other layouts and
 `SIGNOFF_FLAGS=--release` for the release limits. DEVELOPERS.md lists what each make runs. One make needs about 22
-GiB at its peak, so two side by side fit in 47 GiB and three do not (run `release-1.4-1000`, run record Power
-recovery).
+GiB at its peak, so two side by side fit in 47 GiB and three do not (run record Power recovery).
 
 The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools
 listed in [tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator, `patch` and Python 3. `make
@@ -73,24 +72,23 @@ check-tools` lists anything missing.
 
 ## Status
 
-The block is not signed off: two checks of our own, `hotspot_ratio` and `respin_negative_proof`, miss their targets
-and stand in `signoff/pending`, while the sign-off command passes on both revisions of all three layouts. The scan
-shift check of the macro clock gates' test enable, added later, passed on all three layouts (run `scan-gates`).
+The block is not signed off. The sign-off command passes on both revisions of all three layouts, but checks of our own stay open:
 
-- `hotspot_ratio`: the thermal monitor's keep-out misses 95% of the peak rise at a 50 um substrate on every layout
-  (table), and each layout lists its own figure, below which its check fails. The peak lies in or below the cost
-  table, just south of the keep-out, and no arrangement tried comes closer (run record Keep-out in a spine between
-  columns B and C). With each macro at its power-run figure, the keep-out reads 80.35% on the 1.0 GHz grade (run
-  `hotspot-macro-run`, design review row 53).
-- `respin_negative_proof`: the proof of the respin netlist against the unpatched RTL ends with no answer (exit 2)
-  instead of a counterexample (run `release-1.4-1000`). The bench tells the revisions apart (run record Respin
+- `hotspot_ratio` (in `signoff/pending`): the monitor's keep-out misses 95% of the peak rise at a 50 um substrate
+  on every layout, and at 75 um on the 1.1 GHz grade (table). Each layout lists its own figure, below which its
+  check fails. The peak lies in the cost table, and no arrangement tried comes closer (run record Keep-out in a
+  spine between columns B and C). With each macro at its power-run figure, the 1.0 GHz keep-out reads 80.32%.
+- `respin_negative_proof` (in `signoff/pending`): the proof of each respin netlist against the unpatched RTL ends
+  with no answer (exit 2) instead of a counterexample. The bench tells the revisions apart (run record Respin
   stages on the routed base, section Negative proof from a reset).
+- The 1.1 GHz grade's running minimum with the tie stage has +19.4 ps against our own 40 ps (design review row
+  35), so `make signoff GRADE=1100` stops at `make respin-room`.
 
-The power goals are met on the kit's abstract macro model, which charges clock energy on every edge. Compiled SRAMs
-gate their own clocks, so on them the macro clock gates of release 1.4 would save about nothing. Other weaknesses
-are listed: the compact outline's ungated partner table clock pin, with 54.0 ps of slew at TT against our own 60 ps
-stop (design review row 63, run `power-final`), no memory test port (row 68), and two surviving mutants with one
-set aside (run `release-1.4-1000`, `tb/README.rst`).
+The power goals are met on the kit's abstract macro model, which charges clock energy on every edge; compiled
+SRAMs gate their own clocks, so the macro clock gates would save about nothing there. Other weaknesses: the
+compact outline's ungated partner table clock pin, with 54.4 ps of slew at TT against our own 60 ps stop (design
+review row 63), no memory test port (row 68), and two surviving mutants with one set aside (`tb/README.rst`). The
+figures come from run `release-1.5`.
 
 ## Repository
 
