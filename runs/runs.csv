@@ -80,3 +80,4 @@ test-check-handoff-1.5,2026-12-25,8c11c47,make test-check-handoff HANDOFF_REVISI
 slew-1.5-compact,2026-12-25,f4bccd1,make macro-clocks-routed OUTLINE=compact on release-1.5: partner table clock pin 54.4 ps at TT (no gate; 26 pins none over 60 ps),8,,,,,,,,,,runs/releases.rst
 hotspot-macro-run-1.5,2026-12-25,11fbe6a,make hotspot-macro-run on release-1.5: keep-out 80.32% at 50 um (henc) and 80.53% (compact at f4bccd1),8,,,,,,,,,,runs/releases.rst
 ci-24,2026-12-25,628346d,.ci/run on a clean clone with an empty HOME: passed in 1885 s at nice 10 beside two release sign-off runs; every placed DEF is release 1.5's,8,,,,,,,,,,README.md
+ci-25,2026-12-25,cb70381,.ci/run on a clean clone with an empty HOME on a quiet machine: passed in 1410 s (mutants 532 s); every placed DEF is release 1.5's,8,,,,,,,,,,README.md
