@@ -144,9 +144,29 @@ respin-room: export ROOM_DB := $(BUILD)/respin/henc_tie.odb
 respin-room: export ROOM_SPEF := $(ROOM_SPEF)
 respin-room: $(BUILD)/respin/henc_tie.odb $(ROOM_SPEF) $(ROUTE_DIR)/henc_final.def flow/respin_room.tcl \
 		flow/respin_reach.tcl
-	$(call route_stage,flow/respin_room.tcl,respin_room)
+	$(call route_stage,flow/respin_room.tcl,respin_room) || $(MAKE) --no-print-directory respin-room-judge
 	$(call route_stage,flow/respin_reach.tcl,respin_reach)
 	@grep -h '^ROOM' $(ROUTE_DIR)/respin_room.log $(ROUTE_DIR)/respin_reach.log
+
+# A running minimum under the respin's slack is reported as open, and lets the build go on, only when it is the
+# timing session's one fault, signoff/pending lists respin_room and the reading is at or above the grade's listed
+# figure (RESPIN_ROOM_LISTED, in ps). Anything else stops it.
+.PHONY: respin-room-judge test-respin-room-listed
+respin-room-judge:
+	@faults=$$(sed -n 's/.*ROOM FAIL //p' $(ROUTE_DIR)/respin_room.log); \
+	slack=$$(sed -n 's/^ROOM running minimum setup slack \([-0-9.]*\) ps.*/\1/p' $(ROUTE_DIR)/respin_room.log); \
+	if echo "$$faults" | grep -qx 'running minimum has under [0-9.]* ps' && [ -n "$$slack" ] \
+		&& [ -n "$(RESPIN_ROOM_LISTED)" ] && grep -q '^respin_room ' signoff/pending \
+		&& awk -v s="$$slack" -v l="$(RESPIN_ROOM_LISTED)" 'BEGIN { exit !(s + 0 >= l + 0) }'; then \
+		echo "OPEN respin-room: the running minimum's $$slack ps is listed in signoff/pending (respin_room) at $(RESPIN_ROOM_LISTED) ps"; \
+	else echo "FAIL respin-room: $${faults:-no fault read}, running minimum $${slack:-unread} ps, listed $(or $(RESPIN_ROOM_LISTED),nothing)"; \
+		exit 1; fi
+
+# The bad input is the same reading against a listed figure 1 ps above it, which must fail.
+test-respin-room-listed:
+	@slack=$$(sed -n 's/^ROOM running minimum setup slack \([-0-9.]*\) ps.*/\1/p' $(ROUTE_DIR)/respin_room.log); \
+	test -n "$$slack"; \
+	! $(MAKE) --no-print-directory respin-room-judge RESPIN_ROOM_LISTED=$$(awk -v s="$$slack" 'BEGIN { print s + 1 }')
 
 # CHECKS
 VT_LIMIT = 28
