@@ -387,7 +387,8 @@ does not time a changed netlist, it says so.
        and +70.7 ps in ``make respin-room`` on the tie stage's database. The partner table's enable has +41.1
        ps. The plan keeps both paths on one table clock target, as it says. Open again on release 1.5: ``make
        respin-room`` reads +19.4 ps from ``u_seq.minimum_cost[19]`` to ``u_seq.minimum_cost[21]`` (the tie gate's
-       own path +231.2 ps, run ``release-1.5``), under the 40 ps, and the grade's make stops there.
+       own path +231.2 ps, run ``release-1.5``), under the 40 ps. ``signoff/pending`` lists it (``respin_room``)
+       with the grade's figure of 19.0 ps, below which the check fails.
      - the grade's sign-off at SS (func), and ``make respin-room`` (tie stage's database, sign-off SS parasitics,
        row 36)
    * - 36

@@ -71,17 +71,18 @@ check-tools` lists anything missing.
 
 ## Status
 
-The block is not signed off. The sign-off command passes on both revisions of all three layouts, but checks of our own stay open:
+The block is not signed off. The sign-off command passes on both revisions of all three layouts, but three checks
+of our own miss and stand in `signoff/pending`:
 
-- `hotspot_ratio` (in `signoff/pending`): the monitor's keep-out misses 95% of the peak rise at a 50 um substrate
+- `hotspot_ratio`: the monitor's keep-out misses 95% of the peak rise at a 50 um substrate
   on every layout, and at 75 um on the 1.1 GHz grade (table). Each layout lists its own figure, below which its
   check fails. The peak lies in the cost table, and no arrangement tried comes closer (run record Keep-out in a
   spine between columns B and C). With each macro at its power-run figure, the 1.0 GHz keep-out reads 80.32%.
-- `respin_negative_proof` (in `signoff/pending`): the proof of each respin netlist against the unpatched RTL ends
+- `respin_negative_proof`: the proof of each respin netlist against the unpatched RTL ends
   with no answer (exit 2) instead of a counterexample. The bench tells the revisions apart (run record Respin
   stages on the routed base, section Negative proof from a reset).
-- The 1.1 GHz grade's running minimum with the tie stage has +19.4 ps against our own 40 ps (design review row
-  35), so `make signoff GRADE=1100` stops at `make respin-room`.
+- `respin_room`: the 1.1 GHz grade's running minimum with the tie stage has +19.4 ps against our own 40 ps
+  (design review row 35). The grade lists 19.0 ps, below which its check fails.
 
 The power goals are met on the kit's abstract macro model, which charges clock energy on every edge; compiled
 SRAMs gate their own clocks, so the macro clock gates would save about nothing there. Other weaknesses: the
