@@ -132,8 +132,10 @@ the runs, ``du`` read 17, 12 and 10 GiB in the three build folders.
 The 1.1 GHz grade's running minimum with the tie stage misses our own 40 ps stop (design review row 35): the worst
 path through the minimum search runs from ``u_seq.minimum_cost[19]`` to ``u_seq.minimum_cost[21]`` at +19.4 ps
 with the base's SS parasitics, where release 1.4 read +73.3 ps on another path. The tie gate's own path has
-+231.2 ps. The check stops ``make signoff GRADE=1100`` before the respin; its remaining checks and the respin's
-sign-off and hand-off ran after it in make calls of their own, and the miss stays open.
++231.2 ps. The check stopped the grade's make before the respin; its remaining checks and the respin's sign-off
+and hand-off ran after it in make calls of their own. Commit 75d4598 lists the miss in ``signoff/pending``
+(``respin_room``) with the grade's figure of 19.0 ps, below which the check still fails: on this layout it then
+reports the miss as open, and its bad input, the same reading against 20.4 ps, fails (run ``room-listed``).
 
 Pictures
 ~~~~~~~~
