@@ -83,3 +83,4 @@ ci-24,2026-12-25,628346d,.ci/run on a clean clone with an empty HOME: passed in 
 ci-25,2026-12-25,cb70381,.ci/run on a clean clone with an empty HOME on a quiet machine: passed in 1410 s (mutants 532 s); every placed DEF is release 1.5's,8,,,,,,,,,,README.md
 room-listed,2026-12-25,75d4598,make respin-room test-respin-room-listed GRADE=1100 on the layout of release-1.5 (make -o on the layout): OPEN at +19.4 ps against the listed 19.0 ps; the bad input at 20.4 ps fails,8,,,,,,,,,,runs/releases.rst
 record-1.5 respin first try,2026-12-25,31517ac,signoff run --only placement routing slack --record on henc_respin stopped by its starter after 5 min because free memory fell to 4 GiB beside two sign-off runs; run again after the compact respin ended,8,,,,,,,,,,runs/signoff.csv
+ci-26,2026-12-25,eca17c5,.ci/run on a clean clone with an empty HOME on a quiet machine: passed in 1359 s; every placed DEF is release 1.5's,8,,,,,,,,,,README.md
