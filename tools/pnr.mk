@@ -4,7 +4,8 @@ THREADS ?= 8
 PLACE_DIR = $(BUILD)/place
 PLACE_NETLIST ?= $(BUILD)/synth/henc.v
 PLACE_SDC ?= constraints/henc_func.sdc
-PLACE_SDC_FILES = $(PLACE_SDC) constraints/henc_common.sdc constraints/henc_grade.sdc
+PLACE_SDC_FILES = $(PLACE_SDC) constraints/henc_common.sdc constraints/henc_grade.sdc \
+	$(filter-out $(PLACE_SDC),constraints/henc_func.sdc)
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
 
 # $(call laypnr_stage,SCRIPT,LOG): runs one stage of the layout flow and shows the end of its log on failure.

@@ -6,8 +6,9 @@ PLACE_DIR ?= $(BUILD)/place
 ROUTE_DIR ?= $(BUILD)/route
 ROUTE_SDC ?= constraints/henc_func.sdc
 ROUTE_SHIFT_SDC ?= constraints/henc_shift.sdc
+# A layout SDC of a grade's own sources henc_func.sdc, which then counts among the inputs too.
 ROUTE_COMMON = flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS) $(ROUTE_SDC) $(ROUTE_SHIFT_SDC) \
-	constraints/henc_common.sdc constraints/henc_grade.sdc
+	constraints/henc_common.sdc constraints/henc_grade.sdc $(filter-out $(ROUTE_SDC),constraints/henc_func.sdc)
 FINISH_FROM ?= route
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -17,11 +18,12 @@ ROUTE_MACROS = $(call cfg_list,macro_cells)
 ROUTE_LEFS = $(foreach vt,$(ROUTE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach cell,$(ROUTE_MACROS),$(PLATFORM_DIR)/lef/$(cell).lef)
 
-# $(call route_stage,SCRIPT,LOG): one laypnr session of the back end.
+# $(call route_stage,SCRIPT,LOG[,SDC]): one laypnr session of the back end, with the layout's functional SDC
+# or the one given.
 define route_stage
 	mkdir -p $(ROUTE_DIR)
 	THREADS=$(THREADS) PLACE_DIR=$(PLACE_DIR) ROUTE_DIR=$(ROUTE_DIR) FINISH_FROM=$(FINISH_FROM) \
-		SDC_FILE=$(ROUTE_SDC) SHIFT_SDC_FILE=$(ROUTE_SHIFT_SDC) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+		SDC_FILE=$(or $(3),$(ROUTE_SDC)) SHIFT_SDC_FILE=$(ROUTE_SHIFT_SDC) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 		laypnr -exit $(1) > $(ROUTE_DIR)/$(2).log 2>&1 || (tail -30 $(ROUTE_DIR)/$(2).log; exit 1)
 endef
 
@@ -136,37 +138,19 @@ $(ROUTE_DIR)/henc_route_gate.png: $(ROUTE_DIR)/henc_final.def flow/picture.tcl f
 
 # ROOM FOR THE RESPIN
 # The paths that the respin changes, timed on the tie stage's database with the sign-off run's SS parasitics of
-# the base at the grade's period, and the nearest spare group with the cells of each change on the base.
+# the base at the grade's period, and the nearest spare group with the cells of each change on the base. They
+# read the sign-off's functional SDC, whatever the layout's stages read.
 ROOM_SPEF ?= $(BUILD)/signoff/henc/parasitics/SS.spef
+ROOM_SDC = constraints/henc_func.sdc
 
 .PHONY: respin-room
 respin-room: export ROOM_DB := $(BUILD)/respin/henc_tie.odb
 respin-room: export ROOM_SPEF := $(ROOM_SPEF)
 respin-room: $(BUILD)/respin/henc_tie.odb $(ROOM_SPEF) $(ROUTE_DIR)/henc_final.def flow/respin_room.tcl \
 		flow/respin_reach.tcl
-	$(call route_stage,flow/respin_room.tcl,respin_room) || $(MAKE) --no-print-directory respin-room-judge
-	$(call route_stage,flow/respin_reach.tcl,respin_reach)
+	$(call route_stage,flow/respin_room.tcl,respin_room,$(ROOM_SDC))
+	$(call route_stage,flow/respin_reach.tcl,respin_reach,$(ROOM_SDC))
 	@grep -h '^ROOM' $(ROUTE_DIR)/respin_room.log $(ROUTE_DIR)/respin_reach.log
-
-# A running minimum under the respin's slack is reported as open, and lets the build go on, only when it is the
-# timing session's one fault, signoff/pending lists respin_room and the reading is at or above the grade's listed
-# figure (RESPIN_ROOM_LISTED, in ps). Anything else stops it.
-.PHONY: respin-room-judge test-respin-room-listed
-respin-room-judge:
-	@faults=$$(sed -n 's/.*ROOM FAIL //p' $(ROUTE_DIR)/respin_room.log); \
-	slack=$$(sed -n 's/^ROOM running minimum setup slack \([-0-9.]*\) ps.*/\1/p' $(ROUTE_DIR)/respin_room.log); \
-	if echo "$$faults" | grep -qx 'running minimum has under [0-9.]* ps' && [ -n "$$slack" ] \
-		&& [ -n "$(RESPIN_ROOM_LISTED)" ] && grep -q '^respin_room ' signoff/pending \
-		&& awk -v s="$$slack" -v l="$(RESPIN_ROOM_LISTED)" 'BEGIN { exit !(s + 0 >= l + 0) }'; then \
-		echo "OPEN respin-room: the running minimum's $$slack ps is listed in signoff/pending (respin_room) at $(RESPIN_ROOM_LISTED) ps"; \
-	else echo "FAIL respin-room: $${faults:-no fault read}, running minimum $${slack:-unread} ps, listed $(or $(RESPIN_ROOM_LISTED),nothing)"; \
-		exit 1; fi
-
-# The bad input is the same reading against a listed figure 1 ps above it, which must fail.
-test-respin-room-listed:
-	@slack=$$(sed -n 's/^ROOM running minimum setup slack \([-0-9.]*\) ps.*/\1/p' $(ROUTE_DIR)/respin_room.log); \
-	test -n "$$slack"; \
-	! $(MAKE) --no-print-directory respin-room-judge RESPIN_ROOM_LISTED=$$(awk -v s="$$slack" 'BEGIN { print s + 1 }')
 
 # CHECKS
 VT_LIMIT = 28
