@@ -14,8 +14,9 @@ else ifeq ($(GRADE),1100)
 LEVEL := henc_1100
 DEFAULT_BUILD := build/1100
 export HENC_CORE_PERIOD := 909
-# The running minimum with the tie stage that signoff/pending lists for this grade (respin_room), in ps
-RESPIN_ROOM_LISTED := 19.0
+# The grade's layout stages time the running minimum with the respin's tie stage applied and 40 ps in hand
+PLACE_SDC := constraints/henc_func_tie.sdc
+ROUTE_SDC := constraints/henc_func_tie.sdc
 else
 $(error GRADE must be 1000 or 1100)
 endif
@@ -143,7 +144,7 @@ signoff: signoff-base signoff-respin handoff test-eqcheck-respin
 signoff-base: gds picture-route check-routed check-vt check-spares test-check-vt test-check-spares \
 		scan-shift-final reset-xcheck-rtl reset-xcheck-synth
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/henc
-	$(MAKE) check-hotspot $(HOTSPOT_TEST) respin-room $(ROOM_TEST) check-power-gates test-check-power-gates
+	$(MAKE) check-hotspot $(HOTSPOT_TEST) respin-room check-power-gates test-check-power-gates
 
 signoff-respin: eco-respin route-respin gds-respin eqcheck-tie eqcheck-respin test-eqcheck-difference \
 		xor-below-m1 test-xor-below-m1 spare-use test-spare-use spare-map test-spare-map
@@ -183,7 +184,6 @@ HOTSPOT_DIR = $(BUILD)/check-hotspot
 HOTSPOT_POWER ?= $(BUILD)/signoff/henc/power/instances.tsv
 RELEASE_1_0 = e4c7565
 # The bad input is the same for both grades, so only the released grade's build makes it.
-ROOM_TEST := $(if $(RESPIN_ROOM_LISTED),test-respin-room-listed)
 HOTSPOT_TEST := $(if $(filter 1000-released,$(GRADE)-$(OUTLINE)),test-check-hotspot) test-check-hotspot-listed
 RELEASE_1_0_DIR = $(BUILD)/release-1.0
 
