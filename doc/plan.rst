@@ -604,7 +604,11 @@ Means by class
   base with the tie stage applied: ``make respin-room`` times the tie stage's database with the sign-off run's
   SS parasitics of the base at the grade's period. Its means are the partner table's clock target, the Vt swap
   and sizing on ``min_select`` and the enables of the ``minimum_*`` registers, and the region that holds them
-  between the tables' pins.
+  between the tables' pins. The tie term is a constant in the base, so no step of the layout sees the loop as the tie
+  stage has it unless told: the grade's placement, clock tree, routing and ECO stages read
+  ``constraints/henc_func_tie.sdc``, which holds the tie gate's input at 1 and gives the loop's registers 40 ps
+  more of setup uncertainty, so that those means work on the loop with the 40 ps in hand. Synthesis, sign-off,
+  the hand-off and ``make respin-room`` read the plain constraints.
 * Work tables and tree build: the work macros' clock target, as for the cost table, and sizing.
 * Sequencer: sizing and Vt swap.
 * Token port: nothing beyond the input buffer, with 68 ps left.

@@ -103,3 +103,67 @@ on the same layout passed, at 130.18 mW and 1.72% of drop. The respin's full sig
 before the record rows existed, passed 29 checks and failed only the record. A hand-off of that working build
 stopped on the base's missing IR log, while the respin's view checks passed. All of it passed in run
 ``release-1.2`` (run record Release 1.2).
+
+Running minimum with the tie stage, laid out again in release 1.5
+-----------------------------------------------------------------
+
+Release 1.5's layout of the grade (run ``release-1.5``, placed DEF of f4bccd1) read +19.4 ps on the running
+minimum with the tie stage, against +73.3 ps in release 1.4 and the plan's 40 ps, and 93.74% and 94.90% at the
+keep-out at 50 and 75 um, against 93.93% and 95.06%. The grade's checks were then lowered to those readings
+(8567eba, ed5f764, 2b1ac04, 75d4598). This section is the reading of that miss and the layout made again; the
+checks are restored (99777e0, fd618fe, 6662c1a).
+
+Reading (run ``tie-diagnosis``). Timing sessions of the router on release 1.5's databases with the sign-off run's
+SS parasitics and the committed ``constraints/henc_func.sdc`` at 909 ps:
+
+* On the tie stage's database, the worst path through ``u_seq.u_min`` into the ``u_seq.minimum_*`` registers
+  runs from ``minimum_cost[19]`` to ``minimum_cost[21]`` at +19.4 ps through the equal compare: an R-flavour
+  XOR2x2, OR5x1, AND4x1 and OR5x1 chain (75.1 and 71.8 ps for the two OR5x1), then ``u_seq.u_min/_175_`` and
+  the enable's fan-out (an OR2x2 driving 23 pins and an INVx3 driving 15). The capture clock reaches
+  ``minimum_cost[21]`` 54.8 ps before the launch clock reaches ``minimum_cost[19]`` (234.0 against 288.8 ps,
+  9.4 ps of it given back as reconvergence pessimism).
+* On the base's routed database, the same query gives +65.5 ps, and the base sign-off's worst path into
+  ``minimum_cost[21]`` has +70.3 ps, from the partner table: the equal compare is not timed there, since its
+  only way out is the tie gate, whose other input (later_wins) the base drives from a tie-low cell.
+* With a case analysis of 1 on that input (``u_seq.u_min/_133_/B``), set either on the tie-low cell's output
+  or on the gate's pin, the base's database reads +19.44 ps on the same path, as the tie stage's does.
+
+So no stage of the layout had ever timed the loop as the tie stage has it: not the placement, the clock tree's
+skew, nor any repair, in this release or in release 1.4, whose +73.3 ps came from where the other paths put the
+cells and the clocks. The two inputs that changed in release 1.5 (the mended ingress in the netlist, and the
+clear arcs that the reset bound now reaches through) were not measured apart, since either only moved a loop
+that nothing held. Setup uncertainty on the capture registers' clock pins works in these sessions: 70 ps there
+moves the same path from +19.44 to -20.56 ps.
+
+Change. ``constraints/henc_func_tie.sdc`` (fd618fe) reads ``constraints/henc_func.sdc``, sets 1 on every input
+of ``u_seq.u_min`` driven by a tie-low cell and gives the clock pins of the ``u_seq.minimum_*`` registers
+70 ps of setup uncertainty, 40 ps over the clock's. The grade's placement, clock tree, routing and ECO stages read
+it; synthesis, sign-off, the hand-off and ``make respin-room`` do not. The outline, pins, macros, keep-out and RTL
+are unchanged, and the netlist is the one of release 1.5 (68,594 cells).
+
+Trial (run ``tie-trial1``, a clean build of these files at ``THREADS=5``, then ``signoff run --only
+slack,power``):
+
+=====================================  ===================  ===================
+Figure, 1.1 GHz grade                  Release 1.5          tie-trial1
+=====================================  ===================  ===================
+Placed setup WNS at SS (layout's)      -44.7 ps             -146.5 ps, on the
+                                                            tightened loop
+Clock tree setup WNS at SS (layout's)  +16.2 ps             +11.7 ps
+Routed setup WNS at SS (router's)      +19.8 ps             +18.1 ps
+Setup at SS, sign-off parasitics       +27.5 ps             +24.0 ps
+Hold at FF, sign-off parasitics        +8.9 ps              +12.7 ps
+``make respin-room``, running minimum  +19.4 ps             +133.9 ps
+``make respin-room``, tie gate         +231.2 ps            +280.4 ps
+Workload power at SS                   86.3 mW              86.3 mW
+Keep-out, 50 um / 75 um substrate      93.74% / 94.90%      93.95% / 95.08%
+Repair cells added (area)              9,458 (641.7 um2)    9,798 (692.2 um2)
+Cell area, sign-off placement check    11,854 um2           11,969 um2
+Routed wire length (router's)          775,254 um           775,641 um
+=====================================  ===================  ===================
+
+The new worst path of the loop runs from ``minimum_cost[13]`` to ``minimum_index[5]`` through the compare's AO32
+and OA331 cells and an OR5x1 in SLVT, with the enable driven by two OR2x6 and an INVx3 in SLVT; its capture clock
+still comes 44.8 ps before its launch. The placed DEF (b81bdef7...) is the one that the release checkout of 6662c1a
+gave (run ``release-1.5-1100``). The hot-spot figures of the sign-off power moved with the new placement, not by
+any setting for them; the margins over 93.8% and 95% are 0.15 and 0.08 points.

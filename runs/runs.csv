@@ -84,3 +84,5 @@ ci-25,2026-12-25,cb70381,.ci/run on a clean clone with an empty HOME on a quiet 
 room-listed,2026-12-25,75d4598,make respin-room test-respin-room-listed GRADE=1100 on the layout of release-1.5 (make -o on the layout): OPEN at +19.4 ps against the listed 19.0 ps; the bad input at 20.4 ps fails,8,,,,,,,,,,runs/releases.rst
 record-1.5 respin first try,2026-12-25,31517ac,signoff run --only placement routing slack --record on henc_respin stopped by its starter after 5 min because free memory fell to 4 GiB beside two sign-off runs; run again after the compact respin ended,8,,,,,,,,,,runs/signoff.csv
 ci-26,2026-12-25,eca17c5,.ci/run on a clean clone with an empty HOME on a quiet machine: passed in 1359 s; every placed DEF is release 1.5's,8,,,,,,,,,,README.md
+tie-diagnosis,2026-12-25,c826cb0,timing sessions of the router in a scratch folder on release-1.5's 1.1 GHz tie-stage and base databases with the sign-off SS parasitics: +19.4 ps on the tie stage; +65.5 ps on the base; +19.44 ps on the base with 1 on u_seq.u_min/_133_/B; -20.56 ps with 70 ps setup uncertainty on the capture clock pin,8,,,,,,,,,,runs/grade-1100.rst
+tie-trial1,2026-12-25,6662c1a,1.1 GHz grade laid out with the tie stage's timing (the files of fd618fe and 6662c1a uncommitted on c826cb0) at THREADS=5 and signoff --only slack power: respin-room +133.9 ps; keep-out 93.95% / 95.08%; cell area 11969 um2 by --only placement,8,68594,55.6,+0.0240,0,met,+0.0127,,0,11969,runs/grade-1100.rst
