@@ -14,33 +14,33 @@ henc,synth_cells,67795
 henc,timed_endpoints,53438
 henc,wire_length_um,790092
 henc_1100,bench_metablock_cycles,23258
-henc_1100,cell_area_um2,11786.5
+henc_1100,cell_area_um2,11969.2
 henc_1100,core_area_um2,54888.8
 henc_1100,die_area_um2,56949.2
 henc_1100,excepted_endpoints,68
 henc_1100,exceptions,11
-henc_1100,hold_slack_ns,0.009362
+henc_1100,hold_slack_ns,0.012678
 henc_1100,max_delays_ns,0.909
 henc_1100,period_ns,0.909
 henc_1100,power_mw,86.1804
-henc_1100,setup_slack_ns,0.032122
+henc_1100,setup_slack_ns,0.023985
 henc_1100,synth_cells,68472
 henc_1100,timed_endpoints,53442
-henc_1100,wire_length_um,768561
+henc_1100,wire_length_um,775642
 henc_1100_respin,bench_metablock_cycles,23258
-henc_1100_respin,cell_area_um2,11786.5
+henc_1100_respin,cell_area_um2,11969.2
 henc_1100_respin,core_area_um2,54888.8
 henc_1100_respin,die_area_um2,56949.2
 henc_1100_respin,excepted_endpoints,68
 henc_1100_respin,exceptions,11
-henc_1100_respin,hold_slack_ns,0.009362
+henc_1100_respin,hold_slack_ns,0.012678
 henc_1100_respin,max_delays_ns,0.909
 henc_1100_respin,period_ns,0.909
 henc_1100_respin,power_mw,86.1249
-henc_1100_respin,setup_slack_ns,0.032122
+henc_1100_respin,setup_slack_ns,0.023985
 henc_1100_respin,synth_cells,68722
 henc_1100_respin,timed_endpoints,53442
-henc_1100_respin,wire_length_um,768619
+henc_1100_respin,wire_length_um,775726
 henc_compact,bench_metablock_cycles,23258
 henc_compact,cell_area_um2,11970.7
 henc_compact,core_area_um2,46065.5
