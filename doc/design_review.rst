@@ -381,14 +381,13 @@ does not time a changed netlist, it says so.
        wherever the clock goes. The tie stage's database with the base's SS parasitics gives the same +1.1 and
        +163.2 ps. The swap's gain is an estimate, not a timed swap.
      - high
-     - Met on trial 1 (run ``grade-1100-trial1``, runs/grade-1100.rst): synthesis at 909 ps and the partner
-       table's clock one tree level up (-9.7 ps from the registers' mean at SS, against +78.8 ps on
-       ``release-1.1``), with the layout's own repair, give the loop +71.6 ps at SS on the sign-off parasitics
-       and +70.7 ps in ``make respin-room`` on the tie stage's database. The partner table's enable has +41.1
-       ps. The plan keeps both paths on one table clock target, as it says. Open again on release 1.5: ``make
-       respin-room`` reads +19.4 ps from ``u_seq.minimum_cost[19]`` to ``u_seq.minimum_cost[21]`` (the tie gate's
-       own path +231.2 ps, run ``release-1.5``), under the 40 ps. ``signoff/pending`` lists it (``respin_room``)
-       with the grade's figure of 19.0 ps, below which the check fails.
+     - Fixed. The grade's layout stages read ``constraints/henc_func_tie.sdc``, which holds the tie gate's input
+       at 1 and gives the clock pins of the ``u_seq.minimum_*`` registers 40 ps more of setup uncertainty, so that
+       placement, the clock tree and every repair work on the loop as the tie stage has it (plan, section Speed
+       grade 1.1 GHz, Means by class). With synthesis at 909 ps and the partner table's clock one tree level up
+       (``macro_clock_levels``), ``make respin-room`` reads +133.9 ps from ``u_seq.minimum_cost[13]`` to
+       ``u_seq.minimum_index[5]``, and the partner table's enable has +74.3 ps at SS on the sign-off parasitics
+       (run ``release-1.5-1100``). The plan keeps both paths on one table clock target, as it says.
      - the grade's sign-off at SS (func), and ``make respin-room`` (tie stage's database, sign-off SS parasitics,
        row 36)
    * - 36

@@ -43,12 +43,12 @@ Substrate      Peak rise   Peak at (um)      Keep-out, hottest point  Keep-out, 
 semi-infinite  1,058 mK    (110.6, 108.1)    96.98%                   79.9%
 =============  ==========  ================  =======================  ====================
 
-The figures are those of the base of release 1.5 in run ``release-1.5`` (50.5 mW in all, of which 39.0 mW in
-the macros). The 1.1 GHz grade reads 93.74% at 50 um and 94.90% at 75 um in the same run. The respin moves no cell and changes the logic of
-three spare cells only. The rise is for a conductivity of 148 W/(m K) and scales inversely with it, while the
-ratios do not depend on it. The keep-out's hottest point is its south-east corner at (110.6, 111.1) um at every
-thickness. The requirement of 95% at every thickness is missed at 50 um (and at 75 um on the 1.1 GHz grade) and
-stands as an open miss of the release.
+The figures are those of the base of release 1.5 in run ``release-1.5`` (50.5 mW in all, of which 39.0 mW in the
+macros). The 1.1 GHz grade reads 93.95% at 50 um and 95.08% at 75 um (run ``release-1.5-1100``). The respin moves
+no cell and changes the logic of three spare cells only. The rise is for a conductivity of 148 W/(m K) and scales
+inversely with it, while the ratios do not depend on it. The keep-out's hottest point is its south-east corner at
+(110.6, 111.1) um at every thickness. The requirement of 95% at every thickness is missed at 50 um and stands as an
+open miss of the release.
 
 The block's peak lies in the cost table, 3 um south of the keep-out's south-east corner, and inside the keep-out
 the rise is highest along that corner and the south edge. The centre of the keep-out reads 61% to 80% of the peak.
@@ -86,8 +86,8 @@ sticky     status reply bit 32 is set once any tree      ``spare_01_aoi22x1_0`` 
 The interface note gives every difference at the ports. Each revision's netlist is proved equal to its own RTL
 (the respin's is the frozen RTL with ``eco/tie.patch`` and ``eco/sticky.patch``), and the XOR of every GDS layer
 below M1 against the base is empty (run ``release-1.5``). The spare cells in the table are those of the 1.0 GHz
-grade of release 1.5; the 1.1 GHz grade's tie change uses ``spare_00_tiehix1_0`` and its sticky change the same
-two cells (run ``release-1.5``).
+grade of release 1.5; the 1.1 GHz grade's tie change uses ``spare_55_tiehix1_0`` and its sticky change the same
+two cells (run ``release-1.5-1100``).
 
 Speed grades
 ------------
@@ -108,7 +108,7 @@ Netlist               synthesized and laid out at 1,000 ps     synthesized and l
                                                                clock tree differ
 Timing views          from the 1.0 GHz layout                  from the 1.1 GHz layout; port arcs and
                                                                the clock tree's insertion differ
-Power, workload, SS   82.5 mW (run ``release-1.5``)            86.3 mW (run ``release-1.5``)
+Power, workload, SS   82.5 mW (run ``release-1.5``)            86.3 mW (run ``release-1.5-1100``)
 ====================  =======================================  =======================================
 
 ``clk_fabric`` stays at 800 MHz, and the port budgets in picoseconds are the same in both grades, so the token
@@ -182,9 +182,9 @@ Clocks and resets
 -----------------
 
 * ``clk_core`` (1.0 GHz) and ``clk_fabric`` (800 MHz) are asynchronous. The block's own trees bring ``clk_core``
-  to its port registers 256 ps after the pin on average at SS and ``clk_fabric`` 122 ps; in the 1.1 GHz grade
-  258 and 117 ps (run ``release-1.5``, sign-off clocks check). Port budgets count from the mean arrival at the
-  registers.
+  to its port registers 256 ps after the pin on average at SS and ``clk_fabric`` 122 ps (run ``release-1.5``); in
+  the 1.1 GHz grade 266 and 115 ps (run ``release-1.5-1100``), each from the sign-off clocks check. Port budgets
+  count from the mean arrival at the registers.
 * Both resets are asynchronous, active low, and each resets the whole engine. A pin must stay low for at least
   5 ns with both clocks running. In test mode each pin reaches its domains through the ``reset_bypass`` gates,
   and with ``test_mode`` low it reaches nothing but the synchronizers.
@@ -199,11 +199,11 @@ Clocks and resets
 Power
 -----
 
-* Workload power at SS on release 1.5 is 82.5 mW at 1.0 GHz, 86.3 mW at 1.1 GHz and 82.7 mW on the compact
-  outline (run ``release-1.5``), against 122.7, 130.2 and 122.4 mW before the macro clock gates of release 1.4
-  (runs ``release-1.2`` and ``release-1.3``). The total holds the macros' Liberty power (32.0, 34.5 and 32.0 mW),
-  the 39.0 mW that the specification's limits add for the macros, and the standard cells (11.5, 12.8 and
-  11.7 mW).
+* Workload power at SS on release 1.5 is 82.5 mW at 1.0 GHz, 86.3 mW at 1.1 GHz and 82.7 mW on the compact outline
+  (runs ``release-1.5`` and, for the 1.1 GHz grade, ``release-1.5-1100``), against 122.7, 130.2 and 122.4 mW before
+  the macro clock gates of release 1.4 (runs ``release-1.2`` and ``release-1.3``). The total holds the macros'
+  Liberty power (32.0, 34.5 and 32.0 mW), the 39.0 mW that the specification's limits add for the macros, and the
+  standard cells (11.5, 12.8 and 11.7 mW).
 * Every macro clock but the partner table's passes through a clock gate opened by the macro's enable. The kit's
   macro views charge clock energy on every edge, so the saving of about 40 mW exists only on that model. A
   compiled SRAM gates its own clock, and the chip should budget its macros from their own data and the enable
@@ -214,7 +214,7 @@ Power
 * Macro power is an estimate, because the PDK's macro views are typical only.
 * Static drop inside the block, fed at its M9 pins with the macros at the requirements' powers, is at most 1.33%
   on VDD and 1.45% on VSS on the 1.0 GHz grade, 1.44% and 1.56% on the 1.1 GHz grade and 1.35% and 1.56% on the
-  compact outline (run ``release-1.5``), against 2.5%, with the worst point at the
+  compact outline (runs ``release-1.5`` and ``release-1.5-1100``), against 2.5%, with the worst point at the
   partner table. Releases 1.1 to 1.3 read 1.51% and 1.64% at the FIFO register file (run ``release-1.1``). The
   chip's grid and bumps add their own drop, so of a chip budget of 2.5% per rail the 1.0 GHz block uses 1.33% and
   1.45%, and the chip keeps 1.17% and 1.05% for its own part. The requirements share the limit between the
@@ -356,10 +356,10 @@ Reset pins to the handshakes
 runs from the pin into the asynchronous clear of a ``reset_sync`` flop, out of its output, through the bypass and
 the reset OR to the port's AND. The timer follows a flop's clear arc only with ``sta_preset_clear_arcs_enabled``
 set, which the layout settings do for every session of the flow and the hand-off, so the reset bound of the
-constraints (one core period) times these paths and the views carry them. The required time is the bound less
-the port's output budget: 550 ps for ``tok_ready`` and 450 ps for ``out_valid`` at 1.0 GHz, 459 and 359 ps at
-1.1 GHz. Each view's session reports the worst fall at its corner with the sign-off run's parasitics
-(``reports/reset_arcs.txt``, base of run ``release-1.5``):
+constraints (one core period) times these paths and the views carry them. The required time is the bound less the
+port's output budget: 550 ps for ``tok_ready`` and 450 ps for ``out_valid`` at 1.0 GHz, 459 and 359 ps at 1.1 GHz.
+Each view's session reports the worst fall at its corner with the sign-off run's parasitics
+(``reports/reset_arcs.txt``, base of run ``release-1.5``, and of run ``release-1.5-1100`` for ``henc_1100``):
 
 ==============  ======================  ======================  ======================
 Layout, corner  ``rst_core_n`` to       ``rst_fabric_n`` to     Slack, ``tok_ready`` /
@@ -368,9 +368,9 @@ Layout, corner  ``rst_core_n`` to       ``rst_fabric_n`` to     Slack, ``tok_rea
 henc SS         397.1 ps                304.0 ps                +152.9 / +146.0 ps
 henc TT         292.8 ps                207.8 ps                +257.2 / +242.2 ps
 henc FF         231.6 ps                154.1 ps                +318.4 / +295.9 ps
-henc_1100 SS    369.3 ps                307.1 ps                +89.7 / +51.9 ps
-henc_1100 TT    267.0 ps                209.2 ps                +192.0 / +149.8 ps
-henc_1100 FF    205.9 ps                155.0 ps                +253.1 / +204.0 ps
+henc_1100 SS    307.1 ps                316.4 ps                +151.9 / +42.6 ps
+henc_1100 TT    226.2 ps                213.3 ps                +232.8 / +145.7 ps
+henc_1100 FF    179.5 ps                156.8 ps                +279.5 / +202.2 ps
 compact SS      344.0 ps                337.8 ps                +206.0 / +112.2 ps
 compact TT      254.6 ps                237.1 ps                +295.4 / +212.9 ps
 compact FF      203.8 ps                180.7 ps                +346.2 / +269.3 ps

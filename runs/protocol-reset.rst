@@ -87,9 +87,10 @@ for ``out_valid`` (459 and 359 ps at 1.1 GHz):
     henc_compact  RESET rst_core_n fall to tok_ready at SS: 344.0 ps, required 550.0 ps, slack +206.0 ps
                   RESET rst_fabric_n fall to out_valid at SS: 337.8 ps, required 450.0 ps, slack +112.2 ps
 
-The integration notes (section Reset pins to the handshakes) give TT and FF. The first hand-off session of the
-compact outline stopped: the report's loop variable took the name of the session's output path, so the view went
-to a file named ``out_valid``. Commit 8c11c47 renamed the loop's variables, and every hand-off of release 1.5 ran
-from it or a later commit. Run ``test-check-handoff-1.5``: ``make test-check-handoff HANDOFF_REVISION=base
-OUTLINE=compact`` at 8c11c47 failed on exactly its four targets, among them ``FAIL reset arc SS rst_core_n to
-tok_ready: no arc in the view``.
+The 1.1 GHz grade was laid out again in run ``release-1.5-1100`` (run record Releases), whose hand-off reads 307.1
+ps (+151.9 ps) and 316.4 ps (+42.6 ps) at SS. The integration notes (section Reset pins to the handshakes) give TT
+and FF. The first hand-off session of the compact outline stopped: the report's loop variable took the name of the
+session's output path, so the view went to a file named ``out_valid``. Commit 8c11c47 renamed the loop's variables,
+and every hand-off of release 1.5 ran from it or a later commit. Run ``test-check-handoff-1.5``: ``make
+test-check-handoff HANDOFF_REVISION=base OUTLINE=compact`` at 8c11c47 failed on exactly its four targets, among
+them ``FAIL reset arc SS rst_core_n to tok_ready: no arc in the view``.

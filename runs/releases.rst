@@ -6,6 +6,109 @@ Each release of ``henc`` was signed off from a clean checkout of one commit with
 README gave them at the time. Release 1.4's section adds the report lines behind the README's table and corrects
 its FF setup. The run records named there give the reports' lines and the diagnoses.
 
+Release 1.5, 1.1 GHz grade laid out again
+-----------------------------------------
+
+The 1.1 GHz grade's layout of release 1.5 (next section) read +19.4 ps on the running minimum with the tie stage,
+against our own 40 ps, and 93.74% and 94.90% at the keep-out, against the grade's 93.8% at 50 um and the 95% that
+it met at 75 um, and the grade's checks had been lowered to those readings. The grade's layout now times the loop
+as the tie stage has it (run record Speed grade 1.1 GHz, section Running minimum with the tie stage, laid out again
+in release 1.5), and its checks are restored. Both revisions were built and signed off from a clean clone of
+commit 6662c1a by one ``make GRADE=1100 THREADS=5 SIGNOFF_FLAGS=--release signoff`` in an empty build folder (run
+``release-1.5-1100``), with no ``make -o`` and nothing else run in that checkout. Its placed and routed DEFs are
+byte for byte those of run ``tie-trial1``. The RTL, the netlist and every input of the other two layouts are
+unchanged, so their figures in the next section stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - ``henc_1100``, run ``release-1.5-1100``
+     - ``henc_1100``, run ``release-1.5``
+   * - Sign-off verdict (``--release``), base / respin
+     - SIGNOFF PASS
+     - PASS (29) / PASS (30), record 16 of 16 each
+     - PASS (29) / PASS (30)
+   * - Setup, func, SS / TT / FF
+     - >= 0
+     - +24.0 / +221.0 / +263.2 ps
+     - +27.5 / +215.7 / +272.6 ps
+   * - Hold, func, SS / TT / FF
+     - >= 0
+     - +31.6 / +20.9 / +12.7 ps
+     - +31.0 / +18.5 / +8.9 ps
+   * - Running minimum with the tie stage (``make respin-room``)
+     - >= 40 ps (our own)
+     - +133.9 ps, ``minimum_cost[13]`` to ``minimum_index[5]``; tie gate +280.4 ps
+     - +19.4 ps, missed
+   * - Keep-out at 50 um / 75 um (listed figure)
+     - 95%
+     - 93.95% (93.8) / 95.08%
+     - 93.74% (93.7) / 94.90% (94.8)
+   * - Fall of ``tok_ready`` / ``out_valid`` behind its reset pin at SS
+     - >= 0 against 459 / 359 ps
+     - 307.1 / 316.4 ps, +151.9 / +42.6 ps
+     - 369.3 / 307.1 ps, +89.7 / +51.9 ps
+   * - Workload power at SS (estimate)
+     - 95 mW
+     - 86.3 mW
+     - 86.3 mW
+   * - Register clock-pin slew at TT (sign-off clocks check)
+     - at most 60 ps
+     - 32.3 ps
+     - 34.2 ps
+   * - Static IR drop, VDD / VSS
+     - at most 2.5%
+     - 1.44% / 1.56%
+     - 1.44% / 1.56%
+   * - SLVT share of the routed cells (``make check-vt``)
+     - at most 28%
+     - 9.3% (8,072 of 86,373)
+     - 8.2% (6,940 of 85,088)
+   * - Cell area, wire length (sign-off)
+     -
+     - 11,969 um2, 775,642 um
+     - 11,854 um2, 775,260 um
+   * - Spare cells, farthest cell
+     - 2%, within 25 um
+     - 1,840 (2.13%), 19.8 um
+     - 1,840 (2.16%), 20.1 um
+   * - Respin spare cells (tie; sticky), XOR below M1, proofs
+     - 30 a change, empty, exit 0
+     - ``spare_55_tiehix1_0``; ``spare_01_aoi22x1_0``, ``spare_01_invx1_0``; 0 of 35; exit 0
+     - ``spare_00_tiehix1_0``; the same two; 0 of 35; exit 0
+   * - Negative proof of the respin against the unpatched RTL
+     - a counterexample
+     - exit 2 after 2,483 s, listed miss
+     - exit 2 after 2,621 s, listed miss
+
+Router violations, DRC and LVS were clean (0, 0, clean), the die is 56,949 um2, the synthesized netlist has 68,537
+cells with buffers and ties aside, and the workload's count-to-build cycles read 23,258. The partner table's enable
+has +74.3 ps at SS. The record check compared release 1.4's rows of the grade and passed 16 of 16 on both
+revisions; commit faf24b9 then wrote this layout's placement, routing and slack figures into ``runs/signoff.csv``
+(run ``record-1.5-1100``). The hot-spot check reported its listed miss at 50 um as open, and its listed figure's
+bad input failed. The floorplan check on the routed DEF (9 of 9), the SLVT and spare checks, the scan shift of the
+routed netlist, the reset X check on the RTL and the netlist (284 clock gates), the power-gate check and both
+hand-off view checks (12 of 12 each) passed, and the bad inputs that make signoff runs (SLVT, spares, power gates,
+the respin's XOR, spare use and spare map) failed. The make took 11,371 s from the empty build folder and peaked at
+21.9 GiB of resident memory in the respin's sign-off run (``scripts/peak_memory.py``); CI run ``ci-27`` ran beside
+it at nice 10. After the run, ``du`` read 12 GiB in the build folder.
+
+Lines of the make's log, in its order (long lines cut at ``...``)::
+
+    SIGNOFF PASS henc_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    THERMAL t 50 um: peak 519.74 mK at (110.6, 108.1) um; keep-out hottest 93.95% at (110.6, 111.1), ...: listed miss (at least 93.8%)
+    THERMAL t 75 um: peak 646.80 mK at (110.6, 108.1) um; keep-out hottest 95.08% at (110.6, 111.1), ...: pass
+    OPEN check-hotspot: the miss is listed in signoff/pending (hotspot_ratio) at 50=93.8
+    ROOM running minimum setup slack 133.9 ps, from u_seq.minimum_cost[13]$_DFFE_PP_/QN to u_seq.minimum_index[5]...
+    ROOM PASS timing
+    PASS every gated macro clock follows its enable
+    SIGNOFF PASS henc_1100_respin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    RESET rst_core_n fall to tok_ready at SS: 307.1 ps, required 459.0 ps, slack +151.9 ps
+    RESET rst_fabric_n fall to out_valid at SS: 316.4 ps, required 359.0 ps, slack +42.6 ps
+    INCONCLUSIVE exit 2: no answer within the budget: the search for a relation used up its share at 2480 s; ...
+
 Release 1.5, status bits and reset arcs
 ---------------------------------------
 
@@ -143,7 +246,8 @@ Pictures
 ``doc/henc_layout_small.png`` and ``doc/henc_layout.png`` (the 1.0 GHz grade), ``doc/henc_layout_1100.png``,
 ``doc/henc_layout_compact.png``, the three density maps and the gate close-up ``doc/henc_layout_gate.png`` are the
 pictures that ``make picture-route`` drew from the routed DEFs of ``release-1.5``, drawn as described for release
-1.4 below. ``doc/henc_rise_50um_compact.png`` is the compact outline's rise map written by ``make check-hotspot``
+1.4 below; ``doc/henc_layout_1100.png`` and ``doc/henc_density_1100.png`` are now those of run
+``release-1.5-1100``. ``doc/henc_rise_50um_compact.png`` is the compact outline's rise map written by ``make check-hotspot``
 in that run, and ``doc/henc_rise_50um.png`` the 1.0 GHz grade's.
 
 Release 1.4, power revision

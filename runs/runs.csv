@@ -88,3 +88,5 @@ tie-diagnosis,2026-12-25,c826cb0,timing sessions of the router in a scratch fold
 tie-trial1,2026-12-25,6662c1a,1.1 GHz grade laid out with the tie stage's timing (the files of fd618fe and 6662c1a uncommitted on c826cb0) at THREADS=5 and signoff --only slack power: respin-room +133.9 ps; keep-out 93.95% / 95.08%; cell area 11969 um2 by --only placement,8,68594,55.6,+0.0240,0,met,+0.0127,,0,11969,runs/grade-1100.rst
 ci-27,2026-12-25,0ffe349,.ci/run on a clean clone with an empty HOME: passed in 1344 s at nice 10 beside the release make of run release-1.5-1100; every placed DEF is release 1.5's (the 1.1 GHz grade's that of 6662c1a),8,,,,,,,,,,README.md
 record-1.5-1100,2026-12-25,20fa825,signoff run --only placement routing slack --record on the 1.1 GHz grade's base and respin of run tie-trial1 (the layout of release-1.5-1100) in worktrees of their own: 7 figures each; rows merged by hand,8,,,+0.0240,0,met,+0.0127,,0,11969,runs/signoff.csv
+release-1.5-1100 henc_1100,2026-12-25,6662c1a,one make GRADE=1100 THREADS=5 SIGNOFF_FLAGS=--release signoff on a clean clone: base PASS 29 (record 16 of 16); respin-room +133.9 ps; keep-out 93.95% (listed 93.8) / 95.08%; placed and routed DEFs those of tie-trial1,8,68537,57.1,+0.0240,0,met,+0.0127,,0,11969,runs/releases.rst
+release-1.5-1100 henc_1100_respin,2026-12-25,6662c1a,the same make: respin PASS 30 (record 16 of 16); hand-offs of both revisions 12 of 12 view checks; negative proof exit 2 after 2483 s (listed); make 11371 s and 21.9 GiB peak RSS,8,68517,57.1,+0.0240,0,met,+0.0127,,0,11969,runs/releases.rst
