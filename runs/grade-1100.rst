@@ -170,5 +170,5 @@ any setting for them; the margins over 93.8% and 95% are 0.15 and 0.08 points.
 
 The restored checks fail on release 1.5's layout (run ``restored-on-1.5``): the hot-spot estimate of its routed DEF
 and sign-off power with ``--listed 50=93.8`` exits 1 (93.74%, below the listed 93.8%, and 94.90% at 75 um, not
-listed), and its room log holds ``ROOM FAIL running minimum has under 40.0 ps`` at +19.4 ps, which the respin-room
-make now passes on as a failure.
+listed), and its room log holds ``ROOM FAIL running minimum has under 40.0 ps`` at +19.4 ps, on which ``make
+respin-room`` now stops, with no judge to let it pass.
