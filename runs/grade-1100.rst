@@ -141,6 +141,13 @@ of ``u_seq.u_min`` driven by a tie-low cell and gives the clock pins of the ``u_
 it; synthesis, sign-off, the hand-off and ``make respin-room`` do not. The outline, pins, macros, keep-out and RTL
 are unchanged, and the netlist is the one of release 1.5 (68,594 cells).
 
+The first try (run ``tie-trial1-first``) picked the tie-low cells by the filter ``ref_name =~ TIELO*`` on
+``u_seq.u_min/*``. In the placement stage that names nothing, because the synthesized netlist's one tie-low cell
+(``_127803_``) sits at the top and only its load is inside ``u_seq.u_min``. The SDC's ``set_case_analysis`` then
+named nothing, and the stage stopped on its own unmatched-constraint check. The file now takes the inputs of
+``u_seq.u_min`` that any tie-low cell drives, which finds ``u_seq.u_min/_133_/B`` on the placement stage's input
+and on release 1.5's routed base alike.
+
 Trial (run ``tie-trial1``, a clean build of these files at ``THREADS=5``, then ``signoff run --only
 slack,power``):
 

@@ -85,6 +85,7 @@ room-listed,2026-12-25,75d4598,make respin-room test-respin-room-listed GRADE=11
 record-1.5 respin first try,2026-12-25,31517ac,signoff run --only placement routing slack --record on henc_respin stopped by its starter after 5 min because free memory fell to 4 GiB beside two sign-off runs; run again after the compact respin ended,8,,,,,,,,,,runs/signoff.csv
 ci-26,2026-12-25,eca17c5,.ci/run on a clean clone with an empty HOME on a quiet machine: passed in 1359 s; every placed DEF is release 1.5's,8,,,,,,,,,,README.md
 tie-diagnosis,2026-12-25,c826cb0,timing sessions of the router in a scratch folder on release-1.5's 1.1 GHz tie-stage and base databases with the sign-off SS parasitics: +19.4 ps on the tie stage; +65.5 ps on the base; +19.44 ps on the base with 1 on u_seq.u_min/_133_/B; -20.56 ps with 70 ps setup uncertainty on the capture clock pin,8,,,,,,,,,,runs/grade-1100.rst
+tie-trial1-first,2026-12-25,fd618fe,first try of the 1.1 GHz layout with the tie stage's timing (its first SDC uncommitted on c826cb0): the placement stage stopped because get_cells -filter ref_name =~ TIELO* u_seq.u_min/* named nothing and set_case_analysis matched nothing,8,,,,,,,,,,runs/grade-1100.rst
 tie-trial1,2026-12-25,6662c1a,1.1 GHz grade laid out with the tie stage's timing (the files of fd618fe and 6662c1a uncommitted on c826cb0) at THREADS=5 and signoff --only slack power: respin-room +133.9 ps; keep-out 93.95% / 95.08%; cell area 11969 um2 by --only placement,8,68594,55.6,+0.0240,0,met,+0.0127,,0,11969,runs/grade-1100.rst
 ci-27,2026-12-25,0ffe349,.ci/run on a clean clone with an empty HOME: passed in 1344 s at nice 10 beside the release make of run release-1.5-1100; every placed DEF is release 1.5's (the 1.1 GHz grade's that of 6662c1a),8,,,,,,,,,,README.md
 record-1.5-1100,2026-12-25,20fa825,signoff run --only placement routing slack --record on the 1.1 GHz grade's base and respin of run tie-trial1 (the layout of release-1.5-1100) in worktrees of their own: 7 figures each; rows merged by hand,8,,,+0.0240,0,met,+0.0127,,0,11969,runs/signoff.csv
