@@ -93,3 +93,4 @@ release-1.5-1100 henc_1100,2026-12-25,6662c1a,one make GRADE=1100 THREADS=5 SIGN
 release-1.5-1100 henc_1100_respin,2026-12-25,6662c1a,the same make: respin PASS 30 (record 16 of 16); hand-offs of both revisions 12 of 12 view checks; negative proof exit 2 after 2483 s (listed); make 11371 s and 21.9 GiB peak RSS,8,68517,57.1,+0.0240,0,met,+0.0127,,0,11969,runs/releases.rst
 restored-on-1.5,2026-12-25,3348a89,the restored checks on release-1.5's 1.1 GHz layout: hot-spot estimate with --listed 50=93.8 exits 1 (93.74% below 93.8%; 94.90% at 75 um unlisted); its respin-room log reads ROOM FAIL at +19.4 ps,8,,,,,,,,,,runs/grade-1100.rst
 ci-28,2026-12-25,df85260,.ci/run on a clean clone with an empty HOME on a quiet machine: passed in 1135 s; every placed DEF is release 1.5's (the 1.1 GHz grade's that of 6662c1a),8,,,,,,,,,,README.md
+ci-29,2026-12-25,372455a,.ci/run on a clean clone with an empty HOME on a quiet machine: passed in 1181 s; every placed DEF is release 1.5's (the 1.1 GHz grade's that of 6662c1a),8,,,,,,,,,,README.md

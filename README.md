@@ -59,7 +59,7 @@ For the 1.0 GHz grade it runs the sign-off command's lock, bench, mutant and cov
 flow through global placement, the placed netlist's equivalence proof, the early sign-off check, our own floorplan,
 reset, scan shift, reset arc and cost-lane checks (each also on a bad input) and the model's cases. The other two
 layouts run the layout steps and checks in makes of their own beside it. Every placed DEF must match release 1.5's
-byte for byte. CI took 1,135 s on a clean clone of df85260 with an empty HOME (run `ci-28`).
+byte for byte. CI took 1,181 s on a clean clone of 372455a with an empty HOME (run `ci-29`).
 
 `make signoff` rebuilds both revisions of a layout from scratch to GDS, signs both off and writes the hand-off
 views (`make handoff`, see the integration notes). Add `GRADE=1100` or `OUTLINE=compact` for the other layouts and
